@@ -33,3 +33,8 @@ name = "scan_clk"
 modes = ["shift", "capture"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 53% utilization of the frozen netlist and its eight register files
+[[goal]]
+figure = "die_area_um2"
+max = 11200

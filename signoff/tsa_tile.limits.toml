@@ -55,7 +55,16 @@ modes = ["func", "bist"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Every pin in the test modes, scan pins included
+# Scan pins in the test modes, timed from the scan_clk pin, because the tester
+# strobes them against that pin and the five shift groups are clocked apart
+[[timing.port]]
+name = "scan_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+against = "pin"
+
+# Every other pin in the test modes
 [[timing.port]]
 name = "*"
 modes = ["shift", "capture"]
@@ -73,3 +82,8 @@ load_ff = 10.0
 figure = "frame_overhead_cycles"
 value = "bench_frame_cycles - (4096 / bench_lanes + 512)"
 max = 32
+
+# Outline fixed at RTL freeze: four partitions in a 2x2 array with channels of at most 10 um
+[[goal]]
+figure = "die_area_um2"
+max = 67000
