@@ -1,6 +1,6 @@
 // Test clock generator
 module tsa_test_clocks #(
-  parameter int STEP_CELLS = 12
+  parameter int STEP_CELLS = 13
 ) (
   input  logic       scan_clk,
   input  logic       core_clk,
