@@ -89,13 +89,21 @@ set ring_outputs [get_ports ring_dout[*]]
 set resets [get_ports {core_rst_n ring_rst_n}]
 
 if {$test} {
-    # Every pin has half the scan period outside
-    set outside [at_mean_arrival scan_clk]
-    set inputs [concat $event_inputs $frame_inputs $scan_inputs $ring_inputs $resets]
+    # Scan pins, half the scan period outside, counted from the scan_clk pin
+    # The tester strobes them against that pin, and the five shift groups are clocked apart.
+    set scan_pins_in $scan_inputs
     if {$mode eq "capture"} {
-        lappend inputs [get_ports scan_en]
+        lappend scan_pins_in [get_ports scan_en]
     }
-    set outputs [concat [get_ports evt_ready] $frame_outputs $scan_outputs $ring_outputs]
+    set_input_delay -clock scan_clk -max 2500 $scan_pins_in
+    set_input_delay -clock scan_clk -min 0 $scan_pins_in
+    set_output_delay -clock scan_clk -max 2500 $scan_outputs
+    set_output_delay -clock scan_clk -min 0 $scan_outputs
+
+    # Every other pin, half the scan period outside the mean clock arrival
+    set outside [at_mean_arrival scan_clk]
+    set inputs [concat $event_inputs $frame_inputs $ring_inputs $resets]
+    set outputs [concat [get_ports evt_ready] $frame_outputs $ring_outputs]
     set_input_delay {*}$outside -max 2500 $inputs
     set_input_delay {*}$outside -min 0 $inputs
     set_output_delay {*}$outside -max 2500 $outputs
@@ -159,9 +167,10 @@ if {!$test} {
 
     # Leave out the lockup latches' paths to the top's SI pins. A lockup latch passes chain data only,
     # which no register loads while scan_en is 0; the equivalence of the routed netlists with the RTL,
-    # with scan_en held at 0, shows that nothing reaches the functional state through them. Paths into
-    # a partition's ring_clk segment keep the crossing bound above.
-    set_false_path -through [get_pins scan_lockup_*/Q] -to [get_clocks core_clk]
+    # with scan_en held at 0, shows that nothing reaches the functional state through them. The paths
+    # into a partition's scan_in stay timed, as half-cycle paths on core_clk or under the crossing bound
+    # above where the segment starts on ring_clk.
+    set_false_path -through [get_pins scan_lockup_*/Q] -to [get_pins */SI]
 }
 
 # In shift every register loads its SI pin, so the partitions' data pins carry nothing that is
