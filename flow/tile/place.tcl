@@ -98,16 +98,16 @@ source $::env(FLOW_DIR)/tile/scan_stitch.tcl
 # Give the scan_in latches a clock net of their own
 # scan_clk itself stays one short net to the fenced test clocks, so that
 # tap t0 reaches every group's multiplexer at once. The latches along the
-# south edge hang on a delay cell beside the pin, and the tree builder spreads
-# its net. The delay closes the latches about 90 ps later at SS: scan_in's
-# budget counts from the mean arrival of the staggered shift clocks, about 2D
-# after scan_clk, and with the buffer alone the latches closed 39 ps too early.
+# south edge hang on a buffer beside the pin, and the tree builder spreads
+# its net. The tester may change scan_in right after the scan_clk edge, so
+# the latches close as early as the buffer allows, and the hold repair pads
+# the scan_in paths instead.
 set latch_clock_pins [get_pins -quiet scan_in_latch_*/CLK]
 if {[llength $latch_clock_pins] > 0} {
-  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $latch_clock_pins \
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $latch_clock_pins \
     -location [list [expr {[$scan_clk_pin xCenter] / double($dbu)}] [expr {($fence_y + $fence_height) / double($dbu) + 1.0}]] \
     -buffer_name scan_latch_clock -net_name scan_latch_clock
-  puts "place: [llength $latch_clock_pins] scan_in latches clocked behind one delay cell"
+  puts "place: [llength $latch_clock_pins] scan_in latches clocked behind one buffer"
 }
 set_dont_touch $scan_clk_net
 

@@ -2,7 +2,8 @@
 
 # Each chain i runs from scan_in[i] through one fortieth of the top's scan
 # flops, then through segment i mod 10 of one partition, and back through
-# the last flop of its top share to scan_out[i]. Chains 0 to 9 go through
+# the last flop of its top share and a scan-out flop of group G0 to
+# scan_out[i]. Chains 0 to 9 go through
 # u_part_sw, 10 to 19 through u_part_nw, 20 to 29 through u_part_ne and 30
 # to 39 through u_part_se, which follows the scan pins along the south edge.
 set chains 40
@@ -29,6 +30,18 @@ foreach inst [$block getInsts] {
 if {$top_clock == "NULL"} {
   error "scan stitch: no group clock of the top found"
 }
+
+# Find group G0's clock, which also clocks the scan-out flops
+set first_clock NULL
+foreach inst [$block getInsts] {
+  if {[string map {\\ {}} [$inst getName]] eq {u_test_clocks.g_mode_mux[0].u_core_mux.u_mux}} {
+    set first_clock [[$inst findITerm Y] getNet]
+  }
+}
+if {$first_clock == "NULL"} {
+  error "scan stitch: no group clock of G0 found"
+}
+set flop_master [$db findMaster SDFHx1_ASAP7_75t_R]
 
 # Collect the top's scan flops with their placed centres
 set flops {}
@@ -139,6 +152,25 @@ proc add_scan_in_latch {block master chain clock data bterm} {
   return $net
 }
 
+# End a chain on a flop of group G0 beside its scan_out pin
+# The tester strobes scan_out against the scan_clk pin, and G0 shifts on tap t0,
+# so the pin settles within the tree's latency of that edge. D and SI both take
+# the chain, so the flop shifts in capture too.
+proc add_scan_out_flop {block master chain clock enable data bterm} {
+  set flop [odb::dbInst_create $block $master "scan_out_flop_$chain"]
+  [$flop findITerm CLK] connect $clock
+  [$flop findITerm D] connect $data
+  [$flop findITerm SI] connect $data
+  [$flop findITerm SE] connect $enable
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  $flop setLocation [expr {max([$core xMin], min([$pin xMin], [$core xMax] - 3000))}] [expr {[$core yMin] + 1080}]
+  $flop setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_out_flop_${chain}_qn"]
+  [$flop findITerm QN] connect $net
+  return $net
+}
+
 # Stitch every chain
 source $::env(FLOW_DIR)/common/scan_ends.tcl
 set latches 0
@@ -209,6 +241,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   reconnect_input [$return_flop findITerm SI] $net
   set net [output_net $block [$return_flop findITerm QN]]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set enable [[$return_flop findITerm SE] getNet]
+  set net [add_scan_out_flop $block $flop_master $chain $first_clock $enable $net $scan_out]
   set old_net [$scan_out getNet]
   if {$old_net != "NULL"} {
     $scan_out disconnect
@@ -216,4 +250,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $scan_out connect $net
 }
-puts "scan stitch: $flop_count top flops in $chains chains of [expr {$flop_count / $chains}] to [expr {($flop_count + $chains - 1) / $chains}], with $latches lockup latches"
+puts "scan stitch: $flop_count top flops in $chains chains of [expr {$flop_count / $chains}] to [expr {($flop_count + $chains - 1) / $chains}], with $latches lockup latches and $chains scan-out flops on G0"
