@@ -42,59 +42,12 @@ set ::env(SIGNOFF_MODE) shift
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 
-# Read a partition's own clock latency from its Liberty view
-# Each clock pin carries min_clock_tree_path and max_clock_tree_path tables
-# indexed by the pin's input slew.
-proc read_internal_latency {path} {
-  set template_name ""
-  set pin ""
-  set side ""
-  set latency {}
-  foreach line [split [read [open $path]] \n] {
-    if {[regexp {lu_table_template\((\w+)\)} $line all name]} {
-      set template_name $name
-    } elseif {$template_name ne "" && [regexp {index_1\("([^"]*)"\)} $line all values]} {
-      set template($template_name) [split $values ,]
-      set template_name ""
-    } elseif {[regexp {^\s*pin\("?(\w+)"?\)} $line all name]} {
-      set pin $name
-    } elseif {[regexp {timing_type : (min|max)_clock_tree_path;} $line all name]} {
-      set side $name
-    } elseif {$side ne "" && [regexp {cell_rise\((\w+)\)} $line all name]} {
-      set table_template $name
-    } elseif {$side ne "" && [regexp {values\("([^"]*)"\)} $line all values]} {
-      dict set latency $pin $side [list $template($table_template) [split $values ,]]
-      set side ""
-    }
-  }
-  foreach pin {core_clk ring_clk} {
-    foreach side {min max} {
-      if {![dict exists $latency $pin $side]} {
-        fail "$path has no ${side}_clock_tree_path on $pin"
-      }
-    }
-  }
-  return $latency
+# Read a partition's own clock latency from its view
+source $::env(FLOW_DIR)/common/partition_latency.tcl
+if {[catch {read_internal_latency $::env(PARTITION_LIB)} internal]} {
+  fail $internal
 }
 
-# Interpolate a one-dimensional table, holding the end values beyond it
-proc lookup {table slew} {
-  lassign $table index values
-  set last [expr {[llength $index] - 1}]
-  if {$slew <= [lindex $index 0]} {
-    return [lindex $values 0]
-  }
-  for {set i 1} {$i <= $last} {incr i} {
-    set x0 [lindex $index [expr {$i - 1}]]
-    set x1 [lindex $index $i]
-    if {$slew <= $x1 || $i == $last} {
-      set y0 [lindex $values [expr {$i - 1}]]
-      set y1 [lindex $values $i]
-      return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-    }
-  }
-}
-set internal [read_internal_latency $::env(PARTITION_LIB)]
 
 # Find the clock pins that hang below a net, through buffers and clock gates
 proc clock_sinks {net} {
@@ -133,7 +86,8 @@ proc clock_sinks {net} {
 }
 
 # Collect each group's registers below its two mode multiplexers
-set expected {0 u_part_nw 1 u_part_sw 2 top 3 u_part_ne 4 u_part_se}
+# G0 also clocks the scan-out flops at the top
+set expected {0 {top u_part_nw} 1 u_part_sw 2 top 3 u_part_ne 4 u_part_se}
 for {set group 0} {$group <= 4} {incr group} {
   set sinks($group) {}
   foreach mux {u_core_mux u_ring_mux} {
@@ -149,7 +103,7 @@ for {set group 0} {$group <= 4} {incr group} {
     dict set owners [expr {$kind eq "partition" ? [$inst getName] : "top"}] 1
   }
   set owners [lsort [dict keys $owners]]
-  if {$owners ne [list [dict get $expected $group]]} {
+  if {$owners ne [lsort [dict get $expected $group]]} {
     fail "group G$group drives [expr {[llength $owners] ? $owners : {no register}}], expected [dict get $expected $group]"
   }
   set owner($group) $owners

@@ -79,11 +79,20 @@ estimate_parasitics -placement
 # partition's ring_clk pin, are clocked with the core side. Latencies count
 # from the multiplexers' outputs, since the two ports lie apart. The
 # multiplexers are kept as they are, so each buffer goes ahead of the loads.
+source $::env(FLOW_DIR)/common/partition_latency.tcl
+set internal [read_internal_latency $::env(PD_PARTITION_DIR)/tsa_partition_SS.lib]
+
+# Return the mean latency behind a multiplexer, a partition's own included,
+# averaged over the partitions and over the top's registers apart
 proc tree_latency {mux} {
+  global internal
+
   set net [[$mux findITerm Y] getNet]
   set start [get_property [get_pins "[$mux getName]/Y"] arrival_max_rise]
-  set total 0.0
-  set count 0
+  set total(partition) 0.0
+  set count(partition) 0
+  set total(register) 0.0
+  set count(register) 0
   set pending [list $net]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
@@ -95,15 +104,27 @@ proc tree_latency {mux} {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       set pin [[$iterm getMTerm] getName]
-      if {$master eq "tsa_partition" || ([regexp {^SDF} $master] && $pin eq "CLK")} {
-        set total [expr {$total + [get_property [get_pins "[$inst getName]/$pin"] arrival_max_rise]}]
-        incr count
+      set sta_pin [get_pins "[$inst getName]/$pin"]
+      if {$master eq "tsa_partition"} {
+        set slew [get_property $sta_pin slew_max_rise]
+        set own [expr {([lookup [dict get $internal $pin min] $slew] + [lookup [dict get $internal $pin max] $slew]) / 2}]
+        set total(partition) [expr {$total(partition) + [get_property $sta_pin arrival_max_rise] + $own}]
+        incr count(partition)
+      } elseif {[regexp {^SDF} $master] && $pin eq "CLK"} {
+        set total(register) [expr {$total(register) + [get_property $sta_pin arrival_max_rise]}]
+        incr count(register)
       } elseif {[regexp {^(BUF|ICG)} $master]} {
         lappend pending [[$inst getFirstOutput] getNet]
       }
     }
   }
-  return [expr {$total / $count - $start}]
+  set means {}
+  foreach kind {partition register} {
+    if {$count($kind) > 0} {
+      lappend means [expr {$total($kind) / $count($kind)}]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$means] / [llength $means] - $start}]
 }
 
 for {set group 0} {$group <= 4} {incr group} {
@@ -112,16 +133,48 @@ for {set group 0} {$group <= 4} {incr group} {
   set core_latency [tree_latency $core_mux]
   set ring_latency [tree_latency $ring_mux]
   set step 0
-  while {$core_latency - $ring_latency > 10.0 && $step < 16} {
-    set ring_net [get_nets [[[$ring_mux findITerm Y] getNet] getName]]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects $ring_net -filter "direction == input"] \
-      -buffer_name ring_delay_${group}_$step -net_name ring_delayed_${group}_$step
+  while {abs($core_latency - $ring_latency) > 12.0 && $step < 16} {
+    set early [expr {$core_latency < $ring_latency ? $core_mux : $ring_mux}]
+    set side [expr {$core_latency < $ring_latency ? "core" : "ring"}]
+    set early_net [get_nets [[[$early findITerm Y] getNet] getName]]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects $early_net -filter "direction == input"] \
+      -buffer_name ${side}_delay_${group}_$step -net_name ${side}_delayed_${group}_$step
     estimate_parasitics -placement
+    set core_latency [tree_latency $core_mux]
     set ring_latency [tree_latency $ring_mux]
     incr step
   }
-  puts [format "cts: G%d %d ring delay buffers, latency behind the multiplexers %.1f ps core, %.1f ps ring" \
+  puts [format "cts: G%d %d leveling buffers, latency behind the multiplexers %.1f ps core, %.1f ps ring" \
     $group $step $core_latency $ring_latency]
+}
+
+# Level the groups with each other
+# Each group shifts on its own tap, so the distance between adjacent groups
+# is the tap step less the difference of their latencies behind the
+# multiplexers. A group that comes out early gets buffers behind both of its
+# multiplexers until it matches the latest one. In func the same buffers
+# bring the top's registers level with the partitions'.
+set group_target 0.0
+for {set group 0} {$group <= 4} {incr group} {
+  set group_core_mux($group) [$block findInst "u_test_clocks.g_mode_mux\\\[$group\\\].u_core_mux.u_mux"]
+  set group_ring_mux($group) [$block findInst "u_test_clocks.g_mode_mux\\\[$group\\\].u_ring_mux.u_mux"]
+  set group_latency($group) [tree_latency $group_core_mux($group)]
+  set group_target [expr {max($group_target, $group_latency($group))}]
+}
+for {set group 0} {$group <= 4} {incr group} {
+  set step 0
+  while {$group_target - $group_latency($group) > 12.0 && $step < 16} {
+    foreach mux [list $group_core_mux($group) $group_ring_mux($group)] side {core ring} {
+      set net [get_nets [[[$mux findITerm Y] getNet] getName]]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+        -buffer_name group_delay_${group}_${side}_$step -net_name group_delayed_${group}_${side}_$step
+    }
+    estimate_parasitics -placement
+    set group_latency($group) [tree_latency $group_core_mux($group)]
+    incr step
+  }
+  puts [format "cts: G%d %d group delay buffer pairs, latency behind the multiplexers %.1f ps core, %.1f ps ring, target %.1f ps" \
+    $group $step $group_latency($group) [tree_latency $group_ring_mux($group)] $group_target]
 }
 
 # Report the arrivals with the partitions' own latency included
@@ -131,6 +184,37 @@ report_clock_latency -include_internal_latency -digits 1
 set constraints $::env(TILE_SDC)
 source $::env(FLOW_DIR)/tile/modes.tcl
 estimate_parasitics -placement
+
+# Delay scan_en ahead of its tree until capture holds at the fast corner
+# In capture scan_en counts from the scan_clk pin and may change right after
+# its edge, which reaches the registers only through tap t0 and the trees.
+# One chain of delay cells at the root costs less than hold buffers at
+# thousands of scan-enable pins.
+proc scan_en_hold_slack {} {
+  set worst 1e9
+  foreach path [find_timing_paths -from [get_ports scan_en] -path_delay min -scenes capture_FF -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+set dbu [$block getDbUnitsPerMicron]
+set scan_en_buffer [$block findInst [get_full_name [lindex [get_cells scan_en_port_buffer*] 0]]]
+set scan_en_root [$scan_en_buffer getLocation]
+set scan_en_net [[$scan_en_buffer getFirstOutput] getNet]
+set step 0
+set slack [scan_en_hold_slack]
+puts [format "cts: scan_en hold in capture at FF %.1f ps before delay" $slack]
+while {$slack < 30.0 && $step < 12} {
+  insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -net [get_nets [$scan_en_net getName]] \
+    -location [list [expr {[lindex $scan_en_root 0] / double($dbu)}] [expr {[lindex $scan_en_root 1] / double($dbu)}]] \
+    -buffer_name scan_en_delay_$step -net_name scan_en_delayed_$step
+  set delay_cell [$block findInst [get_full_name [lindex [get_cells scan_en_delay_$step*] 0]]]
+  set scan_en_net [[$delay_cell getFirstOutput] getNet]
+  estimate_parasitics -placement
+  set slack [scan_en_hold_slack]
+  incr step
+}
+puts [format "cts: scan_en behind %d delay cells, hold in capture at FF %.1f ps" $step $slack]
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
