@@ -84,7 +84,7 @@ $(PD_TILE_DIR)/4_placed.odb $(PD_TILE_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.
 	$(call run_layout,flow/tile/place.tcl,$(PD_TILE_DIR),place)
 
 
-$(PD_TILE_DIR)/5_cts.odb: $(PD_TILE_DIR)/4_placed.odb $(TILE_SDC) flow/tile/cts.tcl \
+$(PD_TILE_DIR)/5_cts.odb: $(PD_TILE_DIR)/4_placed.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/partition_latency.tcl \
   flow/common/macro_clocks.tcl flow/common/modes.tcl flow/tile/modes.tcl flow/common/stage_report.tcl \
   $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(PD_PARTITION_DIR)/tsa_partition_FF.lib
 	$(call run_layout,flow/tile/cts.tcl,$(PD_TILE_DIR),cts)
