@@ -154,21 +154,25 @@ uncertainty.
      - func, bist
      - 5 ns
      - 10 - 5 - 0.027 = 4.97 ns
-   * - every pin
+   * - ``scan_in``, ``scan_out``, and ``scan_en`` in capture
+     - shift, capture
+     - 2.5 ns from the ``scan_clk`` pin
+     - 5 - 2.5 - 0.027 = 2.47 ns from the ``scan_clk`` edge
+   * - every other pin
      - shift, capture
      - 2.5 ns
      - 5 - 2.5 - 0.027 = 2.47 ns
-   * - ``scan_out`` in shift
-     - shift
-     - 2.5 ns
-     - 2.47 ns less 2D at SS, about 0.3 ns after tap t2
 
 An input register gains its clock latency and an output register loses it.
 You therefore hang the event port registers on the first branch of the
 ``core_clk`` tree at the west pin, so that the 292 ps covers clock latency,
-clock-to-output delay and the wire to the pin of ``evt_ready``. The scan
-output registers belong to group G2 and launch on tap t2, which is why their
-budget shrinks by 2D (see Test).
+clock-to-output delay and the wire to the pin of ``evt_ready``.
+
+The tester strobes the scan pins against the ``scan_clk`` pin, so in shift
+and capture their budgets count from that pin and not from the mean arrival,
+which lies about 2D later. Each chain therefore ends on a scan-out flop of
+group G0, which launches on tap t0, and each ``scan_in`` passes a latch that
+closes on the undelayed ``scan_clk`` (see Test).
 
 Resets
 ------
@@ -490,8 +494,11 @@ Every flop is a scan flop, and every clock gate is an ICG whose test enable is
 ``test_mode``. There are 40 chains. Each partition holds ten equal segments.
 Chain ``i`` enters at ``scan_in[i]`` through a latch that is open while
 ``scan_clk`` is low, runs through one fortieth of the top's flops and one
-partition segment, and leaves through a top register to ``scan_out[i]``. The
-chains are then equal to within a few flops.
+partition segment, and leaves through a top register and a scan-out flop to
+``scan_out[i]``. The chains are then equal to within a few flops. The
+scan-out flop is an SDFHx1 beside the pin whose D and SI both take the chain,
+clocked by group G0, so it shifts in capture as well and ``scan_out`` settles
+within the t0 tree's latency of the ``scan_clk`` edge.
 
 In shift the five groups shift on taps t0 to t4 of a delay line of four equal
 steps ``D`` at the top (``tsa_delay_cell``, built from HB4xp67 cells). Group G0
@@ -525,12 +532,42 @@ data leaves after the earlier group's edge and has the rest of the period.
 Capture uses tap t0 in every group, so the functional paths between the levels
 and the ports carry no offset, and the port hold in capture costs no delay on
 the event port. The latch at ``scan_in`` holds the pin's value from the rising
-edge of ``scan_clk`` through the first half of the period, and every tap edge
-falls in that half. The pin's hold is therefore checked against ``scan_clk``
-itself, not against a tap.
+edge of ``scan_clk`` through the first half of the period. The latches hang on
+one buffer at the ``scan_clk`` pin, apart from the delay line, so they close
+within that buffer's tree latency of the pin edge, and the hold repair pads
+each ``scan_in`` path until a change 0 ns after the edge holds at FF. A chain's
+first flop (G0, G1 or G2) captures at most 2D and its tree latency after the
+edge, which at SS falls past the latch's opening at half the period, so the
+hold repair also pads the latch-to-first-flop paths of the chains that start
+at the top.
+
+In capture ``scan_en`` also counts from the ``scan_clk`` pin and may change
+0 ns after the edge, which reaches the registers only through tap t0 and the
+trees. The tile therefore delays ``scan_en`` at its root by a chain of delay
+cells, added after the clock tree until capture holds at FF with a margin of
+30 ps, so that thousands of scan-enable pins need no hold buffers of their
+own.
 
 Stagger step
 ~~~~~~~~~~~~
+
+Two adjacent groups are at least 400 ps apart when the earliest register
+edge of the later group follows the latest edge of the earlier one by that
+much, at SS and FF, with 5% OCV. Both edges come down the delay line to tap
+k of the earlier group, so the stagger script gives back the derates' spread
+at that tap, as common path pessimism removal does: those cells carry both
+edges, and no silicon variation can set one edge early and the other late on
+them. The script also prints each distance without that credit.
+
+The distance is the step less the derates on the step's own cells and on both
+groups' trees, less each group's spread. A partition group's spread is its
+pins' arrival plus its own latency, 93 to 139 ps at FF from its view. The
+top's group G2 has about 5,900 registers. The clock tree step therefore levels
+the five groups behind their multiplexers, a partition's own latency
+included, and gives a group that comes out early buffers behind both of its
+multiplexers. Leveled, the four distances at FF still averaged 398 ps at
+twelve cells a step, so no further leveling could reach 400 ps, and the step
+is thirteen cells.
 
 .. list-table:: Derivation of D
    :header-rows: 1
@@ -539,27 +576,21 @@ Stagger step
      - Fast corner
      - Slow corner
    * - adjacent shift edges at least 400 ps apart with 5% OCV, after the
-       derates (about a tenth of D), the delay line's own spread (28 ps) and a
-       partition's internal skew (32 ps)
-     - D of about 500 ps
-     - D = 1.9 x 500 = about 1.1 ns
-   * - each partition within 2D of the top, 2D under half the period
-     - 1.0 ns
-     - 2.2 ns < 2.5 ns
+       derates on the step and the trees and each group's spread
+     - D of about 550 ps
+     - D = 2.07 x 550 = about 1.14 ns
+   * - each chain's first flop within 2D of the scan_in latch's edge, 2D
+       under half the period
+     - 1.1 ns
+     - 2.4 ns < 2.5 ns
    * - last tap falls before the second half of the next period, 4D plus half
        a period under 7.5 ns
      -
-     - 4.5 + 2.5 = 7.0 ns < 7.5 ns
-   * - ``scan_out`` launched on t2 within its budget, 2D plus tap latency,
-       clock-to-output and path within 2.47 ns
-     -
-     - about 0.3 ns left after 2D
+     - 4.9 + 2.5 = 7.4 ns < 7.5 ns
 
-HB4xp67 is about 1.9 times slower at SS than at FF, so the step is set at FF
-and checked at SS. It is twelve cells. Eleven cells gave 460 to 480 ps a step
-at FF on the routed tile, and 357 ps between adjacent groups once the
-derates, the line's spread and the partitions' skew were counted (Runs, R007).
-The stagger script measures the edges on the routed tile at both corners.
+HB4xp67 is about 2.07 times slower at SS than at FF, so the step is set at FF
+and checked at SS. It is thirteen cells. The stagger script measures the edges
+on the routed tile at both corners, and its figures are in the runs.
 
 ``scan_en`` may change only in the second half of a ``scan_clk`` period
 without a pulse, and the following period must have no pulse either. In the
@@ -754,9 +785,10 @@ Budgets and checks
      - locked goal ``frame_overhead_cycles`` from ``+test=workload``
    * - adjacent shift edges at least 400 ps apart at SS and FF
      - stagger script on the routed tile
-   * - ``scan_out`` within 2.5 ns after 2D at SS, ``scan_in`` hold at the
-       latch
-     - sign-off timing in shift and capture
+   * - ``scan_in``, ``scan_out`` and, in capture, ``scan_en`` within 2.5 ns
+       of the ``scan_clk`` pin
+     - sign-off timing in shift and capture, netlist scan simulation with
+       ``scan_in`` changing 0.1 and 2.4 ns after the edge at SS and FF
    * - hold buffers under 8% (partition) and 10% (top) of cell area
      - project script
    * - SLVT at most 32% of cells per level

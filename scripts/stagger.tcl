@@ -177,7 +177,8 @@ proc measure {name} {
     set next [expr {$group + 1}]
     set common [expr {[lindex $tap($group) 1] - [lindex $tap($group) 0]}]
     set distance [expr {[lindex $edge($next) 0] - [lindex $edge($group) 1] + $common}]
-    puts [format "%s, %s: G%d to G%d %.1f ps, %.1f ps of common path given back" $label $name $group $next $distance $common]
+    puts [format "%s, %s: G%d to G%d %.1f ps, %.1f ps of common path given back (%.1f ps without)" \
+      $label $name $group $next $distance $common [expr {$distance - $common}]]
     if {$distance < $distance_min} {
       set distance_min $distance
       set closest "G$group to G$next"
