@@ -168,8 +168,7 @@ if {!$test} {
     # Leave out the lockup latches' paths to the top's SI pins. A lockup latch passes chain data only,
     # which no register loads while scan_en is 0; the equivalence of the routed netlists with the RTL,
     # with scan_en held at 0, shows that nothing reaches the functional state through them. The paths
-    # into a partition's scan_in stay timed, as half-cycle paths on core_clk or under the crossing bound
-    # above where the segment starts on ring_clk.
+    # into the partitions' scan_in pins pass a gate that scan_en holds low, so none is timed there.
     set_false_path -through [get_pins scan_lockup_*/Q] -to [get_pins */SI]
 }
 

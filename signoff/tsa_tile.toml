@@ -106,7 +106,7 @@ reason = "lockup latches on every chain crossing into a later shift group, and t
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_part_*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains and their lockup latches are stitched after placement; the RTL ties scan_out low"
 

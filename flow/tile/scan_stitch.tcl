@@ -1,7 +1,8 @@
 # Tile scan chain stitching
 
 # Each chain i runs from scan_in[i] through one fortieth of the top's scan
-# flops, then through segment i mod 10 of one partition, and back through
+# flops, then through segment i mod 10 of one partition, whose scan_in is
+# gated by scan_en, and back through
 # the last flop of its top share and a scan-out flop of group G0 to
 # scan_out[i]. Chains 0 to 9 go through
 # u_part_sw, 10 to 19 through u_part_nw, 20 to 29 through u_part_ne and 30
@@ -42,6 +43,7 @@ if {$first_clock == "NULL"} {
   error "scan stitch: no group clock of G0 found"
 }
 set flop_master [$db findMaster SDFHx1_ASAP7_75t_R]
+set gate_master [$db findMaster AND2x2_ASAP7_75t_R]
 
 # Collect the top's scan flops with their placed centres
 set flops {}
@@ -152,6 +154,22 @@ proc add_scan_in_latch {block master chain clock data bterm} {
   return $net
 }
 
+# Gate a partition's scan_in with scan_en
+# The RTL ties these pins low, and the gate keeps them low in functional use,
+# so the partitions see the same inputs as in the RTL and no chain data
+# toggles into their scan segments outside shift.
+proc add_scan_in_gate {block master chain enable data iterm} {
+  set gate [odb::dbInst_create $block $master "scan_in_gate_$chain"]
+  [$gate findITerm A] connect $data
+  [$gate findITerm B] connect $enable
+  set box [$iterm getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "scan_in_gate_${chain}_y"]
+  [$gate findITerm Y] connect $net
+  return $net
+}
+
 # End a chain on a flop of group G0 beside its scan_out pin
 # The tester strobes scan_out against the scan_clk pin, and G0 shifts on tap t0,
 # so the pin settles within the tree's latency of that edge. D and SI both take
@@ -227,10 +245,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set partition_in [$partition findITerm "scan_in\[$bit\]"]
   set partition_out [$partition findITerm "scan_out\[$bit\]"]
   set partition_clock [[$partition findITerm core_clk] getNet]
+  set enable [[$return_flop findITerm SE] getNet]
   if {[dict get $later_than_top [$partition getName]]} {
     set net [add_lockup $block $latch_master "scan_lockup_$chain" $top_clock $net $partition_in]
     incr latches
   }
+  set net [add_scan_in_gate $block $gate_master $chain $enable $net $partition_in]
   reconnect_input $partition_in $net
   set net [output_net $block $partition_out]
   if {![dict get $later_than_top [$partition getName]]} {
@@ -241,7 +261,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   reconnect_input [$return_flop findITerm SI] $net
   set net [output_net $block [$return_flop findITerm QN]]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
-  set enable [[$return_flop findITerm SE] getNet]
   set net [add_scan_out_flop $block $flop_master $chain $first_clock $enable $net $scan_out]
   set old_net [$scan_out getNet]
   if {$old_net != "NULL"} {
