@@ -25,6 +25,7 @@ CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 FLOP = re.compile(r"^SDF")
 LATCH = re.compile(r"^DLL|^DHL")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+SCAN_IN_GATE = re.compile(r"^AND2x")
 
 
 class Level:
@@ -100,6 +101,11 @@ class Level:
                 elif master in self.blocks and pin.startswith("scan_in["):
                     found.append(("block", index, pin))
                 elif REPEATER.match(master) and pin == "A":
+                    output = self.outputs.get((index, "Y"))
+                    if output is not None:
+                        pending.append(output)
+                elif SCAN_IN_GATE.match(master) and self.name(index).startswith("scan_in_gate_") and pin == "A":
+                    # A partition's scan_in gate passes the chain while scan_en is 1
                     output = self.outputs.get((index, "Y"))
                     if output is not None:
                         pending.append(output)

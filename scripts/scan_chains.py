@@ -7,7 +7,11 @@ import sys
 SCAN_CELL = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
 LATCH_CELL = re.compile(r"^D[HL]Lx\d+_ASAP7_75t_(R|L|SL)$")
 BUFFER_CELL = re.compile(r"^(BUFx\w+|HB\dxp67)_ASAP7_75t_(R|L|SL)$")
-INVERTER_CELL = re.compile(r"^INVx\w+_ASAP7_75t_(R|L|SL)$")
+GATE_CELL = re.compile(r"^AND2x\d+_ASAP7_75t_(R|L|SL)$")
+INVERTER_CELL = re.compile(r"^(INVx\w+|CKINVDCx\d+)_ASAP7_75t_(R|L|SL)$")
+CLOCK_GATE_CELL = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
+GROUP_MUX = re.compile(r"^u_test_clocks\.g_mode_mux\[(\d+)\]\.")
+OUTPUT_PINS = {"Y", "Q", "QN", "GCLK"}
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\s*\d+\s*\])?|\d+'[bB][01]+|[{},]")
 
 
@@ -27,7 +31,10 @@ class Module:
         self.ranges = {}
         self.instances = {}
         self.loads = {}
+        self.drivers = {}
         self.aliases = {}
+        self.sources = {}
+        self.groups = {}
         statements = [statement.strip() for statement in body.split(";")]
         for statement in statements:
             declaration = re.match(r"(input|output|inout|wire)\s*(\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*(.+)$", statement, re.S)
@@ -46,6 +53,7 @@ class Module:
             if assign:
                 for target, source in zip(self.expression(assign.group(1)), self.expression(assign.group(2))):
                     self.aliases.setdefault(source, []).append(target)
+                    self.sources[target] = source
                 continue
             instance = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
             if not instance:
@@ -58,6 +66,8 @@ class Module:
                     key = pin.group(1) if len(nets) == 1 else f"{pin.group(1)}[{bit}]"
                     pins[key] = net
                     self.loads.setdefault(net, []).append((name, key))
+                    if key in OUTPUT_PINS:
+                        self.drivers[net] = (name, key)
             self.instances[name] = (instance.group(1), pins)
 
     def bits(self, name):
@@ -106,7 +116,39 @@ class Module:
                     pending.append((pins["Y"], parity))
                 elif INVERTER_CELL.match(cell) and pin == "A" and "Y" in pins:
                     pending.append((pins["Y"], parity ^ 1))
+                elif GATE_CELL.match(cell) and name.startswith("scan_in_gate_") and pin == "A" and "Y" in pins:
+                    # A partition's scan_in gate passes the chain while scan_en is 1
+                    pending.append((pins["Y"], parity))
         return found
+
+    def clock_group(self, net):
+        """Follow a clock net back through buffers, inverters and clock gates to a group's mode multiplexer."""
+        path = []
+        group = None
+        while group is None and net not in path:
+            if net in self.groups:
+                group = self.groups[net]
+                break
+            path.append(net)
+            if net in self.sources:
+                net = self.sources[net]
+                continue
+            if net not in self.drivers:
+                break
+            name, _ = self.drivers[net]
+            cell, pins = self.instances[name]
+            match = GROUP_MUX.match(name)
+            if match:
+                group = int(match.group(1))
+            elif (BUFFER_CELL.match(cell) or INVERTER_CELL.match(cell)) and "A" in pins:
+                net = pins["A"]
+            elif CLOCK_GATE_CELL.match(cell) and "CLK" in pins:
+                net = pins["CLK"]
+            else:
+                break
+        for step in path:
+            self.groups[step] = group
+        return group
 
 
 def read_modules(path):
@@ -122,7 +164,7 @@ def trace(module, chain, segments):
     """Return flops, latches, inversion and the elements of one chain, or a fault."""
     net = f"scan_in[{chain}]"
     parity = 0
-    record = {"flops": 0, "top_flops": 0, "latches": 0, "block": None, "segment": None, "names": []}
+    record = {"flops": 0, "top_flops": 0, "latches": 0, "block": None, "segment": None, "names": [], "groups": []}
     for _ in range(1000000):
         found = module.next_element(net, parity)
         if len(found) != 1:
@@ -138,6 +180,7 @@ def trace(module, chain, segments):
             record["flops"] += 1
             record["top_flops"] += 1
             record["names"].append(name)
+            record["groups"].append(module.clock_group(module.instances[name][1].get("CLK")))
             net = onward
         elif kind == "latch":
             record["latches"] += 1
@@ -148,8 +191,9 @@ def trace(module, chain, segments):
             if bit not in segments.get(cell, {}):
                 return None, f"chain {chain} enters segment {bit} of {name} ({cell}), which was not traced"
             length, inverts = segments[cell][bit]
-            record["head"] = record["flops"]
-            record["segment_flops"] = length
+            clocks = {module.clock_group(pins.get(pin)) for pin in ("core_clk", "ring_clk")}
+            record["block_group"] = clocks.pop() if len(clocks) == 1 else None
+            record["groups"] += [record["block_group"]] * length
             record["flops"] += length
             record["block"] = name
             record["segment"] = bit
@@ -160,15 +204,28 @@ def trace(module, chain, segments):
     return None, f"chain {chain} does not end"
 
 
+def runs(groups):
+    """Shift groups along a chain as group x count, from scan_in."""
+    text = []
+    for group in groups:
+        label = "?" if group is None else str(group)
+        if text and text[-1][0] == label:
+            text[-1][1] += 1
+        else:
+            text.append([label, 1])
+    return " ".join(f"{label}x{count}" for label, count in text)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="netlist of the top")
     parser.add_argument("--top", required=True)
     parser.add_argument("--chains", type=int, required=True)
+    parser.add_argument("--groups", type=int, required=True, help="shift groups, each with its own mode multiplexer")
     parser.add_argument("--block", action="append", default=[], metavar="NETLIST:MODULE:CHAINS",
                         help="hardened block whose segments the top's chains pass")
-    parser.add_argument("--svh", help="write the lengths and parities as a SystemVerilog include")
-    parser.add_argument("--probes", help="write wires on the clock pin of one flop of the top and of each block")
+    parser.add_argument("--svh", help="write the lengths, parities and groups as a SystemVerilog include")
+    parser.add_argument("--probes", help="write wires on the clock pin of one flop of each group")
     parser.add_argument("--report", help="write the table to this file too")
     args = parser.parse_args()
 
@@ -203,17 +260,37 @@ def main():
         sys.exit(f"scan_chains: no module {args.top} in {args.netlist}")
     records = {}
     middles = []
-    say("chain  block        segment  top flops  flops  latches  output")
+    say("chain  block        segment  top flops  flops  latches  output    groups from scan_in")
     for chain in range(args.chains):
         record, fault = trace(module, chain, segments)
         if fault:
             faults.append(fault)
             continue
+        if not record["groups"]:
+            faults.append(f"chain {chain} holds no flop")
+        elif None in record["groups"] or max(record["groups"]) >= args.groups:
+            faults.append(f"chain {chain}: the clocks of some flops reach no group multiplexer ({runs(record['groups'])})")
         records[chain] = record
         middles.append(f"middle {chain} {record['names'][len(record['names']) // 2]}")
         say(f"{chain:5d}  {record['block'] or '-':12s} {record['segment'] if record['block'] else '-':>7}  "
             f"{record['top_flops']:9d}  {record['flops']:5d}  {record['latches']:7d}  "
-            f"{'inverted' if record['inverts'] else 'true'}")
+            f"{'inverted' if record['inverts'] else 'true':8s}  {runs(record['groups'])}")
+
+    # Take one flop of each group for the clock probes, inside a block where the group has one
+    probes = {}
+    for chain, record in sorted(records.items()):
+        group = record.get("block_group")
+        if record["block"] and group is not None and group not in probes:
+            cell = module.instances[record["block"]][0]
+            probes[group] = f"dut.{record['block']}.\\{first_flops[cell]} .CLK"
+    for chain, record in sorted(records.items()):
+        for name in record["names"]:
+            group = module.clock_group(module.instances[name][1].get("CLK"))
+            if group is not None and group not in probes:
+                probes[group] = f"dut.\\{name} .CLK"
+    for group in range(args.groups):
+        if group not in probes:
+            faults.append(f"no traced flop is clocked by group {group}")
 
     for fault in faults:
         say(f"scan_chains: FAIL {fault}")
@@ -233,19 +310,16 @@ def main():
             out.write(f"localparam int SCAN_CHAINS = {args.chains};\n")
             out.write("localparam int SCAN_LENGTH [SCAN_CHAINS] = '{"
                       + ", ".join(str(records[chain]["flops"]) for chain in range(args.chains)) + "};\n")
-            out.write("localparam int SCAN_HEAD [SCAN_CHAINS] = '{"
-                      + ", ".join(str(records[chain].get("head", 0)) for chain in range(args.chains)) + "};\n")
-            out.write("localparam int SCAN_SEGMENT [SCAN_CHAINS] = '{"
-                      + ", ".join(str(records[chain].get("segment_flops", 0)) for chain in range(args.chains)) + "};\n")
             out.write("localparam bit SCAN_INVERTS [SCAN_CHAINS] = '{"
                       + ", ".join(str(records[chain]["inverts"]) for chain in range(args.chains)) + "};\n")
+            out.write("localparam string SCAN_GROUPS [SCAN_CHAINS] = '{\n"
+                      + ",\n".join('  "' + "".join(str(group) for group in records[chain]["groups"]) + '"'
+                                   for chain in range(args.chains)) + "};\n")
     if args.probes:
         with open(args.probes, "w") as out:
             out.write(f"// Clock pins of one scan flop in each shift group of {args.netlist}\n")
-            out.write(f"wire probe_top = dut.\\{records[0]['names'][0]} .CLK;\n")
-            blocks = sorted({(record["block"], module.instances[record["block"]][0]) for record in records.values() if record["block"]})
-            for block, cell in blocks:
-                out.write(f"wire probe_{block} = dut.{block}.\\{first_flops[cell]} .CLK;\n")
+            for group in range(args.groups):
+                out.write(f"wire probe_group_{group} = {probes[group]};\n")
     print("scan_chains: PASS")
 
 

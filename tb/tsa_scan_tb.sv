@@ -76,17 +76,7 @@ module tsa_scan_tb;
     dut.\u_test_clocks.g_mode_mux[0].u_core_mux.u_mux .Y
   };
 
-  wire [GROUPS-1:0] flop_clock = {probe_u_part_se, probe_u_part_ne, probe_top, probe_u_part_sw, probe_u_part_nw};
-
-  // Group of the block that each chain passes: sw G1, nw G0, ne G3, se G4
-  function automatic int block_group(int chain);
-    case (chain / 10)
-      0: return 1;
-      1: return 0;
-      2: return 3;
-      default: return 4;
-    endcase
-  endfunction
+  wire [GROUPS-1:0] flop_clock = {probe_group_4, probe_group_3, probe_group_2, probe_group_1, probe_group_0};
 
   // Count the rising edges of every group clock in each scan_clk period
   real period_start = 0.0;
@@ -260,8 +250,7 @@ module tsa_scan_tb;
              SCAN_CHAINS);
   endtask
 
-  // Captured bit m left the flop at position L - m, counted from scan_in; positions up to the
-  // block's segment are top flops, then the segment, then the top's return flop
+  // Captured bit m left the flop at position L - m, counted from scan_in, whose group the tracer gives
   task automatic check_capture();
     int unknown;
     int changed [GROUPS];
@@ -280,7 +269,7 @@ module tsa_scan_tb;
       for (int index = 0; index < length; index++) begin
         bit loaded;
         position = length - index;
-        group = (position > SCAN_HEAD[chain] && position <= SCAN_HEAD[chain] + SCAN_SEGMENT[chain]) ? block_group(chain) : 2;
+        group = SCAN_GROUPS[chain][position - 1] - "0";
         loaded = loaded_bit(chain, index);
         bits[group]++;
         total++;
@@ -331,7 +320,8 @@ module tsa_scan_tb;
     full = pulses >= longest + 16;
     $display("[%0t] scan: %0d chains of %0d flops at most, test_mode high, scan_clk period %0.1f ns", $realtime,
              SCAN_CHAINS, longest, PERIOD);
-    if (!full) $display("[%0t] scan: %0d pulses a pattern, too few to check the chains and the capture", $realtime, pulses);
+    $display("[%0t] scan: scan_in changes %0.2f ns after the rising edge of scan_clk", $realtime, scan_in_at);
+    if (!full) fail($sformatf("scan: %0d pulses a pattern, too few to compare the chains and the capture", pulses));
 
     // Settle in shift mode without pulses
     repeat (4) period("idle", 1'b0);

@@ -1,9 +1,13 @@
 # Delays for the netlist simulations
 
-set corners SS
+set_thread_count 4
+
+# Take one corner a session
+# With several corners loaded the written delays are not those of one corner.
+set corners $::env(SDF_CORNER)
 source $::env(FLOW_DIR)/common/libraries.tcl
 
-# Read the hardened partition's view when the tile is timed
+# Read the hardened partition's view of the same corner when the tile is timed
 if {[info exists ::env(SDF_BLOCK_LEF)]} {
   read_lef $::env(SDF_BLOCK_LEF)
   read_liberty $::env(SDF_BLOCK_LIB)
@@ -20,7 +24,9 @@ if {[info exists ::env(SDF_SPEF)] && $::env(SDF_SPEF) ne ""} {
   set parasitics "estimated from the placement"
 }
 
-# Write the netlist and its delays from the same database
-write_verilog $::env(SDF_NETLIST)
+# Write the netlist when asked, and the delays, from the same database
+if {[info exists ::env(SDF_NETLIST)] && $::env(SDF_NETLIST) ne ""} {
+  write_verilog $::env(SDF_NETLIST)
+}
 write_sdf -no_timestamp -divider / $::env(SDF_FILE)
-puts "sdf: $::env(SDF_FILE) at SS, parasitics $parasitics"
+puts "sdf: $::env(SDF_FILE) at $corners, parasitics $parasitics"
