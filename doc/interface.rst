@@ -409,6 +409,7 @@ Conditions of use
   constant (about 2,600 ticks at the default ages).
 * ``scan_en`` changes only in the second half of a ``scan_clk`` period without
   a pulse, and the next period also has no pulse.
-* ``scan_in`` holds its bit for at least 0.5 ns after the rising edge of
-  ``scan_clk`` and has the next bit by 2.5 ns after it. Each pin passes a
-  latch that closes about 0.3 ns after the edge at SS.
+* ``scan_in`` may change from 0 ns after the rising edge of ``scan_clk`` and
+  has the next bit by 2.5 ns after it. ``scan_out`` has its new bit within
+  2.5 ns of the edge and holds it until the next edge. In capture ``scan_en``
+  may change from 0 ns after the edge, within the rule above.
