@@ -146,8 +146,9 @@ finding. M1 was found later by the ordering model.
      - Activity and store macro shares come from sweep cycles only, with
        events that need no deferral so that one is accepted every cycle. The
        frame buffers take their higher drain share.
-     - sign-off ir with the workload window set to the sweep; whether the
-       workload's events all avoid deferral is not yet checked
+     - sign-off ir with the workload window set to the sweep;
+       ``+test=workload`` fails unless an event is accepted in every cycle of
+       the window and none is deferred (``FIGURE sweep_event_rate``)
    * - R16
      - An event just ahead of a marker but newer than its ``Tref`` was erased
        by that sweep's retire.

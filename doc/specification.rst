@@ -483,9 +483,10 @@ testbench prints ``FIGURE frame_cycles N``, counted from the cycle in which a
 marker is accepted to the cycle in which ``frm_last`` is sent with
 ``frm_ready`` held high, and ``FIGURE lanes N``. It offers each marker only
 after the previous frame's last beat. For the power window it also prints
-``FIGURE sweep_start_ns`` and ``FIGURE sweep_end_ns``, 4 cycles after a
-marker is accepted and ``4096 / L`` cycles after that, for a frame in which
-every event is accepted in the cycle it is offered.
+``FIGURE sweep_start_ns`` and ``FIGURE sweep_end_ns``, 4 cycles after the
+marker of its second loaded frame is accepted and ``4096 / L`` cycles after
+that, and ``FIGURE sweep_event_rate``, the events accepted per cycle between
+the two (see Power).
 
 Test
 ----
@@ -715,9 +716,17 @@ Static drop scales with load, so the 3% allowed at 1.25 times the workload is
 partition gets 0.4% and the top 2.0%. At the SS supply of 0.63 V these are
 2.5 mV and 12.6 mV.
 
-The ir check runs the workload at SS over the sweep cycles only, from
-``FIGURE sweep_start_ns`` to ``FIGURE sweep_end_ns`` of the workload run, with
-events that need no deferral, so that one is accepted every cycle. Each macro
+The ir check runs the workload at SS over the sweep cycles only. The power
+table of each level's sign-off configuration gives ``sweep_start_ns`` and
+``sweep_end_ns`` as its ``from_ns`` and ``to_ns``, so the window comes from
+the FIGURE lines of the workload run itself. The workload offers an event in
+every cycle, and none of them needs deferral. Most are not newer than
+``Tref`` and at most 40,000 ticks older, so none is retired in the next three
+sweeps. About 3% are newer, and these go only to words that the sweep read at
+least 32 cycles earlier. The run fails unless an event is accepted in every
+cycle of the window and the reference model defers none of them. It prints
+the rate as ``FIGURE sweep_event_rate``, which is 1.000 at 8 lanes (511 events
+in the 511 cycles from 2,805 ns to 3,270 ns). Each macro
 counts 3.0 mW (1R1W) or 4.0 mW (frame buffer) in the cycles in which it is
 enabled and 0.1 mW in the rest. The sweep interleaves words across the macros,
 so every macro of a kind has the same share, and one ``power.macro_mw``
@@ -804,6 +813,81 @@ Budgets and checks
      - testbench assertion
    * - ordering rules
      - ``make model`` and ``+test=ordering``
+
+Mutants
+-------
+
+Sign-off draws mutants over the RTL of each level and runs every testbench
+run on each. The whole sign-off runs R008 (partition) and R009 (tile) left the
+six survivors below. Two of them led to new checks in the testbench. The other
+four change nothing that the ports can show, for the reasons given. Each new
+check was seen to catch its mutant in a copy of the RTL changed by hand, and
+every run passes on copies with each of the other four.
+
+.. list-table:: Survivors of R008 and R009
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - partition 5 (all)
+     - read slot 1's compare for macro 3 stuck at 1 (``tsa_store``)
+     - Equivalent. Macro 3 is read at every launch of the sweep, at the row of
+       the pair being launched. The read that a pair in macro 3 needs still
+       happens in its own cycle with the same row, and the read data register
+       takes a macro's output only in the cycle after that macro's own read,
+       so the extra reads reach no register.
+   * - partition 13 (all)
+     - the update toggle enters its core-domain synchronizer inverted
+       (``tsa_part_regs``)
+     - Equivalent. Every toggle still gives exactly one load of the core
+       settings. The mutant adds one load within three ``core_clk`` cycles of
+       the ring reset's end in the core domain, when the ring words still hold
+       the defaults that the core copies were reset to. No ring write can take
+       effect that early, because a packet's last byte reaches its node at
+       least 3 ``ring_clk`` cycles after the node leaves reset.
+   * - partition 20 (all)
+     - deferral entry 14 drops its wait on entry 8 (``tsa_deferral``)
+     - Equivalent in every stored value. A release takes the lowest-numbered
+       eligible entry, and entry 8, older and for the same word, waits only on
+       entries that entry 14 also waits on, so it leaves first. In the cycle
+       after entry 8 is cancelled, whose column clears a cycle late, entry 14
+       may leave a cycle early. It then holds another lane of the word,
+       because a cancel removes every entry of its pixel, and the interface
+       leaves the cycle of a release free.
+   * - partition 102 (control)
+     - BIST stops issuing at its first read step (``tsa_bist_regfile``)
+     - Caught. The run ends after the w0 element and one read, in about 130
+       cycles, and reports no failure. ``+test=bist`` and ``+test=prime`` now
+       fail when a partition reads done sooner than 640 ``core_clk`` cycles
+       after its request. March C- reads each of the 128 words five times
+       through one read port, so no run can be shorter.
+   * - tile 14 (all)
+     - bit 2 of the output FIFO's write pointer in ``u_part_se`` stuck at 1
+       (``tsa_px_out``)
+     - Equivalent in the tile. The top takes every transfer of a south
+       partition as it arrives, and its credit is back in use five cycles
+       after the send, so at most five of the eight credits are out and a
+       south partition never writes its output FIFO. A probe in a copy of the
+       RTL saw no write in any run.
+   * - tile 92 (control)
+     - read slot 1's compare for macro 5 of ``u_part_se`` inverted
+       (``tsa_store``)
+     - Caught. Macro 5 is read at the launch before its own, with the same
+       row, so an event written at the edge just before the read is lost.
+       ``+test=ordering`` now has a frame with one event for every macro of
+       every partition, classified 1, 2 and 3 cycles before its word's read,
+       which the read takes from the write register, the write edge and the
+       array. The third kind shows the loss.
+
+With these checks, the lock, design, bench, coverage and mutants checks of
+sign-off pass at both levels. The partition catches 90% of the mutants drawn
+over all modules (27 of 30, with partition 5, 13 and 20 left) and 100% of
+those in control logic (20 of 20, from 95%). The tile catches 96.7% (29 of 30,
+with tile 14 left) and 100% (20 of 20, from 95%), or 96.7% and 90% by the
+eleven runs of the testbench alone, without the BIST fault-injection run.
+Coverage stays at 100% of lines and branches at both levels.
 
 Protocol models
 ---------------

@@ -137,6 +137,7 @@ package tsa_ref_model;
     // Statistics
     longint events_seen;
     longint events_ambiguous;
+    longint events_deferred;
     longint slots_checked;
     longint slots_loose;
     longint wild_sets;
@@ -150,6 +151,7 @@ package tsa_ref_model;
       frames_made = 0;
       events_seen = 0;
       events_ambiguous = 0;
+      events_deferred = 0;
       slots_checked = 0;
       slots_loose = 0;
       wild_sets = 0;
@@ -409,6 +411,7 @@ package tsa_ref_model;
 
       // deferred entries and events that cannot belong to this frame
       if (priming[p] || newer) begin
+        events_deferred++;
         set_one(PENDING, s, ts);
         deferred[p].push_back(w);
         return;
@@ -523,6 +526,10 @@ package tsa_ref_model;
       if (count[STORED][s] < 0) return " (store now any)";
       for (int i = 0; i < count[STORED][s]; i++) text = {text, $sformatf(" %0d", value[STORED][s][i])};
       return {text, ")"};
+    endfunction
+
+    function longint deferred_count();
+      return events_deferred;
     endfunction
 
     function bit frames_pending();

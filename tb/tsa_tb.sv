@@ -156,15 +156,27 @@ module tsa_tb;
   int held_words = -1;
   longint frame_marks [$];
 
+  // Power window of the workload, with the events accepted and the cycles of evt_ready low inside it
+  real power_from = -1.0;
+  real power_to = -1.0;
+  longint power_cycles = 0;
+  longint power_events = 0;
+  longint power_ready_low = 0;
+  longint power_deferred = 0;
+
   // Event driver queue: bit 32 marks a word, otherwise the entry is an idle cycle
   bit [32:0] evt_queue [$];
   bit presented = 0;
   bit feed_on = 0;
   bit [15:0] feed_tref = 0;
   int feed_newer = 3;
+  bit feed_workload = 0;
+  bit feed_sweep_known = 0;
 
   always @(posedge core_clk) begin : core_monitor
     bit accepted;
+    bit in_window;
+    longint deferred_before;
     cycle++;
     accepted = evt_valid === 1'b1 && evt_ready === 1'b1;
 
@@ -196,6 +208,14 @@ module tsa_tb;
     if (!core_reset_active) begin
       model.clock(cycle, frm_ready, evt_ready === 1'b1, accepted);
       if (evt_ready === 1'b0) ready_low_seen = 1;
+    end
+
+    // count the power window's cycles
+    in_window = power_from >= 0.0 && $realtime >= power_from && $realtime <= power_to;
+    if (in_window) begin
+      power_cycles++;
+      if (accepted && evt_data[31:30] == 2'd0) power_events++;
+      if (evt_ready !== 1'b1) power_ready_low++;
     end
 
     // frame beats
@@ -243,7 +263,9 @@ module tsa_tb;
         last_marker_cycle = cycle;
         marker_count++;
       end
+      deferred_before = model.deferred_count();
       model.word_in(cycle, evt_data);
+      if (in_window && model.deferred_count() != deferred_before) power_deferred++;
     end
     if (presented && evt_queue.size() > 0) begin
       if (!evt_queue[0][32] || accepted) void'(evt_queue.pop_front());
@@ -251,7 +273,7 @@ module tsa_tb;
   end
 
   always @(negedge core_clk) begin : event_driver
-    if (feed_on && evt_queue.size() < 2) evt_queue.push_back({1'b1, random_event(feed_tref, feed_newer)});
+    if (feed_on && evt_queue.size() < 2) evt_queue.push_back({1'b1, feed_workload ? workload_event() : random_event(feed_tref, feed_newer)});
     presented = evt_queue.size() > 0;
     evt_valid = presented && evt_queue[0][32];
     evt_data = presented ? evt_queue[0][31:0] : 32'h0;
@@ -584,6 +606,25 @@ module tsa_tb;
     return event_word(x, y, lane % 2, ts);
   endfunction
 
+  // Workload events, none of which may be deferred. A newer one goes only to a word that the running sweep read
+  // at least 32 cycles ago, counted from the marker's acceptance. Older ones stay under 40,000 ticks, so that no
+  // lane reaches the retire age within the next three markers.
+  function automatic bit [31:0] workload_event();
+    longint read_words;
+    int r;
+    int age;
+    if (feed_sweep_known && urand(100) < feed_newer) begin
+      read_words = ((cycle - last_marker_cycle - 4 - 32) * lanes) / 4;
+      if (read_words > 1024) read_words = 1024;
+      if (read_words > 0) return partition_event(urand(4), urand(int'(read_words)), urand(4), feed_tref + 16'(1 + urand(4096)));
+    end
+    r = urand(100);
+    if (r < 70) age = urand(6000);
+    else if (r < 90) age = urand(20000);
+    else age = urand(40000);
+    return event_word(urand(128), urand(64), urand(2), feed_tref - 16'(age));
+  endfunction
+
   task automatic send(bit [31:0] word);
     evt_queue.push_back({1'b1, word});
   endtask
@@ -748,13 +789,26 @@ module tsa_tb;
 
   // BIST through the ring, then wait for done with no failing macro
   real bist_requested;
+  longint bist_request_sent;
 
   task automatic bist_run(int node, bit wait_done = 1);
+    int id;
     model.hold(1);
-    ring_write(node, REG_BIST_CTRL, 16'h0001, 1);
+    id = ring_post(node, 1, REG_BIST_CTRL, 16'h0001, 1, 16'h0001, 16'hffff, urand(2));
+    ring_wait(id);
     bist_requested = $realtime;
+    bist_request_sent = ring_sent[id];
     if (wait_done) bist_finish(node, 1, 1);
   endtask
+
+  // March C- reads each of the 128 words of a register file five times through its one read port, so a
+  // partition's run lasts at least 640 core_clk cycles. The request acts no earlier than its header enters the
+  // ring, and a status read samples its node at most RING_LATENCY + 3 ring cycles after its own header.
+  localparam int BIST_MIN_CYCLES = 5 * 128;
+
+  function automatic bit bist_too_short(int id);
+    return (ring_sent[id] + RING_LATENCY + 3 - bist_request_sent) * 10.0 < BIST_MIN_CYCLES * core_period_ns;
+  endfunction
 
   // A timed run must end 2000 cycles after its request crosses into the core domain, give or take two polls
   task automatic bist_finish(int node, bit lose = 1, bit timed = 0);
@@ -763,6 +817,7 @@ module tsa_tb;
     bit running_seen;
     int first;
     int last;
+    longint span;
     first = (node == NODE_ALL) ? 0 : node;
     last = (node == NODE_ALL) ? 3 : node;
     for (int n = first; n <= last; n++) begin
@@ -770,8 +825,14 @@ module tsa_tb;
       running_seen = 0;
       status = 16'h0;
       while (!status[15]) begin
-        ring_read(n, REG_BIST_STATUS, status);
+        int id;
+        id = ring_post(n, 0, REG_BIST_STATUS, 16'h0, 0, 16'h0, 16'h0, urand(2));
+        ring_wait(id);
+        status = ring_result[id];
+        span = ring_sent[id] + RING_LATENCY + 3 - bist_request_sent;
         if (status[14]) running_seen = 1;
+        if (timed && n < 4 && status[15] && bist_too_short(id))
+          fail($sformatf("BIST of node %0d done within %0d ring cycles of its request, shorter than March C-", n, span));
         if (timed && !status[15] && $realtime - bist_requested > 2008 * core_period_ns + 30.0 + 2 * 170.0) begin
           fail($sformatf("BIST of node %0d still not done %0.1f ns after its request", n, $realtime - bist_requested));
           timed = 0;
@@ -785,7 +846,8 @@ module tsa_tb;
       if (status[14]) fail($sformatf("BIST of node %0d done and running, status %h", n, status));
       if (n == NODE_TOP ? status[1:0] != 0 : status[7:0] != 0)
         fail($sformatf("BIST of node %0d reports failing macros, status %h", n, status));
-      $display("[%0t] BIST node %0d done after %0d polls (running seen %0d)", $realtime, n, polls, running_seen);
+      $display("[%0t] BIST node %0d done after %0d polls (running seen %0d, %0d ring cycles from the request)", $realtime, n, polls,
+               running_seen, timed ? span : -1);
       if (n < 4 && lose) model.store_lost(n);
     end
     model.hold(0);
@@ -806,18 +868,23 @@ module tsa_tb;
     frame(tref);
     worst = 0;
     feed_newer = 3;
+    feed_workload = 1;
     busy_from = $realtime;
     for (int f = 0; f < 3; f++) begin
       feed_tref = tref;
+      feed_sweep_known = 0;
       feed_on = 1;
       tref = tref + 16'd3000;
       marker(tref);
       drain_words_marker();
+      feed_tref = tref;
+      feed_sweep_known = 1;
       if (f == 1) begin
         sweep_from = $realtime + 4 * core_period_ns;
         sweep_to = sweep_from + (4096 / lanes) * core_period_ns;
+        power_from = real'(longint'(sweep_from));
+        power_to = real'(longint'(sweep_to));
       end
-      feed_tref = tref;
       wait_frames();
       took = last_frame_end - last_marker_cycle;
       $display("[%0t] workload frame %0d took %0d cycles", $realtime, f, took);
@@ -825,8 +892,16 @@ module tsa_tb;
     end
     busy_to = $realtime;
     feed_on = 0;
+    feed_workload = 0;
     drain_words();
     frame(tref + 16'd3000);
+
+    // one event accepted and none deferred in every cycle of the power window
+    $display("[%0t] power window: %0d events in %0d cycles, evt_ready low in %0d, %0d events deferred",
+             $realtime, power_events, power_cycles, power_ready_low, power_deferred);
+    if (power_cycles < 4096 / lanes - 1 || power_events != power_cycles || power_deferred != 0)
+      fail($sformatf("power window of %0d cycles has %0d events, %0d deferred", power_cycles, power_events, power_deferred));
+
     $display("FIGURE frame_cycles %0d", worst);
     $display("FIGURE lanes %0d", lanes);
 
@@ -837,6 +912,7 @@ module tsa_tb;
     // sweep cycles of the second frame, which set the macros' power shares
     $display("FIGURE sweep_start_ns %0d", longint'(sweep_from));
     $display("FIGURE sweep_end_ns %0d", longint'(sweep_to));
+    $display("FIGURE sweep_event_rate %0.3f", (power_cycles > 0) ? real'(power_events) / real'(power_cycles) : 0.0);
   endtask
 
   // Wait for the last marker in the queue to be accepted
@@ -913,6 +989,10 @@ module tsa_tb;
     plan_send(t[1]);
     wait_frames();
     $display("[%0t] events around the sweep checked", $realtime);
+
+    // every macro of every partition, just ahead of its read
+    store_read_edges(t[1] + 16'd4000);
+    $display("[%0t] writes just ahead of each macro's read checked", $realtime);
 
     // second event of a pixel whose first was deferred, and old events for words with deferred entries
     plan_clear(span);
@@ -998,6 +1078,33 @@ module tsa_tb;
     frame(t[7] + 16'd30000 + 16'd12288);
     frame(t[7] + 16'd30000 + 16'd24576);
     $display("[%0t] oldest event behind the sweep checked", $realtime);
+  endtask
+
+  // One event for every macro of every partition classified 1, 2 and 3 cycles before its word's read. These are
+  // the writes that the read takes from the write register, from the write edge and from the array, and each
+  // must appear in the frame.
+  task automatic store_read_edges(bit [15:0] tref);
+    int w;
+    int slot;
+    plan_clear(4096 / lanes + 64);
+    w = 8;
+    for (int k = 1; k <= 3; k++) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int m = 0; m < 8; m++) begin
+          w = w + (m - w % 8 + 8) % 8;
+          slot = offset_for(w, k);
+          while (plan[slot][32]) begin
+            w = w + 8;
+            slot = offset_for(w, k);
+          end
+          if (w > 1023) fail($sformatf("no word left for macro %0d of partition %0d", m, p));
+          plan_put(slot, partition_event(p, w, urand(4), tref - 16'(1 + urand(3000))));
+          w++;
+        end
+      end
+    end
+    plan_send(tref);
+    wait_frames();
   endtask
 
   // Fill the 16 entries of a partition's deferral buffer with newer events for 16 words, one entry each in
