@@ -175,6 +175,22 @@ if {!$test} {
 # In shift every register loads its SI pin, so the partitions' data pins carry nothing that is
 # loaded, though their timing views check them without condition. Leave out their hold checks
 # across the stagger; the netlist scan simulation with the layout's delays shifts all 40 chains.
+# A flat netlist has the partitions' registers themselves, whose scan flops check D only under
+# !SE, so the exception applies to their timing views alone.
 if {$mode eq "shift"} {
-    set_false_path -hold -to [get_pins {u_part_*/ev_valid u_part_*/ev_data[*] u_part_*/px_credit u_part_*/ring_din[*] u_part_*/core_rst_n u_part_*/ring_rst_n}]
+    set views {}
+    foreach cell [get_cells -quiet u_part_*] {
+        if {[llength [get_cells -quiet [get_full_name $cell]/*]] == 0} {
+            lappend views [get_full_name $cell]
+        }
+    }
+    if {[llength $views] > 0} {
+        set data_pins {}
+        foreach view $views {
+            foreach pin {ev_valid ev_data[*] px_credit ring_din[*] core_rst_n ring_rst_n} {
+                lappend data_pins $view/$pin
+            }
+        }
+        set_false_path -hold -to [get_pins $data_pins]
+    }
 }
