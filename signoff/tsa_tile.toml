@@ -126,11 +126,3 @@ reason = "the BIST request enters core_clk through a two-flop synchronizer"
 scheme = "synchroniser"
 from = ["u_regs.status_core_q*", "u_regs.request_seen_q*", "u_router.drop_gray_q*"]
 reason = "BIST status, the request acknowledge and the Gray drop count enter ring_clk through two-flop synchronizers"
-
-# Scan data into the partitions' chain segments, seen through the partitions' timing views
-[[crossing]]
-scheme = "other"
-from = ["scan_lockup_*", "u_assembly.u_output.frm_data_q*"]
-to = ["u_part_*.scan_in*"]
-modes = ["func", "bist"]
-reason = "these paths end at a partition's scan_in, which reaches only SI pins; the partition's view times them against the segment's first register, a ring_clk one in some segments, but no register loads them while scan_en is 0, and in shift every group runs on scan_clk"
