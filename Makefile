@@ -7,6 +7,7 @@ export THREADS ?= 4
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/handoff.mk
 include tools/layout.mk
 include tools/sim.mk
 

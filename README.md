@@ -76,9 +76,11 @@ partition's flow with its integrity checks, equivalence of the placed
 partition, sign-off's early checks on both placed levels and the floorplan and
 scan checks. Other targets: `make model` (the ordering models, outside CI),
 `make bench`, `make synth-partition synth-tile`, `make layout` (both levels
-to GDS and the partition's views), `make checks` (the project's own target
-checks), `make netlist-sims`, and `make signoff`, which rebuilds everything
-and runs the sign-off command on both levels with the project's checks.
+to GDS and the partition's views), `make handoff` (the hand-off views of both
+levels in `build/handoff/`, described in the integration notes), `make checks`
+(the project's own target checks), `make netlist-sims`, and `make signoff`,
+which rebuilds everything and runs the sign-off command on both levels with the
+project's checks.
 
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD, KLayout with its Python module, Python 3, GNU make, the ASAP7
