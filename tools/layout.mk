@@ -10,7 +10,7 @@ define run_layout
 	@echo "layout: $(1) into $(2)"
 	@$(LAYOUT_ENV) $(4) $(LAYPNR) -exit $(1) > $(2)/$(3).log 2>&1 \
 	  || { tail -30 $(2)/$(3).log; echo "layout: $(1) failed, see $(2)/$(3).log"; exit 1; }
-	@grep -h '^floorplan:\|^scan \|^pdn:\|^tns\|^wns\|^cts:\|^route:\|^finish:\|^views:\|^grt:\|^final:' $(2)/$(3).log || true
+	@grep -h '^floorplan:\|^scan \|^pdn:\|^tns\|^wns\|^cts:\|^route:\|^finish:\|^views:\|^grt:\|^final:\|^handoff:' $(2)/$(3).log || true
 endef
 
 .PHONY: floorplan-partition place-partition floorplan-tile place-tile
@@ -96,6 +96,40 @@ $(PD_TILE_DIR)/7_route.odb: $(PD_TILE_DIR)/5_cts.odb flow/tile/route.tcl flow/co
 $(PD_TILE_DIR)/8_final.odb $(PD_TILE_DIR)/final.def $(PD_TILE_DIR)/final.v &: $(PD_TILE_DIR)/7_route.odb flow/tile/finish.tcl flow/tile/modes.tcl
 	$(call run_layout,flow/tile/finish.tcl,$(PD_TILE_DIR),finish)
 
+
+# Hand-off views of both levels, written into the hand-off folder (flow/handoff.mk)
+# Write each of the tile's timing views in a session of its own, with the partitions' view of the same
+# corner; the SS session also writes the abstract
+$(HANDOFF_DIR)/tsa_tile_%.lib: $(PD_TILE_DIR)/8_final.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
+  $(PD_PARTITION_DIR)/tsa_partition_%.lib $(TILE_SDC) flow/tile/views.tcl
+	$(call run_layout,flow/tile/views.tcl,$(HANDOFF_WORK),views_tsa_tile_$*,VIEW_CORNER=$* \
+	  VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK)))
+
+$(HANDOFF_DIR)/tsa_tile.lef: $(HANDOFF_DIR)/tsa_tile_SS.lib
+
+# Write both netlists and each corner's parasitics of a level in one session
+handoff_netlists = $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_power.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)_%.spef)
+HANDOFF_ENV := HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+
+$(call handoff_netlists,tsa_partition) &: $(PD_PARTITION_DIR)/8_final.odb flow/common/handoff.tcl
+	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_partition,$(HANDOFF_ENV) \
+	  HANDOFF_LEVEL=tsa_partition HANDOFF_DB=$(abspath $<))
+
+$(call handoff_netlists,tsa_tile) &: $(PD_TILE_DIR)/8_final.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
+  $(PD_PARTITION_DIR)/tsa_partition_SS.lib flow/common/handoff.tcl
+	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_tile,$(HANDOFF_ENV) \
+	  HANDOFF_LEVEL=tsa_tile HANDOFF_DB=$(abspath $<))
+
+# Write each mode's constraints in a session of its own, from the slow parasitics
+$(HANDOFF_DIR)/tsa_partition_%.sdc: $(PD_PARTITION_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_partition_SS.spef $(PARTITION_SDC) \
+  flow/common/handoff_sdc.tcl
+	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_partition_$*,$(HANDOFF_ENV) \
+	  HANDOFF_LEVEL=tsa_partition HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(PARTITION_SDC)))
+
+$(HANDOFF_DIR)/tsa_tile_%.sdc: $(PD_TILE_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_tile_SS.spef $(PD_PARTITION_DIR)/tsa_partition.lef \
+  $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(TILE_SDC) flow/common/handoff_sdc.tcl
+	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_tile_$*,$(HANDOFF_ENV) \
+	  HANDOFF_LEVEL=tsa_tile HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(TILE_SDC)))
 
 # Integrity of the placed partition: constraints that match nothing, unconstrained endpoints,
 # macros that are loose or overlap, and supply pins off the grid. The bad constraints must fail it.
