@@ -4,6 +4,20 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 export THREADS ?= 4
 
+# Content stamps of the sources
+# A stage depends on the stamps of its scripts and inputs, which change only
+# with a file's content, so a fresh checkout or an edit that leaves a file as
+# it was rebuilds nothing. Built files keep their dates.
+STAMP_DIR := build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+.PHONY: FORCE
+FORCE:
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk

@@ -29,14 +29,14 @@ LAYOUT_COMMON := flow/common/libraries.tcl flow/common/scan_swap.tcl \
 # Pictures of the placed levels
 PICTURE_ENV := QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(PD_PARTITION_DIR)/images/placed.png: $(PD_PARTITION_DIR)/4_placed.def flow/common/picture.tcl
+$(PD_PARTITION_DIR)/images/placed.png: $(PD_PARTITION_DIR)/4_placed.def $(call stamp,flow/common/picture.tcl)
 	@mkdir -p $(dir $@)
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_DEF=$(abspath $<) PICTURE_RESOLUTION=0.1 PICTURE_PNG=$(abspath $@) \
 	  openroad -no_init -exit flow/common/picture.tcl > $(PD_PARTITION_DIR)/picture.log 2>&1
 	@test -s $@
 
-$(PD_TILE_DIR)/images/placed.png: $(PD_TILE_DIR)/4_placed.def $(PD_PARTITION_DIR)/tsa_partition.lef flow/common/picture.tcl
+$(PD_TILE_DIR)/images/placed.png: $(PD_TILE_DIR)/4_placed.def $(PD_PARTITION_DIR)/tsa_partition.lef $(call stamp,flow/common/picture.tcl)
 	@mkdir -p $(dir $@)
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_LEFS=$(abspath $(PD_PARTITION_DIR))/tsa_partition.lef PICTURE_DEF=$(abspath $<) \
@@ -52,14 +52,14 @@ GDS_MERGE := python3 flow/common/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap
   $(addprefix --gds $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
     asap7sc7p5t_28_SL_220121a.gds)
 
-$(PD_PARTITION_DIR)/final.gds: $(PD_PARTITION_DIR)/final.def flow/common/merge_gds.py
+$(PD_PARTITION_DIR)/final.gds: $(PD_PARTITION_DIR)/final.def $(call stamp,flow/common/merge_gds.py)
 	@echo "gds: $@"
 	@$(GDS_MERGE) --def $< --top tsa_partition --out $@ > $(PD_PARTITION_DIR)/gds.log 2>&1 \
 	  || { tail -5 $(PD_PARTITION_DIR)/gds.log; exit 1; }
 	@grep '^merge_gds:' $(PD_PARTITION_DIR)/gds.log
 
 $(PD_TILE_DIR)/final.gds: $(PD_TILE_DIR)/final.def $(PD_PARTITION_DIR)/final.gds $(PD_PARTITION_DIR)/tsa_partition.lef \
-  flow/common/merge_gds.py
+  $(call stamp,flow/common/merge_gds.py)
 	@echo "gds: $@"
 	@$(GDS_MERGE) --lef $(PD_PARTITION_DIR)/tsa_partition.lef --gds $(PD_PARTITION_DIR)/final.gds --block tsa_partition \
 	  --def $< --top tsa_tile --out $@ > $(PD_TILE_DIR)/gds.log 2>&1 \
@@ -76,7 +76,7 @@ CHECK_LEFS := $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef \
 check-floorplan: check-floorplan-bad check-floorplan-partition check-floorplan-tile
 
 # The check must fail on a floorplan that breaks its targets
-check-floorplan-bad: scripts/check_floorplan.py tests/cases/floorplan_bad.def
+check-floorplan-bad: $(call stamp,scripts/check_floorplan.py) $(call stamp,tests/cases/floorplan_bad.def)
 	@mkdir -p $(PD_DIR)
 	@echo "check-floorplan: tests/cases/floorplan_bad.def must fail"
 	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad.def $(CHECK_LEFS) \

@@ -73,7 +73,7 @@ $(HANDOFF_DIR)/%.toml: signoff/%.toml
 ARCS_ENV := PLATFORM_DIR=$(PLATFORM_DIR) ARCS_CORNER=$(ARCS_CORNER)
 
 $(HANDOFF_WORK)/flat_arcs_tsa_partition_$(ARCS_CORNER).txt: $(HANDOFF_DIR)/tsa_partition.v \
-  $(HANDOFF_DIR)/tsa_partition_$(ARCS_CORNER).spef $(PARTITION_SDC) scripts/flat_arcs.tcl
+  $(HANDOFF_DIR)/tsa_partition_$(ARCS_CORNER).spef $(call stamp,$(PARTITION_SDC)) $(call stamp,scripts/flat_arcs.tcl)
 	@mkdir -p $(@D)
 	@echo "handoff: flat arcs of tsa_partition at $(ARCS_CORNER), log in $(@:.txt=.log)"
 	@$(ARCS_ENV) ARCS_TOP=tsa_partition ARCS_NETLISTS=$< ARCS_SPEF=$(word 2,$^) ARCS_SDC=$(PARTITION_SDC) ARCS_OUT=$@ \
@@ -82,7 +82,7 @@ $(HANDOFF_WORK)/flat_arcs_tsa_partition_$(ARCS_CORNER).txt: $(HANDOFF_DIR)/tsa_p
 	@grep '^flat arcs' $(@:.txt=.log)
 
 $(HANDOFF_WORK)/flat_arcs_tsa_tile_$(ARCS_CORNER).txt: $(HANDOFF_DIR)/tsa_partition.v $(HANDOFF_DIR)/tsa_tile.v \
-  $(HANDOFF_DIR)/tsa_tile_$(ARCS_CORNER).spef $(HANDOFF_DIR)/tsa_partition_$(ARCS_CORNER).spef $(TILE_SDC) scripts/flat_arcs.tcl
+  $(HANDOFF_DIR)/tsa_tile_$(ARCS_CORNER).spef $(HANDOFF_DIR)/tsa_partition_$(ARCS_CORNER).spef $(call stamp,$(TILE_SDC)) $(call stamp,scripts/flat_arcs.tcl)
 	@mkdir -p $(@D)
 	@echo "handoff: flat arcs of tsa_tile at $(ARCS_CORNER), log in $(@:.txt=.log)"
 	@$(ARCS_ENV) ARCS_TOP=tsa_tile ARCS_NETLISTS="$(word 1,$^) $(word 2,$^)" ARCS_SPEF="$(word 3,$^) $(word 4,$^)" \
@@ -93,7 +93,7 @@ $(HANDOFF_WORK)/flat_arcs_tsa_tile_$(ARCS_CORNER).txt: $(HANDOFF_DIR)/tsa_partit
 # Compare each level's view with its flat arcs, arc by arc
 # The table goes into the hand-off whatever it shows; handoff-arcs then gives the verdict.
 $(HANDOFF_DIR)/arcs_%_$(ARCS_CORNER).rpt: $(HANDOFF_DIR)/%_$(ARCS_CORNER).lib $(HANDOFF_WORK)/flat_arcs_%_$(ARCS_CORNER).txt \
-  scripts/compare_arcs.py
+  $(call stamp,scripts/compare_arcs.py)
 	@echo "handoff: arcs of $*_$(ARCS_CORNER).lib against flat timing, log in $(HANDOFF_WORK)/arcs_$*_$(ARCS_CORNER).log"
 	@rm -f $@
 	@python3 scripts/compare_arcs.py --model $< --flat $(word 2,$^) --label "$* $(ARCS_CORNER)" --load $(ARCS_LOAD) \
@@ -110,7 +110,7 @@ handoff-arcs: $(HANDOFF_DIR)/MANIFEST
 	done; exit $$status
 
 # The comparison must refuse a partition view that lacks arcs and has a shifted setup time
-handoff-arcs-bad: $(HANDOFF_WORK)/flat_arcs_tsa_partition_$(ARCS_CORNER).txt scripts/compare_arcs.py tests/cases/model_arcs_bad.lib
+handoff-arcs-bad: $(HANDOFF_WORK)/flat_arcs_tsa_partition_$(ARCS_CORNER).txt $(call stamp,scripts/compare_arcs.py) $(call stamp,tests/cases/model_arcs_bad.lib)
 	@echo "handoff: tests/cases/model_arcs_bad.lib must fail the comparison"
 	@if python3 scripts/compare_arcs.py --model tests/cases/model_arcs_bad.lib --flat $< --label "bad tsa_partition $(ARCS_CORNER)" \
 	  --load $(ARCS_LOAD) --tolerance $(ARCS_TOLERANCE) > $(HANDOFF_WORK)/arcs_bad.log; then \
