@@ -39,61 +39,61 @@ floorplan-tile: $(PD_TILE_DIR)/2_pdn.odb
 place-tile: $(PD_TILE_DIR)/4_placed.odb $(PD_TILE_DIR)/images/placed.png
 
 # Partition
-$(PD_PARTITION_DIR)/1_floorplan.odb: $(PARTITION_NETLIST) flow/partition/floorplan.tcl $(LAYOUT_COMMON)
+$(PD_PARTITION_DIR)/1_floorplan.odb: $(PARTITION_NETLIST) $(call stamp,flow/partition/floorplan.tcl) $(call stamp,$(LAYOUT_COMMON))
 	$(call run_layout,flow/partition/floorplan.tcl,$(PD_PARTITION_DIR),floorplan)
 
-$(PD_PARTITION_DIR)/2_pdn.odb: $(PD_PARTITION_DIR)/1_floorplan.odb flow/partition/pdn.tcl
+$(PD_PARTITION_DIR)/2_pdn.odb: $(PD_PARTITION_DIR)/1_floorplan.odb $(call stamp,flow/partition/pdn.tcl)
 	$(call run_layout,flow/partition/pdn.tcl,$(PD_PARTITION_DIR),pdn)
 
-$(PD_PARTITION_DIR)/4_placed.odb $(PD_PARTITION_DIR)/4_placed.def $(PD_PARTITION_DIR)/4_placed.v &: $(PD_PARTITION_DIR)/2_pdn.odb $(PARTITION_SDC) flow/partition/place.tcl flow/partition/scan_stitch.tcl
+$(PD_PARTITION_DIR)/4_placed.odb $(PD_PARTITION_DIR)/4_placed.def $(PD_PARTITION_DIR)/4_placed.v &: $(PD_PARTITION_DIR)/2_pdn.odb $(call stamp,$(PARTITION_SDC)) $(call stamp,flow/partition/place.tcl) $(call stamp,flow/partition/scan_stitch.tcl)
 	$(call run_layout,flow/partition/place.tcl,$(PD_PARTITION_DIR),place)
 
 
-$(PD_PARTITION_DIR)/tsa_partition_placed.lef: $(PD_PARTITION_DIR)/4_placed.odb flow/partition/abstract.tcl
+$(PD_PARTITION_DIR)/tsa_partition_placed.lef: $(PD_PARTITION_DIR)/4_placed.odb $(call stamp,flow/partition/abstract.tcl)
 	$(call run_layout,flow/partition/abstract.tcl,$(PD_PARTITION_DIR),abstract)
 
 $(PD_PARTITION_DIR)/tsa_partition_placed_SS.lib: $(PD_PARTITION_DIR)/tsa_partition_placed.lef
 
-$(PD_PARTITION_DIR)/5_cts.odb: $(PD_PARTITION_DIR)/4_placed.odb $(PARTITION_SDC) flow/partition/cts.tcl \
-  flow/common/macro_clocks.tcl flow/common/modes.tcl flow/common/stage_report.tcl
+$(PD_PARTITION_DIR)/5_cts.odb: $(PD_PARTITION_DIR)/4_placed.odb $(call stamp,$(PARTITION_SDC)) $(call stamp,flow/partition/cts.tcl) \
+  $(call stamp,flow/common/macro_clocks.tcl) $(call stamp,flow/common/modes.tcl) $(call stamp,flow/common/stage_report.tcl)
 	$(call run_layout,flow/partition/cts.tcl,$(PD_PARTITION_DIR),cts)
 
-$(PD_PARTITION_DIR)/7_route.odb: $(PD_PARTITION_DIR)/5_cts.odb flow/partition/route.tcl flow/common/route_gate.tcl \
-  flow/common/memory_pin_blockages.tcl flow/common/modes.tcl flow/common/stage_report.tcl
+$(PD_PARTITION_DIR)/7_route.odb: $(PD_PARTITION_DIR)/5_cts.odb $(call stamp,flow/partition/route.tcl) $(call stamp,flow/common/route_gate.tcl) \
+  $(call stamp,flow/common/memory_pin_blockages.tcl) $(call stamp,flow/common/modes.tcl) $(call stamp,flow/common/stage_report.tcl)
 	$(call run_layout,flow/partition/route.tcl,$(PD_PARTITION_DIR),route)
 
-$(PD_PARTITION_DIR)/8_final.odb $(PD_PARTITION_DIR)/final.def $(PD_PARTITION_DIR)/final.v &: $(PD_PARTITION_DIR)/7_route.odb flow/partition/finish.tcl
+$(PD_PARTITION_DIR)/8_final.odb $(PD_PARTITION_DIR)/final.def $(PD_PARTITION_DIR)/final.v &: $(PD_PARTITION_DIR)/7_route.odb $(call stamp,flow/partition/finish.tcl)
 	$(call run_layout,flow/partition/finish.tcl,$(PD_PARTITION_DIR),finish)
 
 
 # Write each corner's timing view in a session of its own; the SS session also writes the abstract
-$(PD_PARTITION_DIR)/tsa_partition_%.lib: $(PD_PARTITION_DIR)/8_final.odb $(PARTITION_SDC) flow/partition/views.tcl
+$(PD_PARTITION_DIR)/tsa_partition_%.lib: $(PD_PARTITION_DIR)/8_final.odb $(call stamp,$(PARTITION_SDC)) $(call stamp,flow/partition/views.tcl)
 	$(call run_layout,flow/partition/views.tcl,$(PD_PARTITION_DIR),views_$*,VIEW_CORNER=$*)
 
 $(PD_PARTITION_DIR)/tsa_partition.lef: $(PD_PARTITION_DIR)/tsa_partition_SS.lib
 
 # Tile
-$(PD_TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(PD_PARTITION_DIR)/tsa_partition.lef flow/tile/floorplan.tcl $(LAYOUT_COMMON)
+$(PD_TILE_DIR)/1_floorplan.odb: $(TILE_NETLIST) $(PD_PARTITION_DIR)/tsa_partition.lef $(call stamp,flow/tile/floorplan.tcl) $(call stamp,$(LAYOUT_COMMON))
 	$(call run_layout,flow/tile/floorplan.tcl,$(PD_TILE_DIR),floorplan)
 
-$(PD_TILE_DIR)/2_pdn.odb: $(PD_TILE_DIR)/1_floorplan.odb flow/tile/pdn.tcl
+$(PD_TILE_DIR)/2_pdn.odb: $(PD_TILE_DIR)/1_floorplan.odb $(call stamp,flow/tile/pdn.tcl)
 	$(call run_layout,flow/tile/pdn.tcl,$(PD_TILE_DIR),pdn)
 
-$(PD_TILE_DIR)/4_placed.odb $(PD_TILE_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.v &: $(PD_TILE_DIR)/2_pdn.odb $(TILE_SDC) flow/tile/place.tcl flow/tile/scan_stitch.tcl \
+$(PD_TILE_DIR)/4_placed.odb $(PD_TILE_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.v &: $(PD_TILE_DIR)/2_pdn.odb $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/place.tcl) $(call stamp,flow/tile/scan_stitch.tcl) \
   $(PD_PARTITION_DIR)/tsa_partition_SS.lib
 	$(call run_layout,flow/tile/place.tcl,$(PD_TILE_DIR),place)
 
 
-$(PD_TILE_DIR)/5_cts.odb: $(PD_TILE_DIR)/4_placed.odb $(TILE_SDC) flow/tile/cts.tcl flow/common/partition_latency.tcl \
-  flow/common/macro_clocks.tcl flow/common/modes.tcl flow/tile/modes.tcl flow/common/stage_report.tcl \
+$(PD_TILE_DIR)/5_cts.odb: $(PD_TILE_DIR)/4_placed.odb $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/cts.tcl) $(call stamp,flow/common/partition_latency.tcl) \
+  $(call stamp,flow/common/macro_clocks.tcl) $(call stamp,flow/common/modes.tcl) $(call stamp,flow/tile/modes.tcl) $(call stamp,flow/common/stage_report.tcl) \
   $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(PD_PARTITION_DIR)/tsa_partition_FF.lib
 	$(call run_layout,flow/tile/cts.tcl,$(PD_TILE_DIR),cts)
 
-$(PD_TILE_DIR)/7_route.odb: $(PD_TILE_DIR)/5_cts.odb flow/tile/route.tcl flow/common/route_gate.tcl \
-  flow/common/memory_pin_blockages.tcl flow/common/modes.tcl flow/tile/modes.tcl flow/common/stage_report.tcl
+$(PD_TILE_DIR)/7_route.odb: $(PD_TILE_DIR)/5_cts.odb $(call stamp,flow/tile/route.tcl) $(call stamp,flow/common/route_gate.tcl) \
+  $(call stamp,flow/common/memory_pin_blockages.tcl) $(call stamp,flow/common/modes.tcl) $(call stamp,flow/tile/modes.tcl) $(call stamp,flow/common/stage_report.tcl)
 	$(call run_layout,flow/tile/route.tcl,$(PD_TILE_DIR),route)
 
-$(PD_TILE_DIR)/8_final.odb $(PD_TILE_DIR)/final.def $(PD_TILE_DIR)/final.v &: $(PD_TILE_DIR)/7_route.odb flow/tile/finish.tcl flow/tile/modes.tcl
+$(PD_TILE_DIR)/8_final.odb $(PD_TILE_DIR)/final.def $(PD_TILE_DIR)/final.v &: $(PD_TILE_DIR)/7_route.odb $(call stamp,flow/tile/finish.tcl) $(call stamp,flow/tile/modes.tcl)
 	$(call run_layout,flow/tile/finish.tcl,$(PD_TILE_DIR),finish)
 
 
@@ -101,7 +101,7 @@ $(PD_TILE_DIR)/8_final.odb $(PD_TILE_DIR)/final.def $(PD_TILE_DIR)/final.v &: $(
 # Write each of the tile's timing views in a session of its own, with the partitions' view of the same
 # corner; the SS session also writes the abstract
 $(HANDOFF_DIR)/tsa_tile_%.lib: $(PD_TILE_DIR)/8_final.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
-  $(PD_PARTITION_DIR)/tsa_partition_%.lib $(TILE_SDC) flow/tile/views.tcl
+  $(PD_PARTITION_DIR)/tsa_partition_%.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/views.tcl)
 	$(call run_layout,flow/tile/views.tcl,$(HANDOFF_WORK),views_tsa_tile_$*,VIEW_CORNER=$* \
 	  VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK)))
 
@@ -111,23 +111,23 @@ $(HANDOFF_DIR)/tsa_tile.lef: $(HANDOFF_DIR)/tsa_tile_SS.lib
 handoff_netlists = $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_power.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)_%.spef)
 HANDOFF_ENV := HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
 
-$(call handoff_netlists,tsa_partition) &: $(PD_PARTITION_DIR)/8_final.odb flow/common/handoff.tcl
+$(call handoff_netlists,tsa_partition) &: $(PD_PARTITION_DIR)/8_final.odb $(call stamp,flow/common/handoff.tcl)
 	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_partition,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_partition HANDOFF_DB=$(abspath $<))
 
 $(call handoff_netlists,tsa_tile) &: $(PD_TILE_DIR)/8_final.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
-  $(PD_PARTITION_DIR)/tsa_partition_SS.lib flow/common/handoff.tcl
+  $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,flow/common/handoff.tcl)
 	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_tile,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_tile HANDOFF_DB=$(abspath $<))
 
 # Write each mode's constraints in a session of its own, from the slow parasitics
-$(HANDOFF_DIR)/tsa_partition_%.sdc: $(PD_PARTITION_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_partition_SS.spef $(PARTITION_SDC) \
-  flow/common/handoff_sdc.tcl
+$(HANDOFF_DIR)/tsa_partition_%.sdc: $(PD_PARTITION_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_partition_SS.spef $(call stamp,$(PARTITION_SDC)) \
+  $(call stamp,flow/common/handoff_sdc.tcl)
 	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_partition_$*,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_partition HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(PARTITION_SDC)))
 
 $(HANDOFF_DIR)/tsa_tile_%.sdc: $(PD_TILE_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_tile_SS.spef $(PD_PARTITION_DIR)/tsa_partition.lef \
-  $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(TILE_SDC) flow/common/handoff_sdc.tcl
+  $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/common/handoff_sdc.tcl)
 	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_tile_$*,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_tile HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(TILE_SDC)))
 
@@ -135,7 +135,7 @@ $(HANDOFF_DIR)/tsa_tile_%.sdc: $(PD_TILE_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_til
 # macros that are loose or overlap, and supply pins off the grid. The bad constraints must fail it.
 .PHONY: integrity-partition integrity-bad
 
-integrity-partition: $(PD_PARTITION_DIR)/4_placed.odb flow/common/integrity.tcl
+integrity-partition: $(PD_PARTITION_DIR)/4_placed.odb $(call stamp,flow/common/integrity.tcl)
 	@echo "integrity: tsa_partition placed database"
 	@$(LAYOUT_ENV) INTEGRITY_DB=$(abspath $<) INTEGRITY_SDC=$(abspath $(PARTITION_SDC)) \
 	  INTEGRITY_REPORT=$(abspath $(PD_PARTITION_DIR))/reports/integrity.rpt \
@@ -143,7 +143,7 @@ integrity-partition: $(PD_PARTITION_DIR)/4_placed.odb flow/common/integrity.tcl
 	  || { tail -30 $(PD_PARTITION_DIR)/integrity.log; exit 1; }
 	@tail -1 $(PD_PARTITION_DIR)/integrity.log
 
-integrity-bad: $(PD_PARTITION_DIR)/4_placed.odb flow/common/integrity.tcl tests/cases/integrity_bad.sdc
+integrity-bad: $(PD_PARTITION_DIR)/4_placed.odb $(call stamp,flow/common/integrity.tcl) $(call stamp,tests/cases/integrity_bad.sdc)
 	@echo "integrity: tests/cases/integrity_bad.sdc must fail"
 	@mkdir -p $(PD_PARTITION_DIR)/reports
 	@if $(LAYOUT_ENV) INTEGRITY_DB=$(abspath $<) INTEGRITY_SDC=$(abspath tests/cases/integrity_bad.sdc) \

@@ -30,14 +30,14 @@ TILE_NETLIST := $(SYNTH_DIR)/tsa_tile/tsa_tile.v
 synth-partition: $(PARTITION_NETLIST)
 synth-tile: $(TILE_NETLIST)
 
-$(PARTITION_NETLIST): tools/synth.tcl constraints/tsa_partition.sdc $(PARTITION_RTL)
+$(PARTITION_NETLIST): $(call stamp,tools/synth.tcl) $(call stamp,constraints/tsa_partition.sdc) $(call stamp,$(PARTITION_RTL))
 	@echo "synth: tsa_partition, log in $(@D)/synth.log"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@$(GATESYN) tools/synth.tcl partition $(@D) $(TOOL_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E "^(Note: \[FLOW-040\]|cells|worst slack)" $(@D)/synth.log
 	@cat $(@D)/summary.txt
 
-$(TILE_NETLIST): tools/synth.tcl constraints/tsa_tile.sdc $(TILE_RTL) $(PARTITION_LIB)
+$(TILE_NETLIST): $(call stamp,tools/synth.tcl) $(call stamp,constraints/tsa_tile.sdc) $(call stamp,$(TILE_RTL)) $(PARTITION_LIB)
 	@echo "synth: tsa_tile, log in $(@D)/synth.log"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@$(GATESYN) tools/synth.tcl tile $(@D) $(TOOL_THREADS) $(PARTITION_LIB) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
@@ -80,7 +80,7 @@ PLACED_EQUIV := $(EQUIV_DIR)/tsa_partition_placed
 
 .PHONY: equiv-placed
 
-equiv-placed: $(PLACED_NETLIST) $(PARTITION_NETLIST) scripts/drop_ports.py
+equiv-placed: $(PLACED_NETLIST) $(PARTITION_NETLIST) $(call stamp,scripts/drop_ports.py)
 	@echo "equiv: placed tsa_partition, log in $(PLACED_EQUIV)/equiv.log"
 	@rm -rf $(PLACED_EQUIV) && mkdir -p $(PLACED_EQUIV)/in
 	@cp -r $(SYNTH_DIR)/tsa_partition/stages $(PLACED_EQUIV)/in/
