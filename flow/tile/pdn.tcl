@@ -16,17 +16,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the tile grid from the rails up to the bump layer
 # M1 to M6 repeat the partition's grid in the strips and channels. M7 runs
-# over everything and picks up the partitions' M6 pins. M8 and M9 carry power
-# only, so their straps are wide: 1.6 um (M8 allows 2 um at most), each net
-# every 8 um, which puts two straps of each net under every 16 um bump pad.
+# over everything and picks up the partitions' M6 pins, each net every 2.7 um,
+# because the four partitions draw most of the tile's current through it. M8
+# and M9 carry power only, so their straps are as wide as M8 allows (2 um),
+# each net every 6 um with the 1 um spacing that wide straps need, which puts
+# two or three straps of each net under every 16 um bump pad.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -57,9 +59,12 @@ check_power_grid -net VSS
 # Write the bump feed points for sign-off
 # The bumps form a 50 um checkerboard from (25, 25), VDD where the column and
 # row numbers add up to an even number. Each bump of 16 um feeds the M9
-# straps of its net that lie under its pad, at the pad's centre row.
+# straps of its net that lie wholly under its pad, along the pad's length,
+# every 1.6 um.
 set bump_pitch 50.0
 set pad_half 8.0
+set strap_half 1.0
+set feed_rows {-6.4 -4.8 -3.2 -1.6 0.0 1.6 3.2 4.8 6.4}
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -85,8 +90,10 @@ for {set column 0} {25.0 + $column * $bump_pitch < $die_width} {incr column} {
     lappend bumps [list $net_name $x $y]
     set fed 0
     foreach strap $strap_x($net_name) {
-      if {abs($strap - $x) <= $pad_half} {
-        lappend points($net_name) [format {["M9", %.3f, %.3f]} $strap $y]
+      if {abs($strap - $x) <= $pad_half - $strap_half} {
+        foreach row $feed_rows {
+          lappend points($net_name) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $row}]]
+        }
         incr fed
       }
     }
