@@ -91,8 +91,8 @@ for {set column 0} {25.0 + $column * $bump_pitch < $die_width} {incr column} {
     set fed 0
     foreach strap $strap_x($net_name) {
       if {abs($strap - $x) <= $pad_half - $strap_half} {
-        foreach row $feed_rows {
-          lappend points($net_name) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $row}]]
+        foreach feed_row $feed_rows {
+          lappend points($net_name) [format {["M9", %.3f, %.3f]} $strap [expr {$y + $feed_row}]]
         }
         incr fed
       }
