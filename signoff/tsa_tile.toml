@@ -57,25 +57,162 @@ from_ns = "sweep_start_ns"
 to_ns = "sweep_end_ns"
 macro_mw.fakeram_256x128 = 2.05
 
-# Feed points on the M9 straps under each bump pad of the 50 um checkerboard
+# Feed points on the M9 straps under each bump pad of the 50 um checkerboard, every 1.6 um along the
+# pad, as flow/tile/pdn.tcl writes them to power_sources.toml
 sources.VDD = [
-  ["M9", 23.080, 25.000], ["M9", 31.080, 25.000], ["M9", 23.080, 125.000], ["M9", 31.080, 125.000],
-  ["M9", 71.080, 75.000], ["M9", 79.080, 75.000], ["M9", 71.080, 175.000], ["M9", 79.080, 175.000],
-  ["M9", 119.080, 25.000], ["M9", 127.080, 25.000], ["M9", 119.080, 125.000], ["M9", 127.080, 125.000],
-  ["M9", 167.080, 75.000], ["M9", 175.080, 75.000], ["M9", 167.080, 175.000], ["M9", 175.080, 175.000],
-  ["M9", 223.080, 25.000], ["M9", 231.080, 25.000], ["M9", 223.080, 125.000], ["M9", 231.080, 125.000],
-  ["M9", 271.080, 75.000], ["M9", 279.080, 75.000], ["M9", 271.080, 175.000], ["M9", 279.080, 175.000],
-  ["M9", 319.080, 25.000], ["M9", 327.080, 25.000], ["M9", 319.080, 125.000], ["M9", 327.080, 125.000]
+  ["M9", 18.080, 18.600], ["M9", 18.080, 20.200], ["M9", 18.080, 21.800], ["M9", 18.080, 23.400],
+  ["M9", 18.080, 25.000], ["M9", 18.080, 26.600], ["M9", 18.080, 28.200], ["M9", 18.080, 29.800],
+  ["M9", 18.080, 31.400], ["M9", 24.080, 18.600], ["M9", 24.080, 20.200], ["M9", 24.080, 21.800],
+  ["M9", 24.080, 23.400], ["M9", 24.080, 25.000], ["M9", 24.080, 26.600], ["M9", 24.080, 28.200],
+  ["M9", 24.080, 29.800], ["M9", 24.080, 31.400], ["M9", 30.080, 18.600], ["M9", 30.080, 20.200],
+  ["M9", 30.080, 21.800], ["M9", 30.080, 23.400], ["M9", 30.080, 25.000], ["M9", 30.080, 26.600],
+  ["M9", 30.080, 28.200], ["M9", 30.080, 29.800], ["M9", 30.080, 31.400], ["M9", 18.080, 118.600],
+  ["M9", 18.080, 120.200], ["M9", 18.080, 121.800], ["M9", 18.080, 123.400], ["M9", 18.080, 125.000],
+  ["M9", 18.080, 126.600], ["M9", 18.080, 128.200], ["M9", 18.080, 129.800], ["M9", 18.080, 131.400],
+  ["M9", 24.080, 118.600], ["M9", 24.080, 120.200], ["M9", 24.080, 121.800], ["M9", 24.080, 123.400],
+  ["M9", 24.080, 125.000], ["M9", 24.080, 126.600], ["M9", 24.080, 128.200], ["M9", 24.080, 129.800],
+  ["M9", 24.080, 131.400], ["M9", 30.080, 118.600], ["M9", 30.080, 120.200], ["M9", 30.080, 121.800],
+  ["M9", 30.080, 123.400], ["M9", 30.080, 125.000], ["M9", 30.080, 126.600], ["M9", 30.080, 128.200],
+  ["M9", 30.080, 129.800], ["M9", 30.080, 131.400], ["M9", 72.080, 68.600], ["M9", 72.080, 70.200],
+  ["M9", 72.080, 71.800], ["M9", 72.080, 73.400], ["M9", 72.080, 75.000], ["M9", 72.080, 76.600],
+  ["M9", 72.080, 78.200], ["M9", 72.080, 79.800], ["M9", 72.080, 81.400], ["M9", 78.080, 68.600],
+  ["M9", 78.080, 70.200], ["M9", 78.080, 71.800], ["M9", 78.080, 73.400], ["M9", 78.080, 75.000],
+  ["M9", 78.080, 76.600], ["M9", 78.080, 78.200], ["M9", 78.080, 79.800], ["M9", 78.080, 81.400],
+  ["M9", 72.080, 168.600], ["M9", 72.080, 170.200], ["M9", 72.080, 171.800], ["M9", 72.080, 173.400],
+  ["M9", 72.080, 175.000], ["M9", 72.080, 176.600], ["M9", 72.080, 178.200], ["M9", 72.080, 179.800],
+  ["M9", 72.080, 181.400], ["M9", 78.080, 168.600], ["M9", 78.080, 170.200], ["M9", 78.080, 171.800],
+  ["M9", 78.080, 173.400], ["M9", 78.080, 175.000], ["M9", 78.080, 176.600], ["M9", 78.080, 178.200],
+  ["M9", 78.080, 179.800], ["M9", 78.080, 181.400], ["M9", 120.080, 18.600], ["M9", 120.080, 20.200],
+  ["M9", 120.080, 21.800], ["M9", 120.080, 23.400], ["M9", 120.080, 25.000], ["M9", 120.080, 26.600],
+  ["M9", 120.080, 28.200], ["M9", 120.080, 29.800], ["M9", 120.080, 31.400], ["M9", 126.080, 18.600],
+  ["M9", 126.080, 20.200], ["M9", 126.080, 21.800], ["M9", 126.080, 23.400], ["M9", 126.080, 25.000],
+  ["M9", 126.080, 26.600], ["M9", 126.080, 28.200], ["M9", 126.080, 29.800], ["M9", 126.080, 31.400],
+  ["M9", 120.080, 118.600], ["M9", 120.080, 120.200], ["M9", 120.080, 121.800], ["M9", 120.080, 123.400],
+  ["M9", 120.080, 125.000], ["M9", 120.080, 126.600], ["M9", 120.080, 128.200], ["M9", 120.080, 129.800],
+  ["M9", 120.080, 131.400], ["M9", 126.080, 118.600], ["M9", 126.080, 120.200], ["M9", 126.080, 121.800],
+  ["M9", 126.080, 123.400], ["M9", 126.080, 125.000], ["M9", 126.080, 126.600], ["M9", 126.080, 128.200],
+  ["M9", 126.080, 129.800], ["M9", 126.080, 131.400], ["M9", 168.080, 68.600], ["M9", 168.080, 70.200],
+  ["M9", 168.080, 71.800], ["M9", 168.080, 73.400], ["M9", 168.080, 75.000], ["M9", 168.080, 76.600],
+  ["M9", 168.080, 78.200], ["M9", 168.080, 79.800], ["M9", 168.080, 81.400], ["M9", 174.080, 68.600],
+  ["M9", 174.080, 70.200], ["M9", 174.080, 71.800], ["M9", 174.080, 73.400], ["M9", 174.080, 75.000],
+  ["M9", 174.080, 76.600], ["M9", 174.080, 78.200], ["M9", 174.080, 79.800], ["M9", 174.080, 81.400],
+  ["M9", 180.080, 68.600], ["M9", 180.080, 70.200], ["M9", 180.080, 71.800], ["M9", 180.080, 73.400],
+  ["M9", 180.080, 75.000], ["M9", 180.080, 76.600], ["M9", 180.080, 78.200], ["M9", 180.080, 79.800],
+  ["M9", 180.080, 81.400], ["M9", 168.080, 168.600], ["M9", 168.080, 170.200], ["M9", 168.080, 171.800],
+  ["M9", 168.080, 173.400], ["M9", 168.080, 175.000], ["M9", 168.080, 176.600], ["M9", 168.080, 178.200],
+  ["M9", 168.080, 179.800], ["M9", 168.080, 181.400], ["M9", 174.080, 168.600], ["M9", 174.080, 170.200],
+  ["M9", 174.080, 171.800], ["M9", 174.080, 173.400], ["M9", 174.080, 175.000], ["M9", 174.080, 176.600],
+  ["M9", 174.080, 178.200], ["M9", 174.080, 179.800], ["M9", 174.080, 181.400], ["M9", 180.080, 168.600],
+  ["M9", 180.080, 170.200], ["M9", 180.080, 171.800], ["M9", 180.080, 173.400], ["M9", 180.080, 175.000],
+  ["M9", 180.080, 176.600], ["M9", 180.080, 178.200], ["M9", 180.080, 179.800], ["M9", 180.080, 181.400],
+  ["M9", 222.080, 18.600], ["M9", 222.080, 20.200], ["M9", 222.080, 21.800], ["M9", 222.080, 23.400],
+  ["M9", 222.080, 25.000], ["M9", 222.080, 26.600], ["M9", 222.080, 28.200], ["M9", 222.080, 29.800],
+  ["M9", 222.080, 31.400], ["M9", 228.080, 18.600], ["M9", 228.080, 20.200], ["M9", 228.080, 21.800],
+  ["M9", 228.080, 23.400], ["M9", 228.080, 25.000], ["M9", 228.080, 26.600], ["M9", 228.080, 28.200],
+  ["M9", 228.080, 29.800], ["M9", 228.080, 31.400], ["M9", 222.080, 118.600], ["M9", 222.080, 120.200],
+  ["M9", 222.080, 121.800], ["M9", 222.080, 123.400], ["M9", 222.080, 125.000], ["M9", 222.080, 126.600],
+  ["M9", 222.080, 128.200], ["M9", 222.080, 129.800], ["M9", 222.080, 131.400], ["M9", 228.080, 118.600],
+  ["M9", 228.080, 120.200], ["M9", 228.080, 121.800], ["M9", 228.080, 123.400], ["M9", 228.080, 125.000],
+  ["M9", 228.080, 126.600], ["M9", 228.080, 128.200], ["M9", 228.080, 129.800], ["M9", 228.080, 131.400],
+  ["M9", 270.080, 68.600], ["M9", 270.080, 70.200], ["M9", 270.080, 71.800], ["M9", 270.080, 73.400],
+  ["M9", 270.080, 75.000], ["M9", 270.080, 76.600], ["M9", 270.080, 78.200], ["M9", 270.080, 79.800],
+  ["M9", 270.080, 81.400], ["M9", 276.080, 68.600], ["M9", 276.080, 70.200], ["M9", 276.080, 71.800],
+  ["M9", 276.080, 73.400], ["M9", 276.080, 75.000], ["M9", 276.080, 76.600], ["M9", 276.080, 78.200],
+  ["M9", 276.080, 79.800], ["M9", 276.080, 81.400], ["M9", 270.080, 168.600], ["M9", 270.080, 170.200],
+  ["M9", 270.080, 171.800], ["M9", 270.080, 173.400], ["M9", 270.080, 175.000], ["M9", 270.080, 176.600],
+  ["M9", 270.080, 178.200], ["M9", 270.080, 179.800], ["M9", 270.080, 181.400], ["M9", 276.080, 168.600],
+  ["M9", 276.080, 170.200], ["M9", 276.080, 171.800], ["M9", 276.080, 173.400], ["M9", 276.080, 175.000],
+  ["M9", 276.080, 176.600], ["M9", 276.080, 178.200], ["M9", 276.080, 179.800], ["M9", 276.080, 181.400],
+  ["M9", 318.080, 18.600], ["M9", 318.080, 20.200], ["M9", 318.080, 21.800], ["M9", 318.080, 23.400],
+  ["M9", 318.080, 25.000], ["M9", 318.080, 26.600], ["M9", 318.080, 28.200], ["M9", 318.080, 29.800],
+  ["M9", 318.080, 31.400], ["M9", 324.080, 18.600], ["M9", 324.080, 20.200], ["M9", 324.080, 21.800],
+  ["M9", 324.080, 23.400], ["M9", 324.080, 25.000], ["M9", 324.080, 26.600], ["M9", 324.080, 28.200],
+  ["M9", 324.080, 29.800], ["M9", 324.080, 31.400], ["M9", 330.080, 18.600], ["M9", 330.080, 20.200],
+  ["M9", 330.080, 21.800], ["M9", 330.080, 23.400], ["M9", 330.080, 25.000], ["M9", 330.080, 26.600],
+  ["M9", 330.080, 28.200], ["M9", 330.080, 29.800], ["M9", 330.080, 31.400], ["M9", 318.080, 118.600],
+  ["M9", 318.080, 120.200], ["M9", 318.080, 121.800], ["M9", 318.080, 123.400], ["M9", 318.080, 125.000],
+  ["M9", 318.080, 126.600], ["M9", 318.080, 128.200], ["M9", 318.080, 129.800], ["M9", 318.080, 131.400],
+  ["M9", 324.080, 118.600], ["M9", 324.080, 120.200], ["M9", 324.080, 121.800], ["M9", 324.080, 123.400],
+  ["M9", 324.080, 125.000], ["M9", 324.080, 126.600], ["M9", 324.080, 128.200], ["M9", 324.080, 129.800],
+  ["M9", 324.080, 131.400], ["M9", 330.080, 118.600], ["M9", 330.080, 120.200], ["M9", 330.080, 121.800],
+  ["M9", 330.080, 123.400], ["M9", 330.080, 125.000], ["M9", 330.080, 126.600], ["M9", 330.080, 128.200],
+  ["M9", 330.080, 129.800], ["M9", 330.080, 131.400]
 ]
 sources.VSS = [
-  ["M9", 19.080, 75.000], ["M9", 27.080, 75.000], ["M9", 19.080, 175.000], ["M9", 27.080, 175.000],
-  ["M9", 67.080, 25.000], ["M9", 75.080, 25.000], ["M9", 67.080, 125.000], ["M9", 75.080, 125.000],
-  ["M9", 123.080, 75.000], ["M9", 131.080, 75.000], ["M9", 123.080, 175.000], ["M9", 131.080, 175.000],
-  ["M9", 171.080, 25.000], ["M9", 179.080, 25.000], ["M9", 171.080, 125.000], ["M9", 179.080, 125.000],
-  ["M9", 219.080, 75.000], ["M9", 227.080, 75.000], ["M9", 219.080, 175.000], ["M9", 227.080, 175.000],
-  ["M9", 267.080, 25.000], ["M9", 275.080, 25.000], ["M9", 267.080, 125.000], ["M9", 275.080, 125.000],
-  ["M9", 323.080, 75.000], ["M9", 331.080, 75.000], ["M9", 323.080, 175.000], ["M9", 331.080, 175.000]
+  ["M9", 21.080, 68.600], ["M9", 21.080, 70.200], ["M9", 21.080, 71.800], ["M9", 21.080, 73.400],
+  ["M9", 21.080, 75.000], ["M9", 21.080, 76.600], ["M9", 21.080, 78.200], ["M9", 21.080, 79.800],
+  ["M9", 21.080, 81.400], ["M9", 27.080, 68.600], ["M9", 27.080, 70.200], ["M9", 27.080, 71.800],
+  ["M9", 27.080, 73.400], ["M9", 27.080, 75.000], ["M9", 27.080, 76.600], ["M9", 27.080, 78.200],
+  ["M9", 27.080, 79.800], ["M9", 27.080, 81.400], ["M9", 21.080, 168.600], ["M9", 21.080, 170.200],
+  ["M9", 21.080, 171.800], ["M9", 21.080, 173.400], ["M9", 21.080, 175.000], ["M9", 21.080, 176.600],
+  ["M9", 21.080, 178.200], ["M9", 21.080, 179.800], ["M9", 21.080, 181.400], ["M9", 27.080, 168.600],
+  ["M9", 27.080, 170.200], ["M9", 27.080, 171.800], ["M9", 27.080, 173.400], ["M9", 27.080, 175.000],
+  ["M9", 27.080, 176.600], ["M9", 27.080, 178.200], ["M9", 27.080, 179.800], ["M9", 27.080, 181.400],
+  ["M9", 69.080, 18.600], ["M9", 69.080, 20.200], ["M9", 69.080, 21.800], ["M9", 69.080, 23.400],
+  ["M9", 69.080, 25.000], ["M9", 69.080, 26.600], ["M9", 69.080, 28.200], ["M9", 69.080, 29.800],
+  ["M9", 69.080, 31.400], ["M9", 75.080, 18.600], ["M9", 75.080, 20.200], ["M9", 75.080, 21.800],
+  ["M9", 75.080, 23.400], ["M9", 75.080, 25.000], ["M9", 75.080, 26.600], ["M9", 75.080, 28.200],
+  ["M9", 75.080, 29.800], ["M9", 75.080, 31.400], ["M9", 81.080, 18.600], ["M9", 81.080, 20.200],
+  ["M9", 81.080, 21.800], ["M9", 81.080, 23.400], ["M9", 81.080, 25.000], ["M9", 81.080, 26.600],
+  ["M9", 81.080, 28.200], ["M9", 81.080, 29.800], ["M9", 81.080, 31.400], ["M9", 69.080, 118.600],
+  ["M9", 69.080, 120.200], ["M9", 69.080, 121.800], ["M9", 69.080, 123.400], ["M9", 69.080, 125.000],
+  ["M9", 69.080, 126.600], ["M9", 69.080, 128.200], ["M9", 69.080, 129.800], ["M9", 69.080, 131.400],
+  ["M9", 75.080, 118.600], ["M9", 75.080, 120.200], ["M9", 75.080, 121.800], ["M9", 75.080, 123.400],
+  ["M9", 75.080, 125.000], ["M9", 75.080, 126.600], ["M9", 75.080, 128.200], ["M9", 75.080, 129.800],
+  ["M9", 75.080, 131.400], ["M9", 81.080, 118.600], ["M9", 81.080, 120.200], ["M9", 81.080, 121.800],
+  ["M9", 81.080, 123.400], ["M9", 81.080, 125.000], ["M9", 81.080, 126.600], ["M9", 81.080, 128.200],
+  ["M9", 81.080, 129.800], ["M9", 81.080, 131.400], ["M9", 123.080, 68.600], ["M9", 123.080, 70.200],
+  ["M9", 123.080, 71.800], ["M9", 123.080, 73.400], ["M9", 123.080, 75.000], ["M9", 123.080, 76.600],
+  ["M9", 123.080, 78.200], ["M9", 123.080, 79.800], ["M9", 123.080, 81.400], ["M9", 129.080, 68.600],
+  ["M9", 129.080, 70.200], ["M9", 129.080, 71.800], ["M9", 129.080, 73.400], ["M9", 129.080, 75.000],
+  ["M9", 129.080, 76.600], ["M9", 129.080, 78.200], ["M9", 129.080, 79.800], ["M9", 129.080, 81.400],
+  ["M9", 123.080, 168.600], ["M9", 123.080, 170.200], ["M9", 123.080, 171.800], ["M9", 123.080, 173.400],
+  ["M9", 123.080, 175.000], ["M9", 123.080, 176.600], ["M9", 123.080, 178.200], ["M9", 123.080, 179.800],
+  ["M9", 123.080, 181.400], ["M9", 129.080, 168.600], ["M9", 129.080, 170.200], ["M9", 129.080, 171.800],
+  ["M9", 129.080, 173.400], ["M9", 129.080, 175.000], ["M9", 129.080, 176.600], ["M9", 129.080, 178.200],
+  ["M9", 129.080, 179.800], ["M9", 129.080, 181.400], ["M9", 171.080, 18.600], ["M9", 171.080, 20.200],
+  ["M9", 171.080, 21.800], ["M9", 171.080, 23.400], ["M9", 171.080, 25.000], ["M9", 171.080, 26.600],
+  ["M9", 171.080, 28.200], ["M9", 171.080, 29.800], ["M9", 171.080, 31.400], ["M9", 177.080, 18.600],
+  ["M9", 177.080, 20.200], ["M9", 177.080, 21.800], ["M9", 177.080, 23.400], ["M9", 177.080, 25.000],
+  ["M9", 177.080, 26.600], ["M9", 177.080, 28.200], ["M9", 177.080, 29.800], ["M9", 177.080, 31.400],
+  ["M9", 171.080, 118.600], ["M9", 171.080, 120.200], ["M9", 171.080, 121.800], ["M9", 171.080, 123.400],
+  ["M9", 171.080, 125.000], ["M9", 171.080, 126.600], ["M9", 171.080, 128.200], ["M9", 171.080, 129.800],
+  ["M9", 171.080, 131.400], ["M9", 177.080, 118.600], ["M9", 177.080, 120.200], ["M9", 177.080, 121.800],
+  ["M9", 177.080, 123.400], ["M9", 177.080, 125.000], ["M9", 177.080, 126.600], ["M9", 177.080, 128.200],
+  ["M9", 177.080, 129.800], ["M9", 177.080, 131.400], ["M9", 219.080, 68.600], ["M9", 219.080, 70.200],
+  ["M9", 219.080, 71.800], ["M9", 219.080, 73.400], ["M9", 219.080, 75.000], ["M9", 219.080, 76.600],
+  ["M9", 219.080, 78.200], ["M9", 219.080, 79.800], ["M9", 219.080, 81.400], ["M9", 225.080, 68.600],
+  ["M9", 225.080, 70.200], ["M9", 225.080, 71.800], ["M9", 225.080, 73.400], ["M9", 225.080, 75.000],
+  ["M9", 225.080, 76.600], ["M9", 225.080, 78.200], ["M9", 225.080, 79.800], ["M9", 225.080, 81.400],
+  ["M9", 231.080, 68.600], ["M9", 231.080, 70.200], ["M9", 231.080, 71.800], ["M9", 231.080, 73.400],
+  ["M9", 231.080, 75.000], ["M9", 231.080, 76.600], ["M9", 231.080, 78.200], ["M9", 231.080, 79.800],
+  ["M9", 231.080, 81.400], ["M9", 219.080, 168.600], ["M9", 219.080, 170.200], ["M9", 219.080, 171.800],
+  ["M9", 219.080, 173.400], ["M9", 219.080, 175.000], ["M9", 219.080, 176.600], ["M9", 219.080, 178.200],
+  ["M9", 219.080, 179.800], ["M9", 219.080, 181.400], ["M9", 225.080, 168.600], ["M9", 225.080, 170.200],
+  ["M9", 225.080, 171.800], ["M9", 225.080, 173.400], ["M9", 225.080, 175.000], ["M9", 225.080, 176.600],
+  ["M9", 225.080, 178.200], ["M9", 225.080, 179.800], ["M9", 225.080, 181.400], ["M9", 231.080, 168.600],
+  ["M9", 231.080, 170.200], ["M9", 231.080, 171.800], ["M9", 231.080, 173.400], ["M9", 231.080, 175.000],
+  ["M9", 231.080, 176.600], ["M9", 231.080, 178.200], ["M9", 231.080, 179.800], ["M9", 231.080, 181.400],
+  ["M9", 273.080, 18.600], ["M9", 273.080, 20.200], ["M9", 273.080, 21.800], ["M9", 273.080, 23.400],
+  ["M9", 273.080, 25.000], ["M9", 273.080, 26.600], ["M9", 273.080, 28.200], ["M9", 273.080, 29.800],
+  ["M9", 273.080, 31.400], ["M9", 279.080, 18.600], ["M9", 279.080, 20.200], ["M9", 279.080, 21.800],
+  ["M9", 279.080, 23.400], ["M9", 279.080, 25.000], ["M9", 279.080, 26.600], ["M9", 279.080, 28.200],
+  ["M9", 279.080, 29.800], ["M9", 279.080, 31.400], ["M9", 273.080, 118.600], ["M9", 273.080, 120.200],
+  ["M9", 273.080, 121.800], ["M9", 273.080, 123.400], ["M9", 273.080, 125.000], ["M9", 273.080, 126.600],
+  ["M9", 273.080, 128.200], ["M9", 273.080, 129.800], ["M9", 273.080, 131.400], ["M9", 279.080, 118.600],
+  ["M9", 279.080, 120.200], ["M9", 279.080, 121.800], ["M9", 279.080, 123.400], ["M9", 279.080, 125.000],
+  ["M9", 279.080, 126.600], ["M9", 279.080, 128.200], ["M9", 279.080, 129.800], ["M9", 279.080, 131.400],
+  ["M9", 321.080, 68.600], ["M9", 321.080, 70.200], ["M9", 321.080, 71.800], ["M9", 321.080, 73.400],
+  ["M9", 321.080, 75.000], ["M9", 321.080, 76.600], ["M9", 321.080, 78.200], ["M9", 321.080, 79.800],
+  ["M9", 321.080, 81.400], ["M9", 327.080, 68.600], ["M9", 327.080, 70.200], ["M9", 327.080, 71.800],
+  ["M9", 327.080, 73.400], ["M9", 327.080, 75.000], ["M9", 327.080, 76.600], ["M9", 327.080, 78.200],
+  ["M9", 327.080, 79.800], ["M9", 327.080, 81.400], ["M9", 321.080, 168.600], ["M9", 321.080, 170.200],
+  ["M9", 321.080, 171.800], ["M9", 321.080, 173.400], ["M9", 321.080, 175.000], ["M9", 321.080, 176.600],
+  ["M9", 321.080, 178.200], ["M9", 321.080, 179.800], ["M9", 321.080, 181.400], ["M9", 327.080, 168.600],
+  ["M9", 327.080, 170.200], ["M9", 327.080, 171.800], ["M9", 327.080, 173.400], ["M9", 327.080, 175.000],
+  ["M9", 327.080, 176.600], ["M9", 327.080, 178.200], ["M9", 327.080, 179.800], ["M9", 327.080, 181.400]
 ]
+
 
 # Scan pins in functional use: scan_in feeds only the scan_in latches on scan_clk, and scan_out
 # comes from a core_clk register and gets half its period outside
