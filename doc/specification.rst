@@ -704,12 +704,21 @@ Power
 -----
 
 The partition grid has M1 and M2 rails along the rows and M5 and M6 straps,
-with its supply pins on M6. The top adds M7 straps over the partitions, then M8
-(straps at most 2 um wide) and M9, and is fed from bumps on M9. The bumps form
-one 50 um array over the whole tile, with VDD and VSS alternating in a
-checkerboard, so each rail has one bump per 5,000 um^2. Over 330 x 190 um that
-is 7 x 4 sites, 14 for each rail. Sign-off models each bump as source points on
-the M9 straps under its pad.
+with its supply pins on M6. The top adds M7 straps of 0.544 um, each net every
+2.7 um, then M8 and M9 straps of 2 um (the most M8 allows), each net every
+6 um, and is fed from bumps on M9. The bumps form one 50 um array over the
+whole tile, with VDD and VSS alternating in a checkerboard, so each rail has
+one bump per 5,000 um^2. Over 330 x 190 um that is 7 x 4 sites, 14 for each
+rail. Sign-off models each bump as source points on the M9 straps under its
+16 um pad, every 1.6 um along the pad.
+
+The four partitions draw most of the tile's current through the top's grid:
+each partition's own run gives about 67 mW at the workload, against about
+21 mW for the top, so the top's grid carries about 290 mW. With M7 every
+10.8 um, M8 and M9 of 1.6 um every 8 um and one feed point under each strap,
+the top's drop read 8.0%; feeding the pads along their length brought it to
+4.6%, and the denser M7 with the wider M8 and M9 to 1.67% in an IR-only trial
+of the same routed tile.
 
 Static drop scales with load, so the 3% allowed at 1.25 times the workload is
 3 / 1.25 = 2.4% at the workload. The drops of the two levels add, so the
