@@ -438,6 +438,7 @@ module tsa_tb;
 
   always @(negedge scan_clk) begin : scan_ring_driver
     if (scan_ring_on) ring_din = (scan_bytes.size() > 0) ? scan_bytes.pop_front() : 8'h00;
+    if (scan_ring_on) scan_in = {rand32(), 8'(rand32())};
   end
 
   // Change test_mode and scan_en in the second half of a scan_clk period without a pulse, and give no pulse in the next
@@ -456,6 +457,8 @@ module tsa_tb;
   // Shift mode with ring traffic. In shift every register, the ring's included, moves on its group's
   // staggered scan_clk, either along the ring or along a scan chain, so ring_dout must keep changing
   // while scan_clk runs and must hold while it is stopped. A group that gets no clock stops the ring.
+  // scan_in takes random bits, and the first window is longer than any chain, so that in a netlist
+  // the chains bring fresh bits to the ring's output registers whatever their place in a chain.
   task automatic test_mode_ring();
     bit [7:0] held;
     int changes;
@@ -471,14 +474,14 @@ module tsa_tb;
       for (int i = 0; i < 60; i++) scan_bytes.push_back(8'(rand32()));
       changes = 0;
       held = ring_dout;
-      repeat (40 + 20 * k) begin
+      repeat (600 + 20 * k) begin
         @(posedge scan_clk);
         #1.0;
         if ($isunknown(ring_dout)) fail("unknown value on ring_dout in shift mode");
         if (ring_dout !== held) changes++;
         held = ring_dout;
       end
-      if (changes < 10) fail($sformatf("ring_dout changed only %0d times in %0d shift cycles", changes, 40 + 20 * k));
+      if (changes < 10) fail($sformatf("ring_dout changed only %0d times in %0d shift cycles", changes, 600 + 20 * k));
 
       // stop scan_clk with bytes in flight
       scan_running = 0;
