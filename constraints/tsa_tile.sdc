@@ -63,12 +63,17 @@ if {$mode eq "bist"} {
     }
 }
 
-# Leave the D checks of the scan flops out of shift. ASAP7's scan flops give D an unconditional check
-# beside the ones under !SE, so scan_en alone would not remove it, and in shift a D path between
-# staggered groups would then need up to 2D of hold buffers for data that the flop never loads.
-# The setting stays out of the other modes, where it would also drop the clock gates' arcs.
+# Leave the D pins of the scan flops out of shift. With scan_en at 1 every scan flop loads SI, so
+# its next state does not depend on D; ASAP7's scan flops still check D without condition beside
+# the checks under !SE, and a D path between staggered groups would then need up to 2D of hold
+# buffers for data that the flop never loads. SI keeps its setup and hold checks. (The timer's
+# setting that drops unconditioned check arcs is not used here: it drops the SI checks too.)
+# The netlist scan simulation on the layout's delays shifts every chain bit in this mode.
 if {$mode eq "shift"} {
-    set ::sta_cond_default_arcs_enabled 0
+    set scan_d [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == D"]
+    if {[llength $scan_d] > 0} {
+        set_false_path -to $scan_d
+    }
 }
 
 # Drivers and loads
