@@ -148,6 +148,63 @@ for {set group 0} {$group <= 4} {incr group} {
     $group $step $core_latency $ring_latency]
 }
 
+# Level each partition's two clock pins
+# In the test modes one tap reaches a partition's core_clk and ring_clk pins
+# through two trees, and the partition times the paths between its own two
+# trees against up to 15 ps of difference between those pins. Averages over
+# a group leave single partitions apart by the trees' skew, so a pin that
+# comes more than 8 ps before the other, counted behind its multiplexer,
+# gets buffers of its own.
+proc mux_behind {pin_name} {
+  set iterm [[ord::get_db_block] findITerm $pin_name]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "cts: no driver found behind $pin_name"
+    }
+    set inst [$driver getInst]
+    if {[string match {*_mux.u_mux} [$inst getName]]} {
+      return $inst
+    }
+    set iterm ""
+    foreach candidate [$inst getITerms] {
+      if {[$candidate isInputSignal]} {
+        set iterm $candidate
+        break
+      }
+    }
+    if {$iterm eq ""} {
+      error "cts: [$inst getName] behind $pin_name has no input"
+    }
+  }
+  error "cts: no multiplexer found behind $pin_name"
+}
+proc pin_latency {pin_name} {
+  set mux [mux_behind $pin_name]
+  return [expr {[get_property [get_pins $pin_name] arrival_max_rise] \
+    - [get_property [get_pins "[$mux getName]/Y"] arrival_max_rise]}]
+}
+foreach part [get_cells -filter "ref_name == tsa_partition"] {
+  set name [get_full_name $part]
+  set step 0
+  while {$step < 4} {
+    set core [pin_latency $name/core_clk]
+    set ring [pin_latency $name/ring_clk]
+    if {abs($core - $ring) <= 8.0} {
+      break
+    }
+    set early [expr {$core < $ring ? "core_clk" : "ring_clk"}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/$early] \
+      -buffer_name ${name}_${early}_delay_$step -net_name ${name}_${early}_delayed_$step
+    estimate_parasitics -placement
+    incr step
+  }
+  set core [pin_latency $name/core_clk]
+  set ring [pin_latency $name/ring_clk]
+  puts [format "cts: %s %d pin delay buffers, latency behind the multiplexers %.1f ps core_clk, %.1f ps ring_clk, difference %.1f ps" \
+    $name $step $core $ring [expr {$core - $ring}]]
+}
+
 # Level the groups with each other
 # Each group shifts on its own tap, so the distance between adjacent groups
 # is the tap step less the difference of their latencies behind the
