@@ -15,12 +15,6 @@ set test [expr {$mode in {shift capture}}]
 # clock pins, so one clock with two sources stands for it.
 if {$test} {
     create_clock -name scan_clk -period 5000 [get_ports {core_clk ring_clk}]
-    # The top drives the two pins from one tap through two trees, whose arrivals at a partition may
-    # differ by up to 15 ps. Give each pin 0 to 15 ps of source latency, so that paths between the
-    # partition's core and ring trees are timed against that difference either way round; paths inside
-    # one tree share the pin and lose it again as common clock path.
-    set_clock_latency -source -early 0 -clock scan_clk [get_ports {core_clk ring_clk}]
-    set_clock_latency -source -late 15 -clock scan_clk [get_ports {core_clk ring_clk}]
 } else {
     create_clock -name core_clk -period 909 [get_ports core_clk]
     create_clock -name ring_clk -period 10000 [get_ports ring_clk]
