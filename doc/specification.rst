@@ -549,6 +549,26 @@ cells, added after the clock tree until capture holds at FF with a margin of
 30 ps, so that thousands of scan-enable pins need no hold buffers of their
 own.
 
+Shift times the SI pin of every scan flop for setup and hold across the
+stagger. The scan flops' D pins are left out of shift by a false path: with
+``scan_en`` at 1 a scan flop's next state does not depend on D, but ASAP7's
+scan flop checks D without condition beside its checks under ``!SE``, and a D
+path between staggered groups would otherwise take up to 2D of hold buffers
+for data that is never loaded. The timer's setting that drops unconditioned
+check arcs is not used for this, because in OpenSTA it also drops every SI
+check of these cells, which left shift timing without a single SI path.
+
+In shift and capture one tap reaches a partition's ``core_clk`` and
+``ring_clk`` pins through two trees of the top, and registers of the
+partition's two trees exchange data (the ring's synchronizers, BIST status,
+the drop count and the chains). The tile's clock tree step levels each
+partition's two pins to within 8 ps behind their multiplexers, and the
+partition's layout repairs its paths between the two trees for 15 ps of
+difference either way round (0 to 15 ps of source latency on each pin in the
+test modes, in the layout stages only; the partition's sign-off constraints
+do not carry it). Flat timing of the routed tile judges the two levels
+together in all four modes.
+
 Stagger step
 ~~~~~~~~~~~~
 
