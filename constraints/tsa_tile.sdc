@@ -184,7 +184,7 @@ if {!$test} {
 # !SE, so the exception applies to their timing views alone.
 if {$mode eq "shift"} {
     set views {}
-    foreach cell [get_cells -quiet u_part_*] {
+    foreach cell [get_cells -quiet -filter "ref_name == tsa_partition" u_part_*] {
         if {[llength [get_cells -quiet [get_full_name $cell]/*]] == 0} {
             lappend views [get_full_name $cell]
         }

@@ -226,6 +226,11 @@ name = "scan_out*"
 modes = ["func", "bist"]
 output_ns = [0.0, 0.455]
 
+# Registers of the pin-timed scan ports, clocked apart from the mean on purpose
+[[timing.offset]]
+name = ["scan_in_latch_*", "scan_out_flop_*"]
+reason = "In shift and capture the limits time scan_in and scan_out from the scan_clk pin. The scan_in latches hang on one buffer at the scan_clk pin, so that they close right after its edge, and the scan-out flops shift on tap t0 (group G0), so that scan_out settles within 2.5 ns of the pin edge; the port budgets' mean arrival lies about 2D later, in group G2."
+
 # BIST against macro models that read one bit of word 0 as 0, so every engine must report every macro
 [[extra_bench]]
 top = "tsa_tb"
