@@ -50,25 +50,28 @@ read_sdc $::env(FLAT_SDC)
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
-# Report the worst paths and judge setup and hold
+# Report the worst paths
 report_checks -path_delay max -group_path_count 5 -digits 1 > $out/setup_${mode}_$corner.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 > $out/hold_${mode}_$corner.rpt
-set failures {}
 foreach side {max min} check {setup hold} {
   set worst [sta::worst_slack_cmd $side]
   if {![string is double -strict $worst] || $worst > 1e29} {
     fail "no $check path timed"
   }
-  set worst [expr {$worst * 1e12}]
-  set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
-  lappend results [format "%s %.1f ps (total %.1f ps)" $check $worst $total]
-  if {$worst < 0.0} {
-    lappend failures [format "%s %.1f ps (total %.1f ps)" $check $worst $total]
-  }
+  set overall($check) [expr {$worst * 1e12}]
 }
 puts "$label: reports in $out"
 
-# Sort the failing endpoints into port paths and paths between registers
+# Judge the paths between registers, and count the port paths apart
+# Both levels' registers meet here, so these paths show whether the
+# partitions' timing views stand for their layout at the top. A port budget
+# counts from the mean clock arrival at the registers, which the tile's
+# sign-off takes over the tile's own registers, since a timing view holds
+# none. Read flat, the mean also counts the partitions' 17,040 registers and
+# falls elsewhere, so port paths are shown here and judged by the tile's
+# sign-off run; scan pins count from the scan_clk pin in both.
+set failures {}
+set results {}
 foreach side {max min} check {setup hold} {
   set count(port) 0
   set count(register) 0
@@ -86,13 +89,15 @@ foreach side {max min} check {setup hold} {
     incr count($kind)
     set lowest($kind) [expr {min($lowest($kind), $slack)}]
   }
-  if {$count(port) + $count(register) > 0} {
-    puts [format "%s: %s below zero at %d endpoints of port paths (worst %.1f ps) and %d between registers (worst %.1f ps)" \
-      $label $check $count(port) $lowest(port) $count(register) $lowest(register)]
+  puts [format "%s: %s below zero at %d endpoints of paths between registers (worst %.1f ps) and %d of port paths (worst %.1f ps, judged by the tile's sign-off)" \
+    $label $check $count(register) $lowest(register) $count(port) $lowest(port)]
+  lappend results [format "%s worst %.1f ps over all paths, %d port paths below zero" $check $overall($check) $count(port)]
+  if {$count(register) > 0} {
+    lappend failures [format "%s %.1f ps at %d endpoints between registers" $check $lowest(register) $count(register)]
   }
 }
 
 if {[llength $failures] > 0} {
   fail "[join $failures {, }] with $::env(FLAT_TILE_SPEF)"
 }
-puts "PASS $label: [join $results {, }] with $::env(FLAT_TILE_SPEF)"
+puts "PASS $label: no path between registers below zero; [join $results {, }]; with $::env(FLAT_TILE_SPEF)"
