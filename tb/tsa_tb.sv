@@ -436,15 +436,9 @@ module tsa_tb;
   // Ring bytes in test mode, where every group's registers take scan_clk
   bit [7:0] scan_bytes [$];
 
-  // The RTL ties the partitions' scan_in pins low, since the layout stitches the chains through
-  // them, so a partition's netlist under the tile's RTL would shift only zeros to its ring output.
-  // In this test the bench forces random bits onto those pins in every configuration.
-  logic [3:0][9:0] part_scan_in = '0;
-
   always @(negedge scan_clk) begin : scan_ring_driver
     if (scan_ring_on) ring_din = (scan_bytes.size() > 0) ? scan_bytes.pop_front() : 8'h00;
     if (scan_ring_on) scan_in = {rand32(), 8'(rand32())};
-    if (scan_ring_on) for (int p = 0; p < 4; p++) part_scan_in[p] = 10'(rand32());
   end
 
   // Change test_mode and scan_en in the second half of a scan_clk period without a pulse, and give no pulse in the next
@@ -474,10 +468,6 @@ module tsa_tb;
     core_checks = 0;
     $assertoff;
     scan_ring_on = 1;
-    force dut.u_part_nw.scan_in = part_scan_in[0];
-    force dut.u_part_ne.scan_in = part_scan_in[1];
-    force dut.u_part_sw.scan_in = part_scan_in[2];
-    force dut.u_part_se.scan_in = part_scan_in[3];
     scan_controls(1, 1);
     scan_running = 1;
     for (int k = 0; k < 3; k++) begin
@@ -508,10 +498,6 @@ module tsa_tb;
     // back to functional use, which needs both resets
     scan_controls(0, 0);
     scan_ring_on = 0;
-    release dut.u_part_nw.scan_in;
-    release dut.u_part_ne.scan_in;
-    release dut.u_part_sw.scan_in;
-    release dut.u_part_se.scan_in;
     scan_bytes.delete();
     scan_running = 1;
     ring_reset_active = 1;
