@@ -74,7 +74,8 @@ foreach chain $band_order {
   incr band_index
 }
 
-# Remove a net that drives nothing, with the tie cells and buffers behind it
+# Remove a net that drives nothing, with the tie cells, buffers and gates behind it
+# Registers, latches, clock gates, macros and partitions stay.
 proc remove_dangling {net} {
   if {[llength [$net getBTerms]] > 0} {
     return
@@ -87,7 +88,8 @@ proc remove_dangling {net} {
   set inputs {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![regexp {^(TIE|BUF|INV)} [[$inst getMaster] getName]]} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|DLL|DHL|ICG|fake|tsa_)} [$master getName]]} {
       return
     }
     foreach pin [$inst getITerms] {
@@ -155,9 +157,11 @@ proc add_scan_in_latch {block master chain clock data bterm} {
 }
 
 # Gate a partition's scan_in with scan_en
-# The RTL ties these pins low, and the gate keeps them low in functional use,
-# so the partitions see the same inputs as in the RTL and no chain data
-# toggles into their scan segments outside shift.
+# The RTL gates these pins with scan_en as well, from the tile's scan_in bits.
+# The stitch moves each pin onto a gate of its own that takes the chain from
+# the top's share and drops the RTL's gate, so the partitions see the same
+# inputs as in the RTL outside shift and no chain data toggles into their
+# scan segments there.
 proc add_scan_in_gate {block master chain enable data iterm} {
   set gate [odb::dbInst_create $block $master "scan_in_gate_$chain"]
   [$gate findITerm A] connect $data
@@ -268,5 +272,17 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     remove_dangling $old_net
   }
   $scan_out connect $net
+}
+# Each scan_in pin now reaches its latch alone; stop if any of the RTL's gates is left on it
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set loads {}
+  foreach iterm [[[$block findBTerm "scan_in\[$chain\]"] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {$loads ne [list "scan_in_latch_$chain"]} {
+    error "scan stitch: scan_in\[$chain\] reaches $loads, not its latch alone"
+  }
 }
 puts "scan stitch: $flop_count top flops in $chains chains of [expr {$flop_count / $chains}] to [expr {($flop_count + $chains - 1) / $chains}], with $latches lockup latches and $chains scan-out flops on G0"

@@ -150,6 +150,8 @@ module tsa_tile (
   assign part_ring_din[3] = part_ring_dout[1];
 
   // Instantiate the partitions
+  // A partition's scan_in takes the tile's scan_in bits of its ten chains, held low by scan_en outside
+  // shift. The layout stitches the top's share of each chain in between and keeps the same gate.
   tsa_partition u_part_nw (
     .core_clk(group_core_clk[0]),
     .ring_clk(group_ring_clk[0]),
@@ -167,7 +169,7 @@ module tsa_tile (
     .ring_dout(part_ring_dout[0]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(10'd0),
+    .scan_in(scan_in[19:10] & {10{scan_en}}),
     .scan_out(part_scan_out[0])
   );
 
@@ -188,7 +190,7 @@ module tsa_tile (
     .ring_dout(part_ring_dout[1]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(10'd0),
+    .scan_in(scan_in[29:20] & {10{scan_en}}),
     .scan_out(part_scan_out[1])
   );
 
@@ -209,7 +211,7 @@ module tsa_tile (
     .ring_dout(part_ring_dout[2]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(10'd0),
+    .scan_in(scan_in[9:0] & {10{scan_en}}),
     .scan_out(part_scan_out[2])
   );
 
@@ -230,7 +232,7 @@ module tsa_tile (
     .ring_dout(part_ring_dout[3]),
     .test_mode(test_mode),
     .scan_en(scan_en),
-    .scan_in(10'd0),
+    .scan_in(scan_in[39:30] & {10{scan_en}}),
     .scan_out(part_scan_out[3])
   );
 
