@@ -501,6 +501,14 @@ scan-out flop is an SDFHx1 beside the pin whose D and SI both take the chain,
 clocked by group G0, so it shifts in capture as well and ``scan_out`` settles
 within the t0 tree's latency of the ``scan_clk`` edge.
 
+The RTL has no chains. In it, each partition's ``scan_in`` takes the tile's
+``scan_in`` bits of its ten chains through an AND gate with ``scan_en``, so
+that a partition's netlist under the tile's RTL shifts fresh bits in shift
+and sees zeros elsewhere. The scan stitch moves each of these pins onto a
+gate of its own that takes the chain from the top's share, and removes the
+RTL's gate; outside shift both give zeros, which is what equivalence
+compares.
+
 In shift the five groups shift on taps t0 to t4 of a delay line of four equal
 steps ``D`` at the top (``tsa_delay_cell``, built from HB4xp67 cells). Group G0
 shifts first and G4 last. A chain that passes from an earlier group into a

@@ -250,7 +250,7 @@ reason = "lockup latches on every chain crossing into a later shift group, and t
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the chains and their lockup latches are stitched after placement; the RTL ties scan_out low"
+reason = "the chains and their lockup latches are stitched after placement; the RTL ties scan_out low and passes scan_in only to the partitions, behind the scan_en gates that the layout keeps"
 
 # Asynchronous resets and crossings between ring_clk and core_clk
 [[crossing]]
