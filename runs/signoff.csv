@@ -4,20 +4,21 @@ tsa_partition,bench_busy_to_ns,4707
 tsa_partition,bench_frame_cycles,1046
 tsa_partition,bench_lanes,8
 tsa_partition,bench_sweep_end_ns,3270
+tsa_partition,bench_sweep_event_rate,1
 tsa_partition,bench_sweep_start_ns,2805
-tsa_partition,cell_area_um2,3680.56
+tsa_partition,cell_area_um2,3717.19
 tsa_partition,core_area_um2,10708.5
 tsa_partition,die_area_um2,11172.2
-tsa_partition,excepted_endpoints,2036
-tsa_partition,exceptions,8
-tsa_partition,hold_slack_ns,0.007304
+tsa_partition,excepted_endpoints,6296
+tsa_partition,exceptions,9
+tsa_partition,hold_slack_ns,0.009704
 tsa_partition,max_delays_ns,0.909
 tsa_partition,period_ns,0.909
-tsa_partition,power_mw,66.6079
-tsa_partition,setup_slack_ns,0.039114
+tsa_partition,power_mw,66.5692
+tsa_partition,setup_slack_ns,0.034293
 tsa_partition,synth_cells,20301
-tsa_partition,timed_endpoints,33217
-tsa_partition,wire_length_um,161632
+tsa_partition,timed_endpoints,38763
+tsa_partition,wire_length_um,160833
 tsa_tile,bench_busy_from_ns,1847
 tsa_tile,bench_busy_to_ns,4707
 tsa_tile,bench_frame_cycles,1046
