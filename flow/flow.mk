@@ -44,6 +44,18 @@ $(PD_TILE_DIR)/images/placed.png: $(PD_TILE_DIR)/4_placed.def $(PD_PARTITION_DIR
 	  openroad -no_init -exit flow/common/picture.tcl > $(PD_TILE_DIR)/picture.log 2>&1
 	@test -s $@
 
+# Small picture of the routed tile, with the partitions as their abstracts,
+# committed as runs/images/tile_routed.png
+.PHONY: picture-tile-routed
+picture-tile-routed: $(PD_TILE_DIR)/images/routed.png
+$(PD_TILE_DIR)/images/routed.png: $(PD_TILE_DIR)/final.def $(PD_PARTITION_DIR)/tsa_partition.lef $(call stamp,flow/common/picture.tcl)
+	@mkdir -p $(dir $@)
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_LEFS=$(abspath $(PD_PARTITION_DIR))/tsa_partition.lef PICTURE_DEF=$(abspath $<) \
+	  PICTURE_RESOLUTION=0.5 PICTURE_PNG=$(abspath $@) \
+	  openroad -no_init -exit flow/common/picture.tcl > $(PD_TILE_DIR)/picture_routed.log 2>&1
+	@test -s $@
+
 # GDS of the routed levels, merged by KLayout
 # The register files and frame buffers have no layout and stay empty cells.
 GDS_MERGE := python3 flow/common/merge_gds.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty '^fake' \
