@@ -30,17 +30,17 @@ library (tsa_partition_bad) {
       }
     }
 
-    /* The setup time is 40 ps above the layout's, and the hold arc is left out */
+    /* The setup time lies hundreds of ps above any layout's, and the hold arc is left out */
     pin("ev_valid") {
       direction : input;
       timing() {
         related_pin : "core_clk";
         timing_type : setup_rising;
         rise_constraint(scalar) {
-          values("21.8");
+          values("500.0");
         }
         fall_constraint(scalar) {
-          values("12.8");
+          values("500.0");
         }
       }
     }
