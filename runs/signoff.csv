@@ -24,18 +24,19 @@ tsa_tile,bench_busy_to_ns,4707
 tsa_tile,bench_frame_cycles,1046
 tsa_tile,bench_lanes,8
 tsa_tile,bench_sweep_end_ns,3270
+tsa_tile,bench_sweep_event_rate,1
 tsa_tile,bench_sweep_start_ns,2805
-tsa_tile,cell_area_um2,4295.72
+tsa_tile,cell_area_um2,4637.93
 tsa_tile,core_area_um2,65486.8
 tsa_tile,die_area_um2,66644.4
-tsa_tile,excepted_endpoints,504
-tsa_tile,exceptions,16
+tsa_tile,excepted_endpoints,6467
+tsa_tile,exceptions,19
 tsa_tile,frame_overhead_cycles,22
-tsa_tile,hold_slack_ns,-3.01753
+tsa_tile,hold_slack_ns,0.003064
 tsa_tile,max_delays_ns,15.909
 tsa_tile,period_ns,0.909
-tsa_tile,power_mw,20.8807
-tsa_tile,setup_slack_ns,-0.345022
-tsa_tile,synth_cells,20577
-tsa_tile,timed_endpoints,43409
-tsa_tile,wire_length_um,298677
+tsa_tile,power_mw,287.304
+tsa_tile,setup_slack_ns,0
+tsa_tile,synth_cells,20515
+tsa_tile,timed_endpoints,50227
+tsa_tile,wire_length_um,316590
