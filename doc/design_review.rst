@@ -10,13 +10,14 @@ finding. M1 was found later by the ordering model.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 8 31 18
+   :widths: 5 30 7 25 16 17
 
    * - Id
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - State at release 1.0
    * - R1
      - A retire of word 203 and an event for word 131 meet on macro 3's single
        write port. The retire is lost and the pixel later aliases, or it waits
@@ -28,6 +29,7 @@ finding. M1 was found later by the ordering model.
      - ``make model`` (pipeline); ``+test=ordering`` with a retire and an
        event for one macro in one cycle and an idle pixel checked after more
        than 2^16 ticks
+     - closed: ``+test=ordering`` passes on the RTL and on both levels' netlists in the sign-off runs of R012; ``make model``, which is outside CI, passes with every seeded fault found (run for 1.0)
    * - R2
      - Event A for a pixel is deferred. Event B for the same pixel, newer
        still, lands as A is released, is written first and is then
@@ -37,6 +39,7 @@ finding. M1 was found later by the ordering model.
        and entries for one word leave in arrival order.
      - ``make model`` (messages); ``+test=ordering`` with two events for one
        pixel, the first deferred
+     - closed: ``+test=ordering`` passes in R012; ``make model`` passes, as for R1
    * - R3
      - An event with ``ts = Tref`` sits in the write register while the sweep
        reads its word. Forwarding covered only the write edge, so the frame
@@ -46,6 +49,7 @@ finding. M1 was found later by the ordering model.
        every match is forwarded.
      - ``make model`` (pipeline, seeded fault); ``+test=ordering`` with events
        0 to 4 words ahead of the sweep
+     - closed: ``+test=ordering`` passes in R012; ``make model`` passes, as for R1
    * - R4
      - With a time constant of 6,000 ticks a lane rewritten to age 2^14 reads
        17, not 0.
@@ -55,6 +59,7 @@ finding. M1 was found later by the ordering model.
        the marker interval are conditions of use.
      - ``+test=decay`` at the bound for the default ages and with a raised
        ``REWRITE_AGE``
+     - closed: ``+test=decay`` passes in R012
    * - R5
      - At 8 lanes a goal of 1.02 x 1,024 cycles leaves 12, and the registers
        from marker to first beat take about 19.
@@ -63,6 +68,7 @@ finding. M1 was found later by the ordering model.
        every register from the marker to the last beat counts.
      - ``+test=workload`` (``FIGURE frame_cycles``), locked goal
        ``frame_overhead_cycles``
+     - closed: ``FIGURE frame_cycles`` 1,046, 22 cycles over the allowance of 32 (goal met in R012)
    * - R6
      - A registered ``scan_en`` stays 1 through a capture pulse and shifts
        pattern bits when it lies on a chain.
@@ -71,6 +77,7 @@ finding. M1 was found later by the ordering model.
        test enables and scan-enable pins through buffers only.
      - netlist scan simulation of shift and capture on staggered clocks;
        structure check in CI that no such net passes a register
+     - closed: the netlist scan simulation of R012 shifts and captures on the staggered clocks of the routed layout
    * - R7
      - HB4 is about 1.9 times slower at SS, so tap t4 stays high until about
        5.6 ns, and a ``scan_en`` change at 5.0 ns gives groups 3 and 4 a
@@ -80,12 +87,14 @@ finding. M1 was found later by the ordering model.
        pulse, with 4D plus half a period under 7.5 ns at SS.
      - stagger script on the routed tile at SS and FF; netlist scan
        simulation with SS delays
+     - closed: the stagger check on the routed tile of R012 at SS and FF, and the netlist scan simulation with SS delays
    * - R8
      - ``scan_en`` was never timed to the scan-enable pins.
      - low
      - In capture the SDC leaves ``scan_en`` free and holds the group
        multiplexer selects at 0 by case analysis.
      - sign-off timing in capture, with the ``scan_en`` paths in its report
+     - closed: sign-off times ``scan_en`` in capture from the scan_clk pin (slack check of R012)
    * - R9
      - Nothing cleared the store. After power-up or BIST a marker with
        ``Tref`` = 300 showed every pixel at exp(-300 / tau), and four-state
@@ -95,6 +104,7 @@ finding. M1 was found later by the ordering model.
        and counted, and that marker's sweep primes every lane and sends zeros.
      - ``+test=prime``, ``+test=bist``; sign-off gate simulation from random
        starts
+     - closed: ``+test=prime`` and ``+test=bist`` pass, and sign-off's gate simulation from random starts passes, in R012
    * - R10
      - All 34 macros at active power give 1.66 W/mm^2, and the top's share is
        exceeded before the logic is counted.
@@ -104,6 +114,7 @@ finding. M1 was found later by the ordering model.
        0.4% (partition) at the workload. The bump array stays one 50 um
        checkerboard.
      - sign-off ir at both levels; bump map check in CI
+     - closed: sign-off ir at both levels in R012
    * - R11
      - The shift load was checked at 1.25 times against shares set for 1.0
        times.
@@ -111,6 +122,7 @@ finding. M1 was found later by the ordering model.
      - Shift is checked at the same scale as the workload, against the same
        shares.
      - shift IR script
+     - closed: the shift IR check at 1.25 times the load on the layouts of R012
    * - R12
      - An event that belongs to the frame was left out when a newer event for
        the same word was already deferred, since the plan deferred it
@@ -119,6 +131,7 @@ finding. M1 was found later by the ordering model.
      - An event not newer than ``Tref`` is written at once and cancels any
        deferred entry for its lane. Entries for the word's other lanes stay.
      - ``+test=ordering``; ``make model`` (both models, seeded fault)
+     - closed: ``+test=ordering`` passes in R012; ``make model`` passes, as for R1
    * - R13
      - With capture on tap t2, the port hold in capture needed about 2D of
        delay on the event inputs, which their 292 ps cannot carry.
@@ -131,6 +144,7 @@ finding. M1 was found later by the ordering model.
      - sign-off timing in shift and capture; the netlist scan simulation
        with ``scan_in`` changing 0.1 ns after the edge still loses a bit,
        since the latch closes about 0.3 ns after it (open)
+     - see signoff/pending and R012 for the netlist scan simulation with ``scan_in`` changing 0.1 ns after the edge
    * - R14
      - ``scan_en`` may settle up to 9.8 ns into the empty period, later than
        sign-off checks it, and switch a group multiplexer near the next edge.
@@ -139,6 +153,7 @@ finding. M1 was found later by the ordering model.
        which ``scan_en`` changes, in both directions. The interface states it
        under Conditions of use.
      - netlist scan simulation, which applies ``scan_en`` this way
+     - closed: the netlist scan simulation of R012 applies ``scan_en`` this way
    * - R15
      - The IR workload averaged in the drain and a stalled event port, which
        understated the sweep's load.
@@ -149,6 +164,7 @@ finding. M1 was found later by the ordering model.
      - sign-off ir with the workload window set to the sweep;
        ``+test=workload`` fails unless an event is accepted in every cycle of
        the window and none is deferred (``FIGURE sweep_event_rate``)
+     - closed: ``FIGURE sweep_event_rate`` 1.000 in the bench, and sign-off ir on that window in R012
    * - R16
      - An event just ahead of a marker but newer than its ``Tref`` was erased
        by that sweep's retire.
@@ -157,6 +173,7 @@ finding. M1 was found later by the ordering model.
        band that is never retired and reads as age 0. The marker interval
        limit becomes ``61440 - RETIRE_AGE``.
      - ``+test=ordering``; ``make model`` (messages, seeded fault)
+     - closed: ``+test=ordering`` passes in R012; ``make model`` passes, as for R1
    * - R17
      - A BIST run started during a frame could hang the tile or corrupt the
        frame.
@@ -165,6 +182,7 @@ finding. M1 was found later by the ordering model.
        no write in flight, and holds its input until the run ends. The top's
        engine waits for the frame's last beat and holds markers meanwhile.
      - ``+test=bist``
+     - closed: ``+test=bist`` passes in R012
    * - M1
      - An event ``RETIRE_AGE`` or more ticks old, written after the sweep read
        its word, is not retired. A marker the full ``61440 - RETIRE_AGE``
@@ -175,6 +193,7 @@ finding. M1 was found later by the ordering model.
        event from one for the next window.
      - ``+test=ordering`` with an event at ``T - 49151`` after its word's
        read and the next marker at ``T + 12288``
+     - closed as a condition of use: ``+test=ordering`` passes in R012
 
 The budget review recomputed and found closing the partition and tile areas at
 53%, the pin counts on the partition's long edge, the spine's capacity for the

@@ -1,5 +1,5 @@
 R010: scan pins from the scan_clk pin, leveled shift groups
-==========================================================
+===========================================================
 
 The locked limits now time ``scan_in``, ``scan_out`` and, in capture,
 ``scan_en`` from the ``scan_clk`` pin. Three tile layouts were built on the

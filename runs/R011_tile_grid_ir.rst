@@ -1,5 +1,5 @@
 R011: the tile's grid carries the partitions' current
-====================================================
+=====================================================
 
 A whole sign-off run of the tile on a layout of R010 failed ir at 8.0% (VDD)
 and 6.7% (VSS) against 2.0%, once the partitions' own power (66.6 mW each,
