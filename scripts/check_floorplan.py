@@ -37,6 +37,7 @@ LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 BUFFER_CELL = re.compile(r"^(BUF|HB|INV)")
 LATCH_CELL = re.compile(r"^DLL")
 SCAN_CELL = re.compile(r"^SDF[HL]")
+SCAN_IN_GATE = re.compile(r"^AND2x")
 
 
 def unescape(name):
@@ -184,6 +185,9 @@ def trace_chains(layout, segment_lengths, expected):
                         pending.append(layout.pin_net.get((instance, "Y")))
                     elif LATCH_CELL.match(master) and pin == "D":
                         pending.append(layout.pin_net.get((instance, "Q")))
+                    elif SCAN_IN_GATE.match(master) and unescape(instance).startswith("scan_in_gate_") and pin == "A":
+                        # A partition's scan_in gate passes the chain while scan_en is 1
+                        pending.append(layout.pin_net.get((instance, "Y")))
                     if step:
                         break
             if step is None:
