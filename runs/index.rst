@@ -109,3 +109,33 @@ over the four modes. Area is standard-cell area.
      - 0
      - 4,296
      - `R009 <R009_tile_signoff_first.rst>`_
+   * - R010
+     - tile
+     - GDS, partial sign-off
+     - see record
+     - see record
+     - see record
+     - 0
+     - 0
+     - see record
+     - `R010 <R010_tile_scan_stagger.rst>`_
+   * - R011
+     - tile
+     - sign-off ir only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - `R011 <R011_tile_grid_ir.rst>`_
+   * - R012
+     - both
+     - sign-off, PASS at both levels
+     - +34.3 (partition), 0 at latches and +7.0 on flops (tile), sign-off
+     - 0
+     - +9.7 (partition), +3.1 (tile), sign-off
+     - 0
+     - 0
+     - 3,717 partition, 4,638 top
+     - `R012 <R012_signoff_both_levels.rst>`_

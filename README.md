@@ -5,65 +5,100 @@ newest 16-bit timestamp of every pixel and polarity of a 128 x 64 pixel area,
 and on each window-swap marker sends a time-surface frame of 8-bit decay values
 in raster order on a 128-bit valid/ready port. It is built for ASAP7 at
 1.1 GHz as two levels: the top, `tsa_tile`, and four copies of the hardened
-partition `tsa_partition`, with 34 SRAM macros and about 104,500 cells at
-synthesis. The partition is signed off. The tile is routed to GDS but not
-signed off: see Status.
+partition `tsa_partition`, with 34 SRAM macros and about 104,600 cells at
+synthesis (about 126,000 placed). Both levels pass sign-off (SIGNOFF PASS) in all four modes, with nothing pending; release 1.0 is not yet made (see Status).
 
-![Routed partition](runs/images/partition_routed.png)
+![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
 ## Targets and results
 
-Figures come from the partition's layout built at commit `0264ac4`, the
-tile's layout built at `092cab8`, and the sign-off runs of both levels at
-`c4d4b2c`; the runs named are recorded in runs/. "Sign-off" figures are the `signoff` command's own, after its
-extraction, at SS and FF with 5% OCV. Figures that rest on the macros'
-typical-only views are estimates.
+Figures come from run R012: the partition's layout built from commit
+`8d4cd4f`, its sign-off run at `25e316c`, the tile's layout at `25e316c` and
+its sign-off run at `437c964`, all on an empty build folder. "Sign-off"
+figures are the `signoff` command's own, after its extraction, at SS and FF
+with 5% OCV; "project check" figures come from `make checks` and
+`make netlist-sims` on the same layouts. Figures that rest on the macros'
+typical-only views (power, IR drop, paths at macro pins) are estimates.
 
-| Target | Limit | Partition | Tile | Run |
+| Target | Limit | Partition | Tile | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (27 checks) | FAIL, listed in signoff/pending | R008, R009 |
-| Setup at 909 ps, every mode, SS | 0 or more | +39 ps (sign-off) | -345 ps (sign-off, on SI paths now excepted) | R008, R009 |
-| Hold, every mode, FF and SS | 0 or more | +7.3 ps (sign-off) | -3.0 ns in shift (sign-off, on partition data pins now excepted) | R008, R009 |
-| Cells at synthesis | 44,000 / 24,000 | 20,290 | 20,352 | R001 |
+| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | sign-off, R012 |
+| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps | 0 ps at the scan_in latches, which borrow time; +7.0 ps on flop paths (event port) | sign-off, R012 |
+| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +3.1 ps | sign-off, R012 |
+| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.664% (partitions' current included) | sign-off, R012 |
+| Shift IR at 1.25 times the load | 0.5% / 2.5% | 0.100% | 0.334% (top's grid, partitions' shift load included) | project check, R012 |
+| Power at the workload (estimate) | | 66.57 mW | 287.3 mW (21.0 mW top, 4 x 66.57 mW partitions) | sign-off, R012 |
+| Die area | goal 11,200 / 67,000 um2 | 11,172 um2 (132.6 x 84.2 um) | 66,644 um2 (344.7 x 193.3 um) | sign-off, R012 |
+| Partition utilization, aspect | 53%, 1.5 to 2 | 52.6% at floorplan, 56.3% routed, 1.57 | | R012 |
+| Cells at synthesis (own) | 44,000 / 24,000 | 20,301 | 20,515 | sign-off, R012 |
 | Decay lanes | 2 to 8, nearest 22,000 cells | 8 | | R001 |
-| Frame overhead over 4096 / L + 512 | at most 32 cycles | 22 (1,046 cycles a frame) | | bench workload |
-| Static IR drop at the workload | 0.4% / 2.0% | 0.309% (sign-off) | 1.290% (sign-off) | R008, R009 |
-| Shift IR at 1.25 times the load | 0.5% / 2.5% | 0.101% | 1.574% | project check |
-| Hold buffers | under 8% / 10% of cell area | 2.21% | 3.15% | project check |
-| SLVT share | at most 32% of cells | 1.52% | 0.03% | project check |
-| Chain lengths | within 10% | 40 chains of 573 to 574 flops, 0.2% | | project check |
-| Stagger of shift edges, SS | at least 400 ps | | 794 ps (867 ps without OCV) | project check |
-| Stagger of shift edges, FF | at least 400 ps | | 370 ps with 5% OCV, 407 ps without | project check |
-| Die, core | | 132.6 x 84.2 um, 130.5 x 82.1 um | 344.7 x 193.3 um, 342.6 x 191.2 um | R008, R009 |
-| Partition utilization, aspect | 53%, 1.5 to 2 | 52.6% at floorplan, 55.9% routed, 1.57 | | R002, R008 |
-| Channels at the top | at most 10 um | | 9.72 and 9.50 um | floorplan check |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | R008 |
-| Mutants, all and control | 85%, 70% | 90%, 95% | 96.7%, 95% | R008, R009 |
-| Frame-time goal | at most 32 cycles over | | 22 (sign-off goals) | R009 |
-| Netlist BIST on all 34 macros | pass | pass (zero delay) | | netlist simulation |
-| Netlist shift through 40 chains | pass | pass with the layout's SS delays | | netlist simulation |
+| Frame overhead over 4096 / L + 512 | at most 32 cycles | 22 (1,046 cycles a frame) | 22 | bench, R012 |
+| Events accepted per cycle in the IR window | 1.0 | 1.000 | 1.000 | bench (`FIGURE sweep_event_rate`), R012 |
+| Hold buffers | under 8% / 10% of cell area | 3.16% | 5.75% | project check, R012 |
+| SLVT share | at most 32% of cells | 1.15% | 0.05% | project check, R012 |
+| Chain lengths | within 10% | 40 chains of 574 to 575 flops, 0.2% | | project check, R012 |
+| Stagger of shift edges, SS | at least 400 ps; 4D + T/2 under 7.5 ns | | 888.9 ps (974.7 without OCV); 7.39 ns | project check, R012 |
+| Stagger of shift edges, FF | at least 400 ps | | 426.9 ps (472.3 without OCV) | project check, R012 |
+| Flat timing across both levels, four modes, SS and FF | 0 or more between registers | | pass: no path between registers below zero; worst hold +5.0 ps (capture FF) | project check, R012 |
+| Netlist scan shift, 40 chains, scan_in 0.1 and 2.4 ns after the edge | pass at SS and FF | | pass (4 runs) | netlist simulation, R012 |
+| Netlist BIST on all 34 macros | pass | | pass | netlist simulation, R012 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off, R012 |
+| Mutants, all and control | 85%, 70% | 90%, 100% | 96.7%, 100% | sign-off, R012 |
 
 ## Status
 
-Closed: the specification, interface and design review; the ordering models;
-the RTL of both levels at full size, frozen at commit `f1b0b9e`; the
-self-checking testbench with the reference model (eleven runs and one
-fault-injection run, all passing); the constraints of the four modes;
-synthesis; equivalence; the layout of both levels to GDS; and the partition's
-whole sign-off run, which passes.
+Closed, with the runs that show it (runs/index.rst):
 
-Open, with figures and causes in signoff/pending and runs/:
+* Both levels pass the `signoff` command's whole run: `tsa_partition` and
+  `tsa_tile` each give SIGNOFF PASS in all four modes (func, bist, shift,
+  capture) at SS, TT and FF (R012).
+* The project's checks pass on the layouts that sign-off passed: hold-buffer
+  and SLVT shares, chain lengths, shift IR at 1.25 times the load, the stagger
+  at SS and FF, and flat timing across both levels in all four modes; each
+  check refuses its bad input (`make checks checks-bad`, R012).
+* The netlist simulations pass: all 40 chains shift and capture with the
+  layout's SS and FF delays, with `scan_in` changing 0.1 ns and 2.4 ns after
+  the `scan_clk` edge, the R7 cases are detected, and BIST passes on all 34
+  macros (`make netlist-sims`, R012). The scan_in_early_change row is closed
+  by design: the scan_in latches on their own buffer and the hold repair of
+  the `scan_in` paths.
+* The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
+  SS, TT and FF, netlists, SPEF, each mode's SDC and the sign-off
+  configurations; each level's SS model is within 8 ps of flat timing on
+  every arc (+6.91 ps partition, +7.22 ps tile). The integration notes are in
+  doc/integration.rst.
+* The ordering models (`make model`) pass, and find every seeded fault.
+* signoff/pending is empty.
 
-* The tile's whole sign-off run failed on slack (lockup-latch SI paths in func
-  and partition data-pin hold in shift, both now excepted with their
-  reasons), LVS (the mirrored partitions misplaced in the GDS merge, now
-  fixed), equivalence (the partitions' scan_in pins, now listed as inserted),
-  crossings (scan paths into the partitions, now listed) and two unbuffered
-  ports (now buffered). These fixes are in the scripts and await the next
-  tile run.
-* The FF stagger is 370 ps with 5% OCV, 407 ps without, against 400 ps.
-* Flat timing across the levels in shift and capture, where the port budgets'
-  mean clock arrival includes the partitions' registers.
+Open, and weaknesses found on the way:
+
+* Release 1.0 as asked for: one `make signoff` from a clean checkout at the
+  release commit, then `signoff run ... --release` for both levels. Both
+  layouts of R012 were built on an empty build folder of a new machine from
+  committed scripts, and each level's whole run passed on them, but stage by
+  stage between fixes, not as one `make signoff`, and the `--release` runs
+  were not made. 1.0 is therefore not released; doc/release-1.0.rst is the
+  release note of the candidate.
+* Flat timing reads the event port's input paths at -13.2 ps of setup at SS
+  in func and bist (57 port paths), against a mean clock arrival that also
+  counts the partitions' registers. The tile's sign-off, which takes the mean
+  over the tile's own registers, passes them. The event port's input
+  registers are clocked about 80 ps before the mean, so their input hold
+  takes delay buffers and their setup is thin; clocking them nearer the mean
+  is untried.
+* The tile's hold-buffer share is 5.75% (limit 10%), up from 3.15% in R009:
+  the hold repair after global routing inserts most of them once setup
+  repair has sped paths up.
+* The tile's clock tree step levels each partition's two clock pins with one
+  buffer size and stops after four steps; three partitions stay 11.9 to
+  12.7 ps apart, inside the 15 ps that the partition's layout allows.
+* The tile's Liberty views carry the functional mode only; the ring has no
+  tile address (see the integration notes).
+* The RTL changed twice after its freeze at `f1b0b9e`: `8d24c38` (stagger
+  step of thirteen cells, from the stagger report) and `25e316c` (the
+  partitions' `scan_in` gated from the tile's `scan_in` bits, from the
+  failing shift-mode ring test on the partition's netlist).
+
 
 ## Building and testing
 
@@ -80,7 +115,9 @@ to GDS and the partition's views), `make handoff` (the hand-off views of both
 levels in `build/handoff/`, described in the integration notes), `make checks`
 (the project's own target checks), `make netlist-sims`, and `make signoff`,
 which rebuilds everything and runs the sign-off command on both levels with the
-project's checks.
+project's checks. `make picture-tile-routed` draws the picture above. Only the
+sign-off command's SIGNOFF PASS counts as signed off; the project's own checks
+come on top of it and stand in for nothing it checks.
 
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD, KLayout with its Python module, Python 3, GNU make, the ASAP7
