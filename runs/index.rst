@@ -139,3 +139,13 @@ over the four modes. Area is standard-cell area.
      - 0
      - 3,717 partition, 4,638 top
      - `R012 <R012_signoff_both_levels.rst>`_
+   * - R013
+     - both
+     - release runs, PASS at both levels
+     - as R012
+     - 0
+     - as R012
+     - 0
+     - 0
+     - as R012
+     - `R013 <R013_release_runs.rst>`_

@@ -6,7 +6,7 @@ and on each window-swap marker sends a time-surface frame of 8-bit decay values
 in raster order on a 128-bit valid/ready port. It is built for ASAP7 at
 1.1 GHz as two levels: the top, `tsa_tile`, and four copies of the hardened
 partition `tsa_partition`, with 34 SRAM macros and about 104,600 cells at
-synthesis (about 126,000 placed). Both levels pass sign-off (SIGNOFF PASS) in all four modes, with nothing pending; release 1.0 is not yet made (see Status).
+synthesis (about 126,000 placed). Both levels pass sign-off (SIGNOFF PASS) in all four modes, with nothing pending, and pass the release runs; release 1.0 waits for one `make signoff` from a clean checkout (see Status).
 
 ![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
@@ -22,7 +22,7 @@ typical-only views (power, IR drop, paths at macro pins) are estimates.
 
 | Target | Limit | Partition | Tile | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (28 checks) | PASS (29 checks) | sign-off, R012 |
+| Sign-off verdict | SIGNOFF PASS | PASS (28 checks; 29 with --release) | PASS (29 checks; 30 with --release) | sign-off, R012 and R013 |
 | Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps | 0 ps at the scan_in latches, which borrow time; +7.0 ps on flop paths (event port) | sign-off, R012 |
 | Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +3.1 ps | sign-off, R012 |
 | Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.664% (partitions' current included) | sign-off, R012 |
@@ -72,13 +72,14 @@ Closed, with the runs that show it (runs/index.rst):
 
 Open, and weaknesses found on the way:
 
-* Release 1.0 as asked for: one `make signoff` from a clean checkout at the
-  release commit, then `signoff run ... --release` for both levels. Both
+* Release 1.0. Both levels pass `signoff run ... --release` on the build of
+  R012 (R013: partition at `cc32004`, 29 checks; tile at `05903a6`, 30
+  checks), so `05903a6` is the release candidate. The release also asks for
+  one `make signoff` from a clean checkout at the release commit first. The
   layouts of R012 were built on an empty build folder of a new machine from
-  committed scripts, and each level's whole run passed on them, but stage by
-  stage between fixes, not as one `make signoff`, and the `--release` runs
-  were not made. 1.0 is therefore not released; doc/release-1.0.rst is the
-  release note of the candidate.
+  committed scripts, but stage by stage between commits, and that single run
+  (about two and a half hours) was not made, so 1.0 is not yet marked
+  released. doc/release-1.0.rst is its release note.
 * Flat timing reads the event port's input paths at -13.2 ps of setup at SS
   in func and bist (57 port paths), against a mean clock arrival that also
   counts the partitions' registers. The tile's sign-off, which takes the mean
