@@ -68,7 +68,7 @@ finding. M1 was found later by the ordering model.
        every register from the marker to the last beat counts.
      - ``+test=workload`` (``FIGURE frame_cycles``), locked goal
        ``frame_overhead_cycles``
-     - closed: ``FIGURE frame_cycles`` 1,046, 22 cycles over the allowance of 32 (goal met in R012)
+     - closed: ``FIGURE frame_cycles`` 1,046, which is 22 cycles over ``4096 / L + 512`` against an allowance of 32 (goal met in R012)
    * - R6
      - A registered ``scan_en`` stays 1 through a capture pulse and shifts
        pattern bits when it lies on a chain.
@@ -141,10 +141,12 @@ finding. M1 was found later by the ordering model.
      - Capture uses t0 in every group, ``scan_in`` passes a latch that is
        open while ``scan_clk`` is low, and 2D plus tap latency and the
        ``scan_out`` path stay within 2.47 ns at SS.
-     - sign-off timing in shift and capture; the netlist scan simulation
-       with ``scan_in`` changing 0.1 ns after the edge still loses a bit,
-       since the latch closes about 0.3 ns after it (open)
-     - see signoff/pending and R012 for the netlist scan simulation with ``scan_in`` changing 0.1 ns after the edge
+     - sign-off timing in shift and capture, with the scan pins timed from
+       the ``scan_clk`` pin; the netlist scan simulation with ``scan_in``
+       changing 0.1 ns and 2.4 ns after the edge, at SS and FF. The scan_out
+       flops sit on tap t0 and the scan_in latches on their own buffer
+       from the pin.
+     - closed: the netlist scan simulation of R012 passes on all 40 chains with ``scan_in`` changing 0.1 ns and 2.4 ns after the edge, at SS and at FF, and sign-off times the scan pins from the ``scan_clk`` pin
    * - R14
      - ``scan_en`` may settle up to 9.8 ns into the empty period, later than
        sign-off checks it, and switch a group multiplexer near the next edge.
