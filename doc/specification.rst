@@ -1090,3 +1090,12 @@ The RTL was frozen at commit ``f1b0b9e``, after the first whole sign-off runs
 of both levels and with coverage at 100% of lines and branches. From then on an
 RTL change needs a reason from a sign-off report, a review or a failing test,
 and its commit names it.
+
+Two changes followed, each for the reason its commit names:
+
+* ``8d24c38``: thirteen delay cells a stagger step, from the stagger report
+  of the leveled clock tree (365 to 412 ps between adjacent groups at FF, 398
+  ps on average, against 400 ps at twelve cells).
+* ``25e316c``: each partition's ``scan_in`` gated with ``scan_en`` from the
+  tile's ``scan_in`` bits in place of a tie to 0, from the failing shift-mode
+  ring test on the partition's netlist under the tile's RTL.
