@@ -73,9 +73,9 @@ the final layouts were built.
        the partitions' 17,040 registers and lies elsewhere.
      - Flat timing judges the paths between registers in all four modes and
        shows the port paths apart; the tile's sign-off judges the ports.
-       The event port's input registers are clocked about 80 ps before the
-       mean and carry hold buffers, which leaves that setup thin; this is
-       listed in the README.
+       The event port's inputs carry hold buffers for their minimum delay
+       of 0 against the mean at FF, which leaves their setup at SS thin
+       (+7.0 ps at sign-off); this is listed in the README.
 
 Verdicts
 --------

@@ -83,10 +83,10 @@ Open, and weaknesses found on the way:
 * Flat timing reads the event port's input paths at -13.2 ps of setup at SS
   in func and bist (57 port paths), against a mean clock arrival that also
   counts the partitions' registers. The tile's sign-off, which takes the mean
-  over the tile's own registers, passes them. The event port's input
-  registers are clocked about 80 ps before the mean, so their input hold
-  takes delay buffers and their setup is thin; clocking them nearer the mean
-  is untried.
+  over the tile's own registers, passes them at +7.0 ps. These inputs carry
+  hold buffers for their minimum delay of 0 against the mean at FF, which
+  leaves setup at SS thin; a useful-skew or input-delay-cell trade between the
+  two corners is untried.
 * The tile's hold-buffer share is 5.75% (limit 10%), up from 3.15% in R009:
   the hold repair after global routing inserts most of them once setup
   repair has sped paths up.
