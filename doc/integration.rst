@@ -17,7 +17,10 @@ time-surface accumulator tile*. Event words carry coordinates within the tile
 (x from 0 to 127, y from 0 to 63), so your event distribution sends each tile
 only its own events, with the tile's origin taken off, and a copy of every
 window-swap marker. Measured figures below name the run that made them, as
-listed in *Runs*. Figures without a run are fixed by the design.
+listed in *Runs*. Figures without a run are fixed by the design. The views
+you receive are those of release 1.0 (commit ``2a9eb19``), whose run R014
+rebuilt both levels from a clean checkout and gave every figure of R012
+again.
 
 Outline and pins
 ----------------

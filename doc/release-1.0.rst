@@ -6,16 +6,14 @@ one design at full size: the top level ``tsa_tile`` with four copies of the
 hardened partition ``tsa_partition``, eight decay lanes in each partition and
 34 SRAM macros, built on ASAP7 for ``core_clk`` at 1.1 GHz.
 
-This note describes the release candidate of run R012: layouts built from
-commits ``8d4cd4f`` (partition) and ``25e316c`` (tile) on an empty build
-folder, with the RTL frozen at ``f1b0b9e`` and changed after it by ``8d24c38``
-and ``25e316c`` for the reasons their commits give. The partition's sign-off
-run R012 gives SIGNOFF PASS, and so does the tile's. The release itself, one
-``make signoff`` from a clean checkout at the release commit followed by
-``signoff run ... --release`` for both levels, is recorded under Release runs
-below. Both release runs pass; the single ``make signoff`` from a clean
-checkout has not been run, so 1.0 is a release candidate at commit
-``05903a6`` and is not yet marked released.
+Release 1.0 is commit ``2a9eb19``. One ``make signoff`` from a clean checkout
+of that commit rebuilt both levels from synthesis to GDS and gave SIGNOFF
+PASS for ``tsa_partition`` and ``tsa_tile``, with every project check and
+netlist simulation passing, and both levels then passed ``signoff run ...
+--release`` on that build (run R014). The layouts are those of run R012,
+reproduced by the committed scripts with every sign-off figure the same. The
+RTL was frozen at ``f1b0b9e`` and changed after it by ``8d24c38`` and
+``25e316c`` for the reasons their commits give.
 
 Contents
 --------
@@ -55,8 +53,8 @@ for the time-surface accumulator tile*.
 Figures
 -------
 
-Figures of the partition come from run R012 and figures of the
-tile from run R012. Power and IR drop, and every timing figure at a
+Figures come from run R014 at ``2a9eb19``, which gave every figure of run
+R012 again. Power and IR drop, and every timing figure at a
 macro pin, are estimates, as the section Estimates of the integration guide
 explains.
 
@@ -132,8 +130,7 @@ Open items
 ----------
 
 The sign-off configurations' pending list is empty. What stays open, and the
-weaknesses found on the way, are listed in the README under Status: the
-release runs below, the event port's thin setup (+7.0 ps at sign-off, -13.2 ps
+weaknesses found on the way, are listed in the README under Status: the event port's thin setup (+7.0 ps at sign-off, -13.2 ps
 in flat timing against the flat mean), the tile's hold-buffer share of 5.75%,
 the partitions' clock pins leveled to 11.9 to 12.7 ps against a 15 ps
 allowance, and the tile's functional-only timing views.
@@ -141,12 +138,13 @@ allowance, and the tile's functional-only timing views.
 Release runs
 ------------
 
-Run R013 applied the release bars to the build of R012:
-``signoff run signoff/tsa_partition.toml --release`` at commit ``cc32004``
-gives SIGNOFF PASS (29 checks), and ``signoff run signoff/tsa_tile.toml
---release`` at ``05903a6`` gives SIGNOFF PASS (30 checks, levels and record
-among them). The one ``make signoff`` from a clean checkout at the release
-commit, which the release asks for first, was not run: it takes about two and
-a half hours, and the layouts of R012 were built stage by stage from an empty
-build folder instead.
-
+Run R014 is the release. ``make signoff THREADS=4`` on a clean checkout of
+``2a9eb19`` exits with status 0: both levels give SIGNOFF PASS (29 checks for
+the partition and 30 for the tile, record and levels among them), and every
+project check, bad input and netlist simulation passes. On that build,
+``signoff run signoff/tsa_partition.toml --release`` gives SIGNOFF PASS (29
+checks) and ``signoff run signoff/tsa_tile.toml --release`` gives SIGNOFF
+PASS (30 checks), and ``make handoff`` builds all 36 views with both models
+within 8 ps of flat timing. Run R013 had applied the release bars to the
+build of R012 earlier, at ``cc32004`` and ``05903a6``, with the same
+verdicts.

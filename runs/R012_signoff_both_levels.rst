@@ -92,7 +92,7 @@ Verdicts
 
 ``signoff run signoff/tsa_tile.toml -j 6 --record`` (excerpt)::
 
-    PASS  slack        73 of 73 items passed
+    PASS  slack        72 of 72 items passed
     PASS  clocks       26 of 26 items passed
             note: 80 listed registers are not held to the mean arrival
     PASS  sdc          40 of 40 items passed

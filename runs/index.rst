@@ -149,3 +149,14 @@ over the four modes. Area is standard-cell area.
      - 0
      - as R012
      - `R013 <R013_release_runs.rst>`_
+   * - R014
+     - both
+     - release 1.0: make signoff from a clean checkout, release runs, PASS
+       at both levels
+     - +34.3 (partition), 0 at latches and +7.0 on flops (tile), sign-off
+     - 0
+     - +9.7 (partition), +3.1 (tile), sign-off
+     - 0
+     - 0
+     - 3,717 partition, 4,638 top
+     - `R014 <R014_release_1_0.rst>`_

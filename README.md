@@ -6,15 +6,19 @@ and on each window-swap marker sends a time-surface frame of 8-bit decay values
 in raster order on a 128-bit valid/ready port. It is built for ASAP7 at
 1.1 GHz as two levels: the top, `tsa_tile`, and four copies of the hardened
 partition `tsa_partition`, with 34 SRAM macros and about 104,600 cells at
-synthesis (about 126,000 placed). Both levels pass sign-off (SIGNOFF PASS) in all four modes, with nothing pending, and pass the release runs; release 1.0 waits for one `make signoff` from a clean checkout (see Status).
+synthesis (about 126,000 placed). Both levels pass sign-off (SIGNOFF PASS) in all four modes, with nothing pending.
+Release 1.0 is commit `2a9eb19`: one `make signoff` from a clean checkout
+of it and the release runs of both levels pass (run R014).
 
 ![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
 ## Targets and results
 
-Figures come from run R012: the partition's layout built from commit
+Figures come from run R014, one `make signoff` from a clean checkout of
+commit `2a9eb19` (release 1.0), which rebuilt both levels and gave every
+figure of run R012 again (R012: the partition's layout built from commit
 `8d4cd4f`, its sign-off run at `25e316c`, the tile's layout at `25e316c` and
-its sign-off run at `437c964`, all on an empty build folder. "Sign-off"
+its sign-off run at `437c964`). "Sign-off"
 figures are the `signoff` command's own, after its extraction, at SS and FF
 with 5% OCV; "project check" figures come from `make checks` and
 `make netlist-sims` on the same layouts. Figures that rest on the macros'
@@ -22,64 +26,62 @@ typical-only views (power, IR drop, paths at macro pins) are estimates.
 
 | Target | Limit | Partition | Tile | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (28 checks; 29 with --release) | PASS (29 checks; 30 with --release) | sign-off, R012 and R013 |
-| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps | 0 ps at the scan_in latches, which borrow time; +7.0 ps on flop paths (event port) | sign-off, R012 |
-| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +3.1 ps | sign-off, R012 |
-| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.664% (partitions' current included) | sign-off, R012 |
-| Shift IR at 1.25 times the load | 0.5% / 2.5% | 0.100% | 0.334% (top's grid, partitions' shift load included) | project check, R012 |
-| Power at the workload (estimate) | | 66.57 mW | 287.3 mW (21.0 mW top, 4 x 66.57 mW partitions) | sign-off, R012 |
-| Die area | goal 11,200 / 67,000 um2 | 11,172 um2 (132.6 x 84.2 um) | 66,644 um2 (344.7 x 193.3 um) | sign-off, R012 |
-| Partition utilization, aspect | 53%, 1.5 to 2 | 52.6% at floorplan, 56.3% routed, 1.57 | | R012 |
-| Cells at synthesis (own) | 44,000 / 24,000 | 20,301 | 20,515 | sign-off, R012 |
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks, also with --release) | PASS (30 checks, also with --release) | sign-off, R014 |
+| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps | 0 ps at the scan_in latches, which borrow time; +7.0 ps on flop paths (event port) | sign-off, R014 |
+| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +3.1 ps | sign-off, R014 |
+| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.664% (partitions' current included) | sign-off, R014 |
+| Shift IR at 1.25 times the load | 0.5% / 2.5% | 0.100% | 0.334% (top's grid, partitions' shift load included) | project check, R014 |
+| Power at the workload (estimate) | | 66.57 mW | 287.3 mW (21.0 mW top, 4 x 66.57 mW partitions) | sign-off, R014 |
+| Die area | goal 11,200 / 67,000 um2 | 11,172 um2 (132.6 x 84.2 um) | 66,644 um2 (344.7 x 193.3 um) | sign-off, R014 |
+| Partition utilization, aspect | 53%, 1.5 to 2 | 52.6% at floorplan, 56.3% routed, 1.57 | | R014 |
+| Cells at synthesis (own) | 44,000 / 24,000 | 20,301 | 20,515 | sign-off, R014 |
 | Decay lanes | 2 to 8, nearest 22,000 cells | 8 | | R001 |
-| Frame overhead over 4096 / L + 512 | at most 32 cycles | 22 (1,046 cycles a frame) | 22 | bench, R012 |
-| Events accepted per cycle in the IR window | 1.0 | 1.000 | 1.000 | bench (`FIGURE sweep_event_rate`), R012 |
-| Hold buffers | under 8% / 10% of cell area | 3.16% | 5.75% | project check, R012 |
-| SLVT share | at most 32% of cells | 1.15% | 0.05% | project check, R012 |
-| Chain lengths | within 10% | 40 chains of 574 to 575 flops, 0.2% | | project check, R012 |
-| Stagger of shift edges, SS | at least 400 ps; 4D + T/2 under 7.5 ns | | 888.9 ps (974.7 without OCV); 7.39 ns | project check, R012 |
-| Stagger of shift edges, FF | at least 400 ps | | 426.9 ps (472.3 without OCV) | project check, R012 |
-| Flat timing across both levels, four modes, SS and FF | 0 or more between registers | | pass: no path between registers below zero; worst hold +5.0 ps (capture FF) | project check, R012 |
-| Netlist scan shift, 40 chains, scan_in 0.1 and 2.4 ns after the edge | pass at SS and FF | | pass (4 runs) | netlist simulation, R012 |
-| Netlist BIST on all 34 macros | pass | | pass | netlist simulation, R012 |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off, R012 |
-| Mutants, all and control | 85%, 70% | 90%, 100% | 96.7%, 100% | sign-off, R012 |
+| Frame overhead over 4096 / L + 512 | at most 32 cycles | 22 (1,046 cycles a frame) | 22 | bench, R014 |
+| Events accepted per cycle in the IR window | 1.0 | 1.000 | 1.000 | bench (`FIGURE sweep_event_rate`), R014 |
+| Hold buffers | under 8% / 10% of cell area | 3.16% | 5.75% | project check, R014 |
+| SLVT share | at most 32% of cells | 1.15% | 0.05% | project check, R014 |
+| Chain lengths | within 10% | 40 chains of 574 to 575 flops, 0.2% | | project check, R014 |
+| Stagger of shift edges, SS | at least 400 ps; 4D + T/2 under 7.5 ns | | 888.9 ps (974.7 without OCV); 7.39 ns | project check, R014 |
+| Stagger of shift edges, FF | at least 400 ps | | 426.9 ps (472.3 without OCV) | project check, R014 |
+| Flat timing across both levels, four modes, SS and FF | 0 or more between registers | | pass: no path between registers below zero; worst hold +5.0 ps (capture FF) | project check, R014 |
+| Netlist scan shift, 40 chains, scan_in 0.1 and 2.4 ns after the edge | pass at SS and FF | | pass (4 runs) | netlist simulation, R014 |
+| Netlist BIST on all 34 macros | pass | | pass | netlist simulation, R014 |
+| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off, R014 |
+| Mutants, all and control | 85%, 70% | 90%, 100% | 96.7%, 100% | sign-off, R014 |
 
 ## Status
 
 Closed, with the runs that show it (runs/index.rst):
 
+* Release 1.0 is commit `2a9eb19`. One `make signoff` from a clean checkout
+  of it rebuilt both levels from synthesis to GDS, gave SIGNOFF PASS at both
+  levels and passed every project check and netlist simulation; both
+  levels then passed `signoff run ... --release` on that build, and
+  `make handoff` built every view there (R014). doc/release-1.0.rst is its
+  release note.
 * Both levels pass the `signoff` command's whole run: `tsa_partition` and
   `tsa_tile` each give SIGNOFF PASS in all four modes (func, bist, shift,
-  capture) at SS, TT and FF (R012).
+  capture) at SS, TT and FF (R012, and again in R014).
 * The project's checks pass on the layouts that sign-off passed: hold-buffer
   and SLVT shares, chain lengths, shift IR at 1.25 times the load, the stagger
   at SS and FF, and flat timing across both levels in all four modes; each
-  check refuses its bad input (`make checks checks-bad`, R012).
+  check refuses its bad input (`make checks checks-bad`, R012 and R014).
 * The netlist simulations pass: all 40 chains shift and capture with the
   layout's SS and FF delays, with `scan_in` changing 0.1 ns and 2.4 ns after
   the `scan_clk` edge, the R7 cases are detected, and BIST passes on all 34
-  macros (`make netlist-sims`, R012). The scan_in_early_change row is closed
+  macros (`make netlist-sims`, R012 and R014). The scan_in_early_change row is closed
   by design: the scan_in latches on their own buffer and the hold repair of
   the `scan_in` paths.
 * The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
   SS, TT and FF, netlists, SPEF, each mode's SDC and the sign-off
   configurations; each level's SS model is within 8 ps of flat timing on
-  every arc (+6.91 ps partition, +7.22 ps tile). The integration notes are in
+  every arc (+6.91 ps partition, +7.22 ps tile; R012 and R014). The integration notes are in
   doc/integration.rst.
 * The ordering models (`make model`) pass, and find every seeded fault.
 * signoff/pending is empty.
 
 Open, and weaknesses found on the way:
 
-* Release 1.0. Both levels pass `signoff run ... --release` on the build of
-  R012 (R013: partition at `cc32004`, 29 checks; tile at `05903a6`, 30
-  checks), so `05903a6` is the release candidate. The release also asks for
-  one `make signoff` from a clean checkout at the release commit first. The
-  layouts of R012 were built on an empty build folder of a new machine from
-  committed scripts, but stage by stage between commits, and that single run
-  (about two and a half hours) was not made, so 1.0 is not yet marked
-  released. doc/release-1.0.rst is its release note.
 * Flat timing reads the event port's input paths at -13.2 ps of setup at SS
   in func and bist (57 port paths), against a mean clock arrival that also
   counts the partitions' registers. The tile's sign-off, which takes the mean
