@@ -24,6 +24,7 @@ include flow/checks.mk
 include flow/handoff.mk
 include tools/layout.mk
 include tools/sim.mk
+include flow/eco.mk
 
 .PHONY: all model bench bench-partition bench-mutants signoff-early ci signoff
 
