@@ -273,7 +273,8 @@ so the packet returns on ``ring_dout`` with the data. A write takes effect in
 the ring domain when byte 3 reaches its node, and in the core domain at most
 8 ``core_clk`` cycles plus 3 ``ring_clk`` cycles later. Reads of unused
 addresses return 0, and writes to them are ignored. A read sent to node 7
-returns its bytes unchanged.
+returns its bytes unchanged. On a ring of several tiles of release 1.1, a
+tile acts on a packet only as given in Tiles on one ring.
 
 .. list-table:: Partition registers
    :header-rows: 1
@@ -333,22 +334,138 @@ The default table has ``base`` = 255, 155, 94, 57, 35, 21, 13, 8, 5, 3, 2, 1,
    * - Address
      - Name
      - Access
+     - Reset
      - Contents
    * - 0x18
      - ``BIST_CTRL``
      - write
+     -
      - writing 1 to bit 0 requests a BIST run of both frame buffers
    * - 0x19
      - ``BIST_STATUS``
      - read
+     - 0
      - bit 15 done, bit 14 running, bits 1:0 failing frame buffers
    * - 0x1A
      - ``DROP_COUNT``
      - read
+     - 0
      - bits 7:0: reserved words dropped, modulo 256
+   * - 0x1C
+     - ``TILE``
+     - read, write
+     - 0x0000
+     - release 1.1 only. Bits 7:0 the tile's number, bit 15 set once the
+       tile has been numbered since its last ring reset
+   * - 0x1D
+     - ``SELECT``
+     - read, write
+     - 0x8000
+     - release 1.1 only. Bit 15 selects every tile, and with bit 15 clear
+       bits 7:0 name the one selected tile
 
 Settings that change while a sweep runs take effect at some pixel of that
 frame, and the order is free. Write them between frames.
+
+Tiles on one ring
+~~~~~~~~~~~~~~~~~
+
+Release 1.1 lets you reach one tile on a ring of several. The tiles form a
+chain, in which each tile's ``ring_dout`` drives the next tile's ``ring_din``.
+A byte takes 11 ``ring_clk`` cycles through each tile, so a packet returns
+from a ring of N tiles 11N cycles after its header entered the first (440
+cycles, or 4.4 us, for 40 tiles). The registers ``TILE`` and ``SELECT`` of
+node 4 are new in release 1.1. A tile of release 1.0 reads 0 at their
+addresses, ignores writes to them and acts on every packet, so a ring on
+which you select tiles must hold tiles of release 1.1 only.
+
+A write to ``TILE`` with data n sets the tile's number to n (data bits 7:0),
+marks the tile as numbered and leaves the tile with n + 1, modulo 256, in
+byte 3. The header and bytes 1 and 2 leave unchanged. A ``TILE`` write of 0
+sent into the first tile therefore numbers the tiles 0, 1, 2 and so on along
+the chain, and returns with the number of tiles in byte 3. A ring holds at
+most 256 tiles. A 257th tile would be numbered 0 like the first and alias it,
+and the reply would wrap.
+
+A tile is selected when ``SELECT`` bit 15 is set or when ``SELECT`` bits 7:0
+equal its number. Every tile takes writes to ``TILE`` and ``SELECT`` whether
+it is selected or not. Such a write takes effect in a tile when byte 3
+reaches its node 4, and applies to every later packet, including one that
+follows without an idle byte. An enumeration leaves ``SELECT`` as it is, so
+renumbering can change the tile that ``SELECT`` names.
+
+.. list-table:: Packets in a tile of release 1.1
+   :header-rows: 1
+
+   * - Packet
+     - Tile selected
+     - Tile not selected
+   * - write to ``TILE`` or ``SELECT``
+     - taken, and a ``TILE`` write leaves with n + 1 in byte 3
+     - taken, and a ``TILE`` write leaves with n + 1 in byte 3
+   * - write to ``BIST_CTRL`` of node 4
+     - taken
+     - forwarded unchanged, and no run is requested
+   * - read of node 4, any address
+     - answered
+     - forwarded unchanged
+   * - read or write for nodes 0 to 3, write to node 7
+     - as in release 1.0
+     - forwarded unchanged
+   * - any other packet (other writes to node 4, reads of node 7, nodes 5
+       and 6)
+     - forwarded unchanged
+     - forwarded unchanged
+
+A read is therefore answered by the selected tiles only. When several are
+selected, each replaces the data bytes in turn and the packet returns with
+the value of the last of them on the chain, as in release 1.0. When none is,
+the packet returns as it was sent.
+
+A tile may clear bits 2:0 of a header, which must be 0 as sent. It clears
+them in every header for node 5 and in the headers for nodes 0 to 3 and 7
+that it passes while not selected. It never turns a byte into a header for
+another node. A data byte that a tile takes as a header for node 5, as can
+happen when it leaves a reset in the middle of a packet, therefore leaves
+with bits 2:0 cleared (0xDF leaves as 0xD8).
+
+A ring reset sets the tile's number to 0 and marks it not numbered
+(``TILE`` reads 0x0000), and sets ``SELECT`` to all (0x8000), so every tile
+is selected. A selected tile behaves exactly as a tile of
+release 1.0 apart from the two new registers. Until you write ``SELECT``,
+software written for release 1.0 therefore works unchanged on a tile alone
+and on a chain on which it only broadcasts writes. The only write that
+changes a byte in passing is a ``TILE`` write, to address 0x1C of node 4,
+which software for release 1.0 does not send. A core reset leaves ``TILE`` and ``SELECT``
+as they are.
+
+Every tile of a ring shares one ``ring_rst_n``. It is asserted only while
+the ring is idle, after the last packet has returned, for at least the
+minimum length given in Resets, and the ring is enumerated after it. The
+first packet may start as given in Resets, with its header at the first
+tile's ``ring_din`` at the third rising edge of ``ring_clk`` after
+``ring_rst_n`` rises, or later, and idle bytes (0) before it. A ring reset
+asserted while a packet is on the ring loses the packet in every tile.
+Every tile returns to its reset values and the ring holds only idle bytes
+when the reset ends. A BIST run that a tile was asked for before the reset
+reached it still runs.
+
+A tile whose ``ring_rst_n`` is asserted alone while the ring is idle
+returns to its reset values, and the other tiles keep theirs. Its number is
+0, it is not numbered and its ``SELECT`` says all, so it acts on every packet
+like a tile of release 1.0 until ``SELECT`` is written. After a ``SELECT``
+write that names one tile it is selected when that tile is 0, together with
+the tile numbered 0. Its settings return to their defaults as well. After an
+enumeration from 0 the tile numbered 0 is the first on the ring, so a reset
+tile is that tile or lies after it. With ``SELECT`` naming 0 a ``TILE`` read therefore returns 0x8000
+when no tile has been reset alone since the enumeration and 0x0000 when one
+has. A new enumeration renumbers every tile.
+
+If a tile is reset alone while a packet passes it, the packet is cut. The
+tiles after it take the rest of the packet as bytes of 0, so a write whose
+header had passed writes 0 there (to address 0 if its address byte was cut
+too). The reset tile frames the bytes that reach it after the reset
+afresh, and takes any byte with bit 7 set as a header.
 
 BIST
 ----
@@ -385,9 +502,10 @@ held low for at least 4 cycles of its own clock while that clock runs.
        rises.
    * - ring
      - Returns every setting to its default, in the ring and the core domain,
-       and loses any packet in flight. ``ring_dout`` is 0 while the ring is in
-       reset. The event path and frames run on, with settings changing as for
-       a write.
+       returns ``TILE`` and ``SELECT`` to their reset values (release 1.1),
+       and loses any packet in flight. ``ring_dout`` is 0 while the ring is
+       in reset. The event path and frames run on, with settings changing as
+       for a write.
 
 The first word after ``evt_ready`` rises is handled normally, and so is a
 ring packet whose header reaches ``ring_din`` at the third rising edge of
