@@ -1099,3 +1099,120 @@ Two changes followed, each for the reason its commit names:
 * ``25e316c``: each partition's ``scan_in`` gated with ``scan_en`` from the
   tile's ``scan_in`` bits in place of a tie to 0, from the failing shift-mode
   ring test on the partition's netlist under the tile's RTL.
+
+Release 1.1: tile selection on the ring
+---------------------------------------
+
+Release 1.1 lets the chip reach one tile on a ring of several tiles. It adds
+the registers ``TILE`` and ``SELECT`` to node 4, as given in the section Tiles
+on one ring of the interface, and is made as a functional ECO on the routed
+tile of release 1.0.
+
+The change lies in ``tsa_top_regs``, the ring head, node 4 and tail in the
+south strip. Node 4 holds the tile's number and selection, takes ``TILE`` and
+``SELECT`` writes in every tile, and passes its reads and drops ``BIST_CTRL``
+writes while the tile is not selected. The head keeps a copy of each byte
+that node 4 was given, aligned with the node's output, and frames packets
+from it. While the tile is not selected it renames headers for nodes 0 to 3
+and 7, and in every tile it renames headers for node 5, to node 5 with the
+original node in bits 2:0. No partition answers node 5, so the partitions
+forward such a packet. Headers for node 4 are never renamed, because the head cannot
+tell a ``SELECT`` write from a ``BIST_CTRL`` write before the address byte,
+so node 4 decides those packets itself. The head also sends byte 3 of a
+``TILE`` write plus one. The tail frames the returning bytes as the nodes do
+and rewrites only headers for node 5, putting the node back and clearing
+bits 2:0. Both rewrites sit between existing registers, so the latency stays
+11 ``ring_clk`` cycles. The head's multiplexer now drives the ``ring_din``
+pins of ``u_part_sw``, which adds a few gates to the path from the top's
+registers to the partition's input register, in a 10 ns period.
+
+The partitions are unchanged, and their netlist, layout, GDS, LEF and
+Liberty views stay those of release 1.0. The new registers are scan flops on
+the ``ring_clk`` tree of group G2 and are stitched into the top's chains,
+at most one to a chain. The 33 new flops thus lengthen a chain by one flop at
+most, and the chains stay within 10% of each other.
+
+The RTL and scripts of release 1.0 stay as they are, and make still builds
+1.0's database. The RTL and bench changes are patches in ``eco/``, which ``make
+eco-src`` applies in order to a copy of the sources under
+``build/eco/src``. A scripted stage on 1.0's routed tile synthesizes the
+patched top, copies the fan-in cones of the new and changed registers into
+the routed database, removes the cells that drive nothing, places the new
+cells with every unchanged cell locked and routes incrementally. Its sign-off
+configuration, ``signoff/tsa_tile_ring_eco.toml``, includes the tile's
+limits. Its ``[frozen]`` table starts from 1.0's routed tile and keeps the
+partitions, macros, pins, outline, power grid and every unchanged cell. Its
+own goals are a bounded count of changed cells, the same die and pins, and
+the same four modes met at both corners.
+
+The ECO stage and its sign-off have not been run yet, and this section
+gives no figure of the ECO's layout.
+
+Bound on changed cells
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound is derived from the patch ``eco/01_ring_select_rtl.patch``, not
+measured. The patch adds 33 flops: ``tile_q`` (8), ``numbered_q``,
+``select_all_q``, ``select_q`` (8), ``pass_q`` (8), ``head_position_q`` (2),
+``top_read_passed_q``, ``top_write_q``, ``enumerate_q`` and
+``tail_position_q`` (2). It changes the fan-in of 25 existing flops:
+``ring_tail_q`` (8), the BIST request register ``request_q``, and node 4's
+``dout_q`` (8) and ``read_low_q`` (8), whose read data gains the two new
+registers. The ``ring_din`` pins of ``u_part_sw`` are now driven through the
+head's multiplexer. Each item below is counted in cells of about one simple
+gate, rounded up.
+
+.. list-table:: Cells added and removed by the ECO (bound)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Item
+     - Added
+     - Removed
+   * - new scan flops
+     - 33
+     -
+   * - synchronous reset and load of the new flops, two gates a flop
+     - 66
+     -
+   * - decode of the ``TILE`` and ``SELECT`` writes, of the header's node
+       and of the ``TILE`` address, and the head and tail byte counters
+     - 40
+     -
+   * - selection, an 8-bit equality compare and the all bit
+     - 12
+     -
+   * - head multiplexer, 8 bits from four sources, and the 8-bit increment
+     - 42
+     -
+   * - tail multiplexer for the restored header
+     - 8
+     -
+   * - ``TILE`` and ``SELECT`` in node 4's read multiplexer, 18 bits
+     - 20
+     -
+   * - ``selected`` in the BIST request
+     - 2
+     -
+   * - fan-in cones of the 25 changed flops, rebuilt whole, three gates a
+       flop
+     - 75
+     - 75
+   * - hold buffers, one for each new or changed flop
+     - 58
+     - 25
+   * - clock, reset, scan-enable and load buffers for 33 more sinks and the
+       wider fanout of the ring input register and ``selected``
+     - 20
+     -
+   * - total
+     - 376
+     - 100
+
+The hold buffers are allowed at one for each of the 58 new or changed flops,
+about twice the share of 1.0's top, which has 2,884 hold buffers for about
+5,900 registers (run R014). Those on the changed paths may be removed with
+their cones. The ECO's goals are therefore at most 400 cells added and at
+most 100 cells removed, with no unchanged cell moved or resized. A count
+above the bound means that the stage has rebuilt more than the patch
+changes.
