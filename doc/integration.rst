@@ -239,6 +239,8 @@ synchronizer on its own clock at the top and then acts as a synchronous reset,
 so a reset that is shorter than its minimum, or given while its clock is
 stopped, may be missed. Either may be asserted alone, and a longer reset is
 always allowed.
+On a ring of several tiles, assert ``ring_rst_n`` in every tile together
+(see Configuration ring).
 
 .. list-table:: Resets
    :header-rows: 1
@@ -661,11 +663,118 @@ marker's frame shows 0 for the partition, as after a core reset. The top starts
 only after the last beat of a frame in progress and holds markers until its
 run ends.
 
-The ring has no tile address. If you chain tiles on one ring, a write reaches
-the same node in every tile on it, and a read returns the value of the last
-tile, since each tile replaces the data bytes in turn. Give each tile its own
-ring wherever you must read tiles one by one, as for ``BIST_STATUS`` and
-``DROP_COUNT``.
+On a ring of several tiles the packets of the table above act in every
+selected tile (see Configuration ring).
+
+Configuration ring
+------------------
+
+On your chip the tiles form one ring. The ring controller drives
+``ring_din`` of the first tile, each tile's ``ring_dout`` drives ``ring_din``
+of the next, and the last tile's ``ring_dout`` returns to the controller.
+Every tile shares ``ring_clk`` and ``ring_rst_n``. A byte takes 11
+``ring_clk`` cycles through a tile, so on a ring of 40 tiles each packet
+returns 440 cycles (4.4 us) after its header was sent.
+
+Release 1.1 adds tile selection, which this section describes. A tile of
+release 1.0 has no tile address. A write reaches the same node in every tile,
+and a read returns the value of the last tile, since each tile replaces the
+data bytes in turn. A tile of release 1.1 behaves in the same way until you
+write ``SELECT``, so software written for release 1.0 runs unchanged on a
+ring of one tile and on a ring on which it only broadcasts writes. A tile of
+release 1.0 acts on every packet, so do not mix the releases on a ring on
+which you select tiles. The section Tiles on one ring of the interface gives
+the exact rules. The layout and views of release 1.1 are not yet built, and
+the figures elsewhere in this guide are those of release 1.0.
+
+.. list-table:: Ring registers of node 4 (release 1.1)
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Reset
+     - Contents
+   * - 0x1C
+     - ``TILE``
+     - 0x0000
+     - bits 7:0 the tile's number, bit 15 set once the tile has been numbered
+       since its last ring reset
+   * - 0x1D
+     - ``SELECT``
+     - 0x8000
+     - bit 15 selects every tile, and with bit 15 clear bits 7:0 name the
+       one selected tile
+
+After each ring reset you number the tiles with one write of 0 to ``TILE``.
+Each tile takes the number in byte 3 and passes it on plus one, so the tiles
+are numbered 0 to 39 from the controller onwards and the packet returns with
+40 in byte 3. A ring holds at most 256 tiles.
+
+Every tile takes writes to ``TILE`` and ``SELECT``. Every other packet
+reaches a tile only while the tile is selected, which it is when ``SELECT``
+has bit 15 set or names its number. A tile that is not selected forwards the
+packet unchanged, so a read returns the value of the selected tile. A
+``SELECT`` write applies to every packet behind it, even one sent in the next
+cycle.
+
+Assert ``ring_rst_n`` for all tiles together, for at least 4 ``ring_clk``
+cycles and only while the ring is idle, that is once the last packet has
+returned. Send idle bytes (0) until the first header, which may reach the
+first tile at the third rising edge of ``ring_clk`` after ``ring_rst_n``
+rises, or later. Then number the tiles again.
+
+A tile reset alone returns to number 0, reads as not numbered, and has
+``SELECT`` at all and its settings at their defaults. It then acts on every
+packet, and after a ``SELECT`` write it is selected whenever tile 0 is. To find out whether a tile
+has been reset alone since the numbering, write ``SELECT`` naming 0 and read
+``TILE``. Tile 0 answers 0x8000, and a tile reset alone lies at or after it
+on the ring and answers 0x0000 in its place. After such a reply, number the
+tiles again and reload the settings.
+
+The example below reads the frame buffers' BIST result of tile 17 on a ring
+of 40 tiles. Each packet is four bytes in consecutive cycles (header,
+address, data bits 15:8, data bits 7:0), and each returns from the last
+tile 440 cycles after its header was sent.
+
+.. list-table:: Reading the BIST status of tile 17
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Step
+     - Sent
+     - Returned
+     - Effect
+   * - number the tiles (write 0 to ``TILE``)
+     - ``C8 1C 00 00``
+     - ``C8 1C 00 28``
+     - tiles numbered 0 to 39, and 0x28 is 40 tiles
+   * - select tile 17 (write 0x0011 to ``SELECT``)
+     - ``C8 1D 00 11``
+     - ``C8 1D 00 11``
+     - only tile 17 is selected
+   * - start the run (write 1 to ``BIST_CTRL``)
+     - ``C8 18 00 01``
+     - ``C8 18 00 01``
+     - tile 17 alone starts BIST of its frame buffers
+   * - read ``BIST_STATUS``
+     - ``C0 19 00 00``
+     - ``C0 19 80 00``
+     - done, no frame buffer failed, as answered by tile 17
+   * - select every tile (write 0x8000 to ``SELECT``)
+     - ``C8 1D 80 00``
+     - ``C8 1D 80 00``
+     - every tile selected, as after a ring reset
+
+Send the first status read once the ``BIST_CTRL`` write has returned, so that
+it cannot see the result of an earlier run, and repeat it until bit 15 is
+set. The run starts after the last beat of any frame in progress and takes
+at most 2,000 ``core_clk`` cycles. Until then the read returns
+``C0 19 00 00``, while it runs ``C0 19 40 00``, and a failing frame buffer
+sets bit 0 or 1 of byte 3. With
+tile 17 selected, ``F8 18 00 01`` starts the four partitions of that tile
+alone, and ``80 19 00 00`` to ``B0 19 00 00`` read their status. The last
+write selects every tile again, so that writes such as the decay settings
+reach all 40 tiles.
 
 Hold buffers and SLVT
 ---------------------
@@ -759,3 +868,5 @@ lists each file with its size and checksum in ``MANIFEST``.
 
 Time the test modes flat, from the netlists and parasitics of both levels with
 the mode's constraints, since the timing views describe the functional mode.
+In release 1.1 the tile's Liberty views will also carry models of the shift
+and capture modes.
