@@ -203,3 +203,80 @@ widest bundle, the port budgets with registers at the pins, the five-cycle
 event reach and the stagger step. It could not show that hold buffers exceed
 their shares, but found that the macros' 50 ps input hold uses most of them,
 so the macros are clocked slightly ahead of their registers.
+
+Release 1.1: tile selection on the ring
+---------------------------------------
+
+The plan for release 1.1 was reviewed in the same way, against the
+requirements and the plan alone, for faults in ordinary operation, at resets
+and limits, and against the budgets and the form of an ECO. Each finding
+below changed the plan as stated. The ordinary sequence (enumerate three tiles,
+select one, read its status, broadcast, select all again) was worked through
+and found correct, and so were the latency, timing, scan and ECO form. The
+tests named are runs of the three-tile bench ``tb/tsa_ring_tb.sv``
+(``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 16 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State at release 1.1
+   * - E1
+     - Software for release 1.0 sends ``D8 20 12 34`` to the unused node 5
+       with ``SELECT`` at its reset value. The tail restored the node from
+       bits 2:0 and sent ``88 20 12 34``, a write to node 0 of the next tile.
+       After a tile left reset in mid-packet, a data byte ``DF`` taken as a
+       header became ``F8``, a write to every partition.
+     - medium
+     - The head renames an arriving header for node 5 too, keeping 5 in bits
+       2:0. The tail counts bytes from each header and rewrites only headers.
+     - ``+test=node5``, with a packet for node 5 and a data byte that looks
+       like a header for node 5
+     - open: not yet run
+   * - E2
+     - Three tiles with ``SELECT`` naming tile 2, and tile 1 reset alone. It
+       selects all and is numbered 0, so it takes tile 2's writes and answers
+       reads meant for tile 0. A reset in the middle of a packet that selects
+       all deselects tile 2 downstream, and the controller cannot see it.
+     - medium
+     - Every tile of a ring shares one ``ring_rst_n``, asserted while the
+       ring is idle and followed by enumeration. ``TILE`` reads carry a
+       numbered bit, so a tile reset alone is visible, and the interface
+       states its outcome.
+     - ``+test=ring_reset``, a reset of all tiles in mid-packet and in
+       mid-enumeration; ``+test=lone_reset``, one tile reset alone with its
+       stated outcome checked
+     - open: not yet run
+   * - E3
+     - The bench offered ``88 10 9C 40`` in the first ``ring_clk`` cycle
+       after ``ring_rst_n`` rose. The synchronized reset dropped ``88`` and
+       ``10``, and ``9C`` became a header for node 1.
+     - medium
+     - The bench sends idle bytes until the first cycle that the interface
+       allows, with the header at the third rising edge of ``ring_clk``
+       after ``ring_rst_n`` rises.
+     - ``+test=ring_reset``, a packet in that cycle after each reset
+     - open: not yet run
+   * - E4
+     - In a tile that is not selected, node 4 must drop ``BIST_CTRL``
+       writes but take ``SELECT`` writes, and the two differ only in the
+       address byte, which the head has not seen when it renames a header.
+       Renaming every header for node 4 there lost a write that selects all,
+       for good.
+     - low
+     - The head renames only headers for nodes 0 to 3 and 7. Node 4 decides
+       its own packets from the header and the address.
+     - ``+test=reselect``, selecting all again from one selected tile
+     - open: not yet run
+   * - E5
+     - A 257th tile on a ring is numbered 0 and aliases tile 0, and the
+       enumeration reply looks like that of one tile.
+     - low
+     - The interface limits a ring to 256 tiles. The chip has 40.
+     - interface, section Tiles on one ring
+     - closed: the limit is stated in the interface
