@@ -1116,9 +1116,9 @@ that node 4 was given, aligned with the node's output, and frames packets
 from it. While the tile is not selected it renames headers for nodes 0 to 3
 and 7, and in every tile it renames headers for node 5, to node 5 with the
 original node in bits 2:0. No partition answers node 5, so the partitions
-forward such a packet. Headers for node 4 are never renamed, because the head cannot
-tell a ``SELECT`` write from a ``BIST_CTRL`` write before the address byte,
-so node 4 decides those packets itself. The head also sends byte 3 of a
+forward such a packet. Headers for node 4 are never renamed, because the head
+cannot tell a ``SELECT`` write from a ``BIST_CTRL`` write before the address
+byte. Node 4 decides those packets itself. The head also sends byte 3 of a
 ``TILE`` write plus one. The tail frames the returning bytes as the nodes do
 and rewrites only headers for node 5, putting the node back and clearing
 bits 2:0. Both rewrites sit between existing registers, so the latency stays
@@ -1133,8 +1133,8 @@ at most one to a chain. The 33 new flops thus lengthen a chain by one flop at
 most, and the chains stay within 10% of each other.
 
 The RTL and scripts of release 1.0 stay as they are, and make still builds
-1.0's database. The RTL and bench changes are patches in ``eco/``, which ``make
-eco-src`` applies in order to a copy of the sources under
+1.0's database. The RTL and bench changes are patches in ``eco/``, which
+``make eco-src`` applies in order to a copy of the sources under
 ``build/eco/src``. A scripted stage on 1.0's routed tile synthesizes the
 patched top, copies the fan-in cones of the new and changed registers into
 the routed database, removes the cells that drive nothing, places the new
