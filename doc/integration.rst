@@ -719,17 +719,17 @@ cycle.
 
 Assert ``ring_rst_n`` for all tiles together, for at least 4 ``ring_clk``
 cycles and only while the ring is idle, that is once the last packet has
-returned. Send idle bytes (0) until the first header, which may reach the
-first tile at the third rising edge of ``ring_clk`` after ``ring_rst_n``
-rises, or later. Then number the tiles again.
+returned. Send idle bytes (0) until the first packet, which numbers the
+tiles. Its header may reach the first tile at the third rising edge of
+``ring_clk`` after ``ring_rst_n`` rises, or later.
 
 A tile reset alone returns to number 0, reads as not numbered, and has
 ``SELECT`` at all and its settings at their defaults. It then acts on every
-packet, and after a ``SELECT`` write it is selected whenever tile 0 is. To find out whether a tile
-has been reset alone since the numbering, write ``SELECT`` naming 0 and read
-``TILE``. Tile 0 answers 0x8000, and a tile reset alone lies at or after it
-on the ring and answers 0x0000 in its place. After such a reply, number the
-tiles again and reload the settings.
+packet, and after a ``SELECT`` write it is selected whenever tile 0 is. To
+find out whether a tile has been reset alone since the numbering, write
+``SELECT`` naming 0 and read ``TILE``. Tile 0 answers 0x8000, and a tile
+reset alone lies at or after it on the ring and answers 0x0000 in its place.
+After such a reply, number the tiles again and reload the settings.
 
 The example below reads the frame buffers' BIST result of tile 17 on a ring
 of 40 tiles. Each packet is four bytes in consecutive cycles (header,
