@@ -436,8 +436,8 @@ release 1.0 apart from the two new registers. Until you write ``SELECT``,
 software written for release 1.0 therefore works unchanged on a tile alone
 and on a chain on which it only broadcasts writes. The only write that
 changes a byte in passing is a ``TILE`` write, to address 0x1C of node 4,
-which software for release 1.0 does not send. A core reset leaves ``TILE`` and ``SELECT``
-as they are.
+which software for release 1.0 does not send. A core reset leaves ``TILE``
+and ``SELECT`` as they are.
 
 Every tile of a ring shares one ``ring_rst_n``. It is asserted only while
 the ring is idle, after the last packet has returned, for at least the
@@ -457,9 +457,9 @@ like a tile of release 1.0 until ``SELECT`` is written. After a ``SELECT``
 write that names one tile it is selected when that tile is 0, together with
 the tile numbered 0. Its settings return to their defaults as well. After an
 enumeration from 0 the tile numbered 0 is the first on the ring, so a reset
-tile is that tile or lies after it. With ``SELECT`` naming 0 a ``TILE`` read therefore returns 0x8000
-when no tile has been reset alone since the enumeration and 0x0000 when one
-has. A new enumeration renumbers every tile.
+tile is that tile or lies after it. With ``SELECT`` naming 0 a ``TILE`` read
+therefore returns 0x8000 when no tile has been reset alone since the
+enumeration and 0x0000 when one has. A new enumeration renumbers every tile.
 
 If a tile is reset alone while a packet passes it, the packet is cut. The
 tiles after it take the rest of the packet as bytes of 0, so a write whose
