@@ -10,7 +10,7 @@ define run_layout
 	@echo "layout: $(1) into $(2)"
 	@$(LAYOUT_ENV) $(4) $(LAYPNR) -exit $(1) > $(2)/$(3).log 2>&1 \
 	  || { tail -30 $(2)/$(3).log; echo "layout: $(1) failed, see $(2)/$(3).log"; exit 1; }
-	@grep -h '^floorplan:\|^scan \|^pdn:\|^tns\|^wns\|^cts:\|^route:\|^finish:\|^views:\|^grt:\|^final:\|^handoff:' $(2)/$(3).log || true
+	@grep -h '^floorplan:\|^eco:\|^scan \|^pdn:\|^tns\|^wns\|^cts:\|^route:\|^finish:\|^views:\|^grt:\|^final:\|^handoff:' $(2)/$(3).log || true
 endef
 
 .PHONY: floorplan-partition place-partition floorplan-tile place-tile
