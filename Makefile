@@ -25,6 +25,7 @@ include flow/handoff.mk
 include tools/layout.mk
 include tools/sim.mk
 include flow/eco.mk
+include tools/eco.mk
 
 .PHONY: all model bench bench-partition bench-mutants signoff-early ci signoff
 

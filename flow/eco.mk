@@ -21,3 +21,32 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_COPIED)) $(call stamp,$(ECO_PATCHES))
 	  patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
 	@python3 scripts/eco_paths.py $@ $(ECO_SRC)
+
+# The ECO's layout: the routed tile of 1.0 with the patched top's changed cones copied in
+ECO_TILE_DIR := $(ECO_DIR)/tsa_tile
+ECO_SYNTH_DIR := $(ECO_DIR)/synth/tsa_tile
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/tsa_tile.v
+ECO_POINTS := eco/ring_select.points
+ECO_ENV := ECO_TILE_DIR=$(abspath $(ECO_TILE_DIR)) ECO_EDITS=$(abspath $(ECO_TILE_DIR))/edits.tcl ECO_HOOKS=$(CURDIR)/tools
+
+.PHONY: eco eco-layout
+
+eco: eco-layout
+eco-layout: $(ECO_TILE_DIR)/final.gds
+
+# Find the changed cones in the patched netlist and write the edits that copy them into the routed tile
+$(ECO_TILE_DIR)/edits.tcl: $(ECO_TILE_DIR)/start.v $(ECO_SYNTH_NETLIST) $(PD_PARTITION_DIR)/tsa_partition.lef \
+  $(call stamp,$(ECO_POINTS)) $(call stamp,scripts/eco_cones.py) $(call stamp,scripts/netlist.py)
+	@echo "eco: cones of $(ECO_POINTS) into $@"
+	@python3 scripts/eco_cones.py --start $(ECO_TILE_DIR)/start.v --patched $(ECO_SYNTH_NETLIST) --points $(ECO_POINTS) \
+	  $(CHECK_LEFS) --lef $(PD_PARTITION_DIR)/tsa_partition.lef --tcl $@.tmp --report $(ECO_TILE_DIR)/eco_cones.rpt
+	@mv $@.tmp $@
+
+# Merge the GDS of the ECO's layout with the partitions' and the cells'
+$(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.def $(PD_PARTITION_DIR)/final.gds $(PD_PARTITION_DIR)/tsa_partition.lef \
+  $(call stamp,flow/common/merge_gds.py)
+	@echo "gds: $@"
+	@$(GDS_MERGE) --lef $(PD_PARTITION_DIR)/tsa_partition.lef --gds $(PD_PARTITION_DIR)/final.gds --block tsa_partition \
+	  --def $< --top tsa_tile --out $@ > $(ECO_TILE_DIR)/gds.log 2>&1 \
+	  || { tail -5 $(ECO_TILE_DIR)/gds.log; exit 1; }
+	@grep '^merge_gds:' $(ECO_TILE_DIR)/gds.log
