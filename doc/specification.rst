@@ -1128,9 +1128,9 @@ registers to the partition's input register, in a 10 ns period.
 
 The partitions are unchanged, and their netlist, layout, GDS, LEF and
 Liberty views stay those of release 1.0. The new registers are scan flops on
-the ``ring_clk`` tree of group G2 and are stitched into the top's chains,
-at most one to a chain. The 33 new flops thus lengthen a chain by one flop at
-most, and the chains stay within 10% of each other.
+the ``ring_clk`` tree of group G2. Each is stitched into a chain just ahead
+of one of the 36 scan flops of the ring input register and node 4, which lie
+on several chains, so the chains stay well within 10% of each other.
 
 The RTL and scripts of release 1.0 stay as they are, and make still builds
 1.0's database. The RTL and bench changes are patches in ``eco/``, which
@@ -1155,7 +1155,10 @@ The bound is derived from the patch ``eco/01_ring_select_rtl.patch``, not
 measured. The patch adds 33 flops: ``tile_q`` (8), ``numbered_q``,
 ``select_all_q``, ``select_q`` (8), ``pass_q`` (8), ``head_position_q`` (2),
 ``top_read_passed_q``, ``top_write_q``, ``enumerate_q`` and
-``tail_position_q`` (2). It changes the fan-in of 25 existing flops:
+``tail_position_q`` (2). Synthesis of the patched top adds a 34th, bit 7 of
+node 4's ``data_high_q``, which 1.0's synthesis left out because nothing read
+it and which now feeds the all bit of ``SELECT``. The patch changes the
+fan-in of 25 existing flops:
 ``ring_tail_q`` (8), the BIST request register ``request_q``, and node 4's
 ``dout_q`` (8) and ``read_low_q`` (8), whose read data gains the two new
 registers. The ``ring_din`` pins of ``u_part_sw`` are now driven through the
@@ -1170,7 +1173,7 @@ gate, rounded up.
      - Added
      - Removed
    * - new scan flops
-     - 33
+     - 34
      -
    * - synchronous reset and load of the new flops, two gates a flop
      - 66
@@ -1206,7 +1209,7 @@ gate, rounded up.
      - 20
      -
    * - total
-     - 376
+     - 377
      - 100
 
 The hold buffers are allowed at one for each of the 58 new or changed flops,

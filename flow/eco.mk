@@ -50,3 +50,17 @@ $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.def $(PD_PARTITION_DIR)/final.g
 	  --def $< --top tsa_tile --out $@ > $(ECO_TILE_DIR)/gds.log 2>&1 \
 	  || { tail -5 $(ECO_TILE_DIR)/gds.log; exit 1; }
 	@grep '^merge_gds:' $(ECO_TILE_DIR)/gds.log
+
+# Project checks and netlist simulations on the ECO's layout, with the partitions of 1.0
+# The grid is 1.0's, so the ECO's folder takes 1.0's feed points.
+.PHONY: checks-eco netlist-sims-eco
+
+$(ECO_TILE_DIR)/power_sources.toml: $(PD_TILE_DIR)/power_sources.toml
+	cp $< $@
+
+checks-eco: $(ECO_TILE_DIR)/power_sources.toml
+	$(MAKE) -k checks checks-bad CHECK_TILE_DIR=$(ECO_TILE_DIR) CHECKS_DIR=$(ECO_DIR)/checks
+
+netlist-sims-eco:
+	$(MAKE) netlist-sims SCAN_DIR=$(ECO_DIR)/scan SCAN_TILE_DB=$(ECO_TILE_DIR)/8_final.odb \
+	  SCAN_TILE_SPEF=$(ECO_TILE_DIR)/final.spef
