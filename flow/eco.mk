@@ -22,6 +22,11 @@ $(ECO_SRC)/design.json: $(call stamp,$(ECO_COPIED)) $(call stamp,$(ECO_PATCHES))
 	done
 	@python3 scripts/eco_paths.py $@ $(ECO_SRC)
 
+# Content of the patched sources that synthesis reads, renewed only when it changes
+$(ECO_DIR)/synth_inputs.sha256: $(ECO_SRC)/design.json
+	@cd $(ECO_SRC) && sha256sum rtl/*/*.sv constraints/*.sdc tools/synth.tcl > $(abspath $@).new
+	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "eco: the patched synthesis inputs changed"; }
+
 # The ECO's layout: the routed tile of 1.0 with the patched top's changed cones copied in
 ECO_TILE_DIR := $(ECO_DIR)/tsa_tile
 ECO_SYNTH_DIR := $(ECO_DIR)/synth/tsa_tile
@@ -40,7 +45,7 @@ $(ECO_TILE_DIR)/edits.tcl: $(ECO_TILE_DIR)/start.v $(ECO_SYNTH_NETLIST) $(PD_PAR
 	@echo "eco: cones of $(ECO_POINTS) into $@"
 	@python3 scripts/eco_cones.py --start $(ECO_TILE_DIR)/start.v --patched $(ECO_SYNTH_NETLIST) --points $(ECO_POINTS) \
 	  $(CHECK_LEFS) --lef $(PD_PARTITION_DIR)/tsa_partition.lef --tcl $@.tmp --report $(ECO_TILE_DIR)/eco_cones.rpt
-	@mv $@.tmp $@
+	@cmp -s $@.tmp $@ && { rm $@.tmp; echo "eco: edits unchanged"; } || mv $@.tmp $@
 
 # Merge the GDS of the ECO's layout with the partitions' and the cells'
 $(ECO_TILE_DIR)/final.gds: $(ECO_TILE_DIR)/final.def $(PD_PARTITION_DIR)/final.gds $(PD_PARTITION_DIR)/tsa_partition.lef \
@@ -64,3 +69,15 @@ checks-eco: $(ECO_TILE_DIR)/power_sources.toml
 netlist-sims-eco:
 	$(MAKE) netlist-sims SCAN_DIR=$(ECO_DIR)/scan SCAN_TILE_DB=$(ECO_TILE_DIR)/8_final.odb \
 	  SCAN_TILE_SPEF=$(ECO_TILE_DIR)/final.spef
+
+# The cone copy must refuse changed points that name a register the patched netlist lacks
+.PHONY: eco-cones-bad
+eco-cones-bad: $(ECO_TILE_DIR)/start.v $(ECO_SYNTH_NETLIST)
+	@echo "eco: tests/cases/eco_points_bad.points must fail"
+	@if python3 scripts/eco_cones.py --start $(ECO_TILE_DIR)/start.v --patched $(ECO_SYNTH_NETLIST) \
+	  --points tests/cases/eco_points_bad.points $(CHECK_LEFS) --lef $(PD_PARTITION_DIR)/tsa_partition.lef \
+	  --tcl $(ECO_DIR)/edits_bad.tcl --report $(ECO_DIR)/eco_cones_bad.rpt > $(ECO_DIR)/eco_cones_bad.log 2>&1; then \
+	  echo "eco: the bad points were accepted"; exit 1; fi
+	@grep -q "FAIL changed register u_regs.no_such_q matches nothing" $(ECO_DIR)/eco_cones_bad.log \
+	  || { echo "eco: the bad points failed for another reason"; cat $(ECO_DIR)/eco_cones_bad.log; exit 1; }
+	@echo "eco: the bad points are refused"
