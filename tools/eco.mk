@@ -6,7 +6,7 @@
 synth-eco: $(ECO_SYNTH_NETLIST)
 
 # Synthesize the patched tile with the copy of the synthesis script, which reads the patched sources beside it
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json
+$(ECO_SYNTH_NETLIST): $(ECO_DIR)/synth_inputs.sha256
 	@echo "synth: patched tsa_tile, log in $(@D)/synth.log"
 	@rm -rf $(@D) && mkdir -p $(@D)
 	@$(GATESYN) $(ECO_SRC)/tools/synth.tcl tile $(@D) $(TOOL_THREADS) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
