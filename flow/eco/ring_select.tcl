@@ -33,6 +33,9 @@ proc eco_cell {name} {
   }
   return $cell_by_name($name)
 }
+proc db_name {name} {
+  return [string map {\[ \\[ \] \\]} $name]
+}
 proc eco_net {name} {
   global net_by_name
   if {![info exists net_by_name($name)]} {
@@ -76,7 +79,7 @@ puts "eco: removed [llength $eco_remove] cells"
 
 # Add the new nets and cells
 foreach name $eco_nets {
-  set net_by_name($name) [odb::dbNet_create $block $name]
+  set net_by_name($name) [odb::dbNet_create $block [db_name $name]]
 }
 foreach item $eco_cells {
   lassign $item name master_name
@@ -84,7 +87,7 @@ foreach item $eco_cells {
   if {$master == "NULL"} {
     error "eco: no cell master $master_name"
   }
-  set cell_by_name($name) [odb::dbInst_create $block $master $name]
+  set cell_by_name($name) [odb::dbInst_create $block $master [db_name $name]]
 }
 foreach item $eco_connect {
   lassign $item cell pin net
@@ -149,10 +152,45 @@ if {[llength $pending] > 0} {
   error "eco: [llength $pending] new cells connect to no placed cell"
 }
 
-# Place and route what changed
+# Legalize the new cells around the locked ones
 set touched [lsort -unique $touched]
 puts "eco: [llength $touched] nets touched"
+detailed_placement
+check_placement
+
+# Repair slew and load on the new and touched nets alone
+# The rows next to the ring logic are full, so some new cells land tens of
+# microns from their drivers, which were sized for the short wires of 1.0.
+# Every start cell and every untouched net is held, so the repair can only
+# size new cells and buffer the nets that the edits changed.
+set held_nets 0
+foreach inst [$block getInsts] {
+  if {[info exists start_status([$inst getName])]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[lsearch -exact -sorted $touched $net] < 0 && ![string match ring_eco_* [$net getName]]} {
+    $net setDoNotTouch 1
+    incr held_nets
+  }
+}
+puts "eco: $held_nets untouched nets held"
+set cells_before [llength [$block getInsts]]
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+puts "eco: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+detailed_placement
+check_placement
+
+# Route what changed
 source $::env(ECO_HOOKS)/eco_close_edits.tcl
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 
 # Give the start cells back their status
 foreach inst [$block getInsts] {
