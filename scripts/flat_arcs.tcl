@@ -2,7 +2,14 @@
 
 set corner $::env(ARCS_CORNER)
 set top $::env(ARCS_TOP)
+set mode func
+if {[info exists ::env(ARCS_MODE)]} {
+  set mode $::env(ARCS_MODE)
+}
 set label "flat arcs $top $corner"
+if {$mode ne "func"} {
+  set label "flat arcs $top $mode $corner"
+}
 proc fail {message} {
   puts "FAIL $::label: $message"
   exit 1
@@ -47,7 +54,7 @@ if {[llength $::env(ARCS_SPEF)] > 1} {
   puts "$label: [llength $copies] partition copies annotated"
 }
 
-# Read the functional constraints without the port drivers, as the views were written
+# Read the mode's constraints without the port drivers, as the views were written
 set source [open $::env(ARCS_SDC)]
 set constraints [read $source]
 close $source
@@ -59,7 +66,7 @@ foreach line [split $constraints \n] {
   }
 }
 close $stripped
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 read_sdc $stripped_name
 
