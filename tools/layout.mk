@@ -107,6 +107,21 @@ $(HANDOFF_DIR)/tsa_tile_%.lib: $(PD_TILE_DIR)/8_final.odb $(PD_PARTITION_DIR)/ts
 
 $(HANDOFF_DIR)/tsa_tile.lef: $(HANDOFF_DIR)/tsa_tile_SS.lib
 
+# Write the tile's views of each test mode from HANDOFF_TILE_DB (flow/handoff.mk), each corner in a session
+# of its own with the partitions' view of the same corner, and with the timer settings of view_timing.tcl
+TEST_VIEW_ENV = VIEW_CORNER=$* VIEW_DB=$(abspath $(HANDOFF_TILE_DB)) VIEW_SETTINGS=$(CURDIR)/tools/view_timing.tcl \
+  VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK))
+TEST_VIEW_INPUTS = $(HANDOFF_TILE_DB) $(PD_PARTITION_DIR)/tsa_partition.lef $(PD_PARTITION_DIR)/tsa_partition_%.lib \
+  $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/test_views.tcl) $(call stamp,tools/view_timing.tcl)
+
+# The rules name their targets, so that a missing database stops make rather than leaving it to the
+# functional views' rule
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_shift_%.lib): $(HANDOFF_DIR)/tsa_tile_shift_%.lib: $(TEST_VIEW_INPUTS)
+	$(call run_layout,flow/tile/test_views.tcl,$(HANDOFF_WORK),views_tsa_tile_shift_$*,VIEW_MODE=shift $(TEST_VIEW_ENV))
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_capture_%.lib): $(HANDOFF_DIR)/tsa_tile_capture_%.lib: $(TEST_VIEW_INPUTS)
+	$(call run_layout,flow/tile/test_views.tcl,$(HANDOFF_WORK),views_tsa_tile_capture_$*,VIEW_MODE=capture $(TEST_VIEW_ENV))
+
 # Write both netlists and each corner's parasitics of a level in one session
 handoff_netlists = $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_power.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)_%.spef)
 HANDOFF_ENV := HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
