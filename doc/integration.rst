@@ -757,5 +757,40 @@ lists each file with its size and checksum in ``MANIFEST``.
    * - ``arcs_*_SS.rpt``
      - each timing view compared arc by arc with flat timing at SS
 
-Time the test modes flat, from the netlists and parasitics of both levels with
-the mode's constraints, since the timing views describe the functional mode.
+The tile also has a timing view of each test mode at SS, TT and FF, so that
+you can time the scan of your tiles from views. Each view holds one mode and
+times the tile's pins against ``scan_clk`` at its pin, as the mode's
+constraints do. No view has an arc on ``test_mode``, and the shift views have
+none on ``scan_en``, so hold these pins at their values of the mode, as
+``tsa_tile_shift.sdc`` and ``tsa_tile_capture.sdc`` do.
+
+.. list-table:: Test-mode views of the tile
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Arcs against ``scan_clk``
+   * - ``tsa_tile_shift_SS.lib``, ``tsa_tile_shift_TT.lib``,
+       ``tsa_tile_shift_FF.lib``
+     - Setup and hold of ``scan_in`` at its latch, clock to ``scan_out`` and
+       to every other output, and the clock tree over all five groups, from
+       the ``scan_in`` latches to the latest register of G4. The event, frame,
+       ring and reset inputs have no arcs, because every register loads its
+       scan input in shift.
+   * - ``tsa_tile_capture_SS.lib``, ``tsa_tile_capture_TT.lib``,
+       ``tsa_tile_capture_FF.lib``
+     - Setup and hold of ``scan_in`` at its latch, of ``scan_en`` at the scan
+       enables and of the event, frame, ring and reset inputs at their
+       registers, clock to every output, and the clock tree on tap t0.
+
+``scan_in`` is checked against the rising edge on which its latch closes. A
+timing view cannot carry time borrowing, so the path from the latch to the
+first flop of the chain is judged inside the tile. The partitions appear in
+these views through their functional views, as in the tile's sign-off.
+
+``make handoff`` compares the SS view of each test mode with flat timing of
+both levels in that mode, as it does for the functional views, and fails if
+an arc is missing on either side or differs by more than 8 ps. In run R015,
+on release 1.0's routed tile, every arc of both test-mode views was within
+4.1 ps of flat timing. The largest differences, 4.0 ps in shift and 2.6 ps in
+capture, are in the latest arrival of the clock tree.

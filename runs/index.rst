@@ -160,3 +160,13 @@ over the four modes. Area is standard-cell area.
      - 0
      - 3,717 partition, 4,638 top
      - `R014 <R014_release_1_0.rst>`_
+   * - R015
+     - tile
+     - hand-off views of shift and capture on release 1.0's routed tile
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R014
+     - `R015 <R015_test_mode_views.rst>`_
