@@ -100,10 +100,10 @@ $(PD_TILE_DIR)/8_final.odb $(PD_TILE_DIR)/final.def $(PD_TILE_DIR)/final.v &: $(
 # Hand-off views of both levels, written into the hand-off folder (flow/handoff.mk)
 # Write each of the tile's timing views in a session of its own, with the partitions' view of the same
 # corner; the SS session also writes the abstract
-$(HANDOFF_DIR)/tsa_tile_%.lib: $(PD_TILE_DIR)/8_final.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
+$(HANDOFF_DIR)/tsa_tile_%.lib: $(HANDOFF_TILE_DB) $(PD_PARTITION_DIR)/tsa_partition.lef \
   $(PD_PARTITION_DIR)/tsa_partition_%.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/views.tcl)
 	$(call run_layout,flow/tile/views.tcl,$(HANDOFF_WORK),views_tsa_tile_$*,VIEW_CORNER=$* \
-	  VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK)))
+	  PD_TILE_DIR=$(abspath $(HANDOFF_TILE_DIR)) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK)))
 
 $(HANDOFF_DIR)/tsa_tile.lef: $(HANDOFF_DIR)/tsa_tile_SS.lib
 
@@ -130,7 +130,7 @@ $(call handoff_netlists,tsa_partition) &: $(PD_PARTITION_DIR)/8_final.odb $(call
 	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_partition,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_partition HANDOFF_DB=$(abspath $<))
 
-$(call handoff_netlists,tsa_tile) &: $(PD_TILE_DIR)/8_final.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
+$(call handoff_netlists,tsa_tile) &: $(HANDOFF_TILE_DB) $(PD_PARTITION_DIR)/tsa_partition.lef \
   $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,flow/common/handoff.tcl)
 	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_tile,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_tile HANDOFF_DB=$(abspath $<))
@@ -141,7 +141,7 @@ $(HANDOFF_DIR)/tsa_partition_%.sdc: $(PD_PARTITION_DIR)/8_final.odb $(HANDOFF_DI
 	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_partition_$*,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_partition HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(PARTITION_SDC)))
 
-$(HANDOFF_DIR)/tsa_tile_%.sdc: $(PD_TILE_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_tile_SS.spef $(PD_PARTITION_DIR)/tsa_partition.lef \
+$(HANDOFF_DIR)/tsa_tile_%.sdc: $(HANDOFF_TILE_DB) $(HANDOFF_DIR)/tsa_tile_SS.spef $(PD_PARTITION_DIR)/tsa_partition.lef \
   $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/common/handoff_sdc.tcl)
 	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_tile_$*,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_tile HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(TILE_SDC)))
