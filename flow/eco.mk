@@ -81,3 +81,9 @@ eco-cones-bad: $(ECO_TILE_DIR)/start.v $(ECO_SYNTH_NETLIST)
 	@grep -q "FAIL changed register u_regs.no_such_q matches nothing" $(ECO_DIR)/eco_cones_bad.log \
 	  || { echo "eco: the bad points failed for another reason"; cat $(ECO_DIR)/eco_cones_bad.log; exit 1; }
 	@echo "eco: the bad points are refused"
+
+# Hand-off views of release 1.1: the ECO's tile with 1.0's partition, and the ECO's sign-off configuration
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff-views HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_TILE_DIR=$(ECO_TILE_DIR) \
+	  HANDOFF_TILE_CONFIG=tsa_tile_ring_eco

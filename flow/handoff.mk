@@ -15,6 +15,7 @@ HANDOFF_MODES := func bist shift capture
 HANDOFF_TEST_MODES := shift capture
 HANDOFF_TILE_DIR ?= $(PD_TILE_DIR)
 HANDOFF_TILE_DB ?= $(HANDOFF_TILE_DIR)/8_final.odb
+HANDOFF_TILE_CONFIG ?= tsa_tile
 
 # Compare the timing views with flat timing at one corner
 # Both levels' constraints load every output with 10 fF, and the views are
@@ -28,14 +29,18 @@ ARCS_TOLERANCE ?= 8
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.odb .gds .lef .v _power.v \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc)))
 HANDOFF_TEST_VIEWS := $(foreach mode,$(HANDOFF_TEST_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_$(mode)_%.lib))
-HANDOFF_SIGNOFF := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level).toml $(HANDOFF_DIR)/$(level).limits.toml)
+HANDOFF_SIGNOFF := $(addprefix $(HANDOFF_DIR)/,tsa_partition.toml tsa_partition.limits.toml $(HANDOFF_TILE_CONFIG).toml \
+  tsa_tile.limits.toml)
 HANDOFF_ARC_VIEWS := $(HANDOFF_LEVELS) $(HANDOFF_TEST_MODES:%=tsa_tile_%)
 HANDOFF_ARCS := $(HANDOFF_ARC_VIEWS:%=$(HANDOFF_DIR)/arcs_%_$(ARCS_CORNER).rpt)
 HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_ARCS) $(HANDOFF_TEST_VIEWS)
 
-.PHONY: handoff handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
+.PHONY: handoff handoff-views handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
 
-handoff: $(HANDOFF_DIR)/MANIFEST handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
+# Release 1.0's views in build/handoff and release 1.1's in build/eco/handoff (flow/eco.mk)
+handoff: handoff-views handoff-eco
+
+handoff-views: $(HANDOFF_DIR)/MANIFEST handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
 
 # List every file with its size and checksum, once each is there and not empty
 $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
@@ -63,11 +68,11 @@ $(HANDOFF_DIR)/tsa_partition_%.lib: $(PD_PARTITION_DIR)/tsa_partition_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tsa_tile.odb: $(PD_TILE_DIR)/8_final.odb
+$(HANDOFF_DIR)/tsa_tile.odb: $(HANDOFF_TILE_DB)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tsa_tile.gds: $(PD_TILE_DIR)/final.gds
+$(HANDOFF_DIR)/tsa_tile.gds: $(HANDOFF_TILE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
