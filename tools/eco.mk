@@ -29,14 +29,14 @@ $(ECO_TILE_DIR)/8_final.odb $(ECO_TILE_DIR)/final.def $(ECO_TILE_DIR)/final.v &:
   $(call stamp,flow/tile/finish.tcl) $(call stamp,flow/tile/modes.tcl)
 	$(call run_layout,flow/tile/finish.tcl,$(ECO_TILE_DIR),finish,PD_TILE_DIR=$(abspath $(ECO_TILE_DIR)))
 
-# Prove the ECO's routed netlist equal to the patched RTL in functional mode, with the partitions as boxes.
+# Compare the ECO's routed netlist with the patched RTL in functional mode, with the partitions as boxes.
+# The synthesis stages name the partitions as modules and cannot guide it, so the resets are named instead.
 # The chains drive scan_out, which the RTL ties low, so it leaves both sides; scan_en and test_mode are held at 0.
 ECO_EQUIV := $(EQUIV_DIR)/tsa_tile_eco
 
 equiv-eco: $(ECO_TILE_DIR)/7_route.v $(ECO_SYNTH_NETLIST) $(call stamp,scripts/drop_ports.py)
 	@echo "equiv: ECO tsa_tile, log in $(ECO_EQUIV)/equiv.log"
 	@rm -rf $(ECO_EQUIV) && mkdir -p $(ECO_EQUIV)/in
-	@cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQUIV)/in/
 	@python3 scripts/drop_ports.py $(ECO_TILE_DIR)/7_route.v $(ECO_EQUIV)/in/tsa_tile.v --port scan_out
 	@$(GATESYN) ref --top tsa_tile $(addprefix --lib ,$(SLOW_LIBS) $(KIT_LIB)/fakeram_256x128.lib) \
 		--blackbox tsa_partition --remove-port scan_out --findings $(ECO_EQUIV)/in/findings.txt -o $(ECO_EQUIV)/in/ref.v \
@@ -54,7 +54,8 @@ equiv-eco: $(ECO_TILE_DIR)/7_route.v $(ECO_SYNTH_NETLIST) $(call stamp,scripts/d
 	   echo "clock: ['core_clk', 'ring_clk', 'scan_clk']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0, test_mode: 0}"; \
-	   echo "hints: ['in/stages']"; \
+	   echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
+	   echo "reset_cycles: 6"; \
 	   echo "threads: $(TOOL_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	   echo "report_json: 'report.json'"; \
