@@ -53,9 +53,9 @@ signoff-early: $(PD_PARTITION_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.def \
 	signoff run signoff/tsa_partition.toml -j $(THREADS) --early $(PD_PARTITION_DIR)/4_placed.def --out build/signoff/early-partition
 	signoff run signoff/tsa_tile.toml -j $(THREADS) --early $(PD_TILE_DIR)/4_placed.def --out build/signoff/early-tile
 
-# Continuous integration: bench, the partition's flow through placement with its integrity checks,
-# equivalence of that flow's last netlist, early sign-off of both levels and the floorplan checks
-ci: bench-mutants bench-partition xcheck place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
+# Continuous integration: bench, the ECO's bench, the partition's flow through placement with its integrity
+# checks, equivalence of that flow's last netlist, early sign-off of both levels and the floorplan checks
+ci: bench-mutants bench-eco bench-partition xcheck place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
 	@echo "ci: every step passed"
 
 # Sign-off of both levels from a clean build: layout to GDS, the sign-off command on the partition and

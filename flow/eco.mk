@@ -27,6 +27,12 @@ $(ECO_DIR)/synth_inputs.sha256: $(ECO_SRC)/design.json
 	@cd $(ECO_SRC) && sha256sum rtl/*/*.sv constraints/*.sdc tools/synth.tcl > $(abspath $@).new
 	@cmp -s $@.new $@ && rm $@.new || { mv $@.new $@; echo "eco: the patched synthesis inputs changed"; }
 
+# Bench, mutants and coverage of the patched RTL, with the three-tile ring bench
+.PHONY: bench-eco
+
+bench-eco: eco-src
+	signoff run signoff/tsa_tile_ring_eco.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/bench-eco
+
 # The ECO's layout: the routed tile of 1.0 with the patched top's changed cones copied in
 ECO_TILE_DIR := $(ECO_DIR)/tsa_tile
 ECO_SYNTH_DIR := $(ECO_DIR)/synth/tsa_tile
@@ -87,3 +93,14 @@ eco-cones-bad: $(ECO_TILE_DIR)/start.v $(ECO_SYNTH_NETLIST)
 handoff-eco:
 	$(MAKE) handoff-views HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_TILE_DIR=$(ECO_TILE_DIR) \
 	  HANDOFF_TILE_CONFIG=tsa_tile_ring_eco
+
+# Small picture of the ECO's routed tile, with the partitions as their abstracts
+.PHONY: picture-eco
+picture-eco: $(ECO_TILE_DIR)/images/routed.png
+$(ECO_TILE_DIR)/images/routed.png: $(ECO_TILE_DIR)/final.def $(PD_PARTITION_DIR)/tsa_partition.lef $(call stamp,flow/common/picture.tcl)
+	@mkdir -p $(@D)
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_LEFS=$(abspath $(PD_PARTITION_DIR))/tsa_partition.lef PICTURE_DEF=$(abspath $<) \
+	  PICTURE_RESOLUTION=0.5 PICTURE_PNG=$(abspath $@) \
+	  openroad -no_init -exit flow/common/picture.tcl > $(ECO_TILE_DIR)/picture_routed.log 2>&1
+	@test -s $@

@@ -304,3 +304,41 @@ reason = "the BIST request enters core_clk through a two-flop synchronizer"
 scheme = "synchroniser"
 from = ["u_regs.status_core_q*", "u_regs.request_seen_q*", "u_router.drop_gray_q*"]
 reason = "BIST status, the request acknowledge and the Gray drop count enter ring_clk through two-flop synchronizers"
+
+
+# Release 1.1: the three-tile ring bench, and mutants drawn where the ECO changed the RTL
+
+# Three tiles on one ring, each byte checked against the reference model's chain of tiles
+[[extra_bench]]
+top = "tsa_ring_tb"
+files = ["build/eco/src/tb/tsa_ref_model.sv", "build/eco/src/tb/tsa_ring_tb.sv"]
+plusargs = ["+test=enumerate", "+test=alone", "+test=broadcast", "+test=bist_one", "+test=reselect", "+test=node5", "+test=ring_reset", "+test=lone_reset", "+test=random +seed=1", "+test=random +seed=2"]
+
+# Mutants in tsa_top_regs and the top's own logic, with the modules below simulated as written
+[[mutants.keep]]
+module = "tsa_evt_router"
+reason = "unchanged since release 1.0, whose sign-off judged its mutants"
+
+[[mutants.keep]]
+module = "tsa_frame_assembly"
+reason = "unchanged since release 1.0, whose sign-off judged its mutants"
+
+[[mutants.keep]]
+module = "tsa_partition"
+reason = "unchanged since release 1.0, whose sign-off judged its mutants"
+
+[[mutants.keep]]
+module = "tsa_reset_sync"
+reason = "unchanged since release 1.0, whose sign-off judged its mutants"
+
+[[mutants.keep]]
+module = "tsa_ring_node"
+reason = "unchanged since release 1.0, whose sign-off judged its mutants"
+
+[[mutants.keep]]
+module = "tsa_sync2"
+reason = "unchanged since release 1.0, whose sign-off judged its mutants"
+
+[[mutants.keep]]
+module = "tsa_test_clocks"
+reason = "unchanged since release 1.0, whose sign-off judged its mutants"
