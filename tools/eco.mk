@@ -61,3 +61,45 @@ equiv-eco: $(ECO_TILE_DIR)/7_route.v $(ECO_SYNTH_NETLIST) $(call stamp,scripts/d
 	   echo "report_json: 'report.json'"; \
 	   echo "log_file: 'equiv.log'"; } > $(ECO_EQUIV)/job.yaml
 	cd $$(realpath $(ECO_EQUIV)) && $(EQCHECK) --config job.yaml
+
+# Three-tile ring bench on the ECO's routed netlist, without delays, one poppy run per test, three at a time.
+# The netlists and cell models come from make netlist-sims-eco. On 1.0's netlist the bench must fail.
+ECO_RING_DIR := $(ECO_DIR)/ring_sims
+ECO_SCAN_DIR := $(ECO_DIR)/scan
+ECO_RING_TESTS := enumerate alone broadcast bist_one reselect node5 ring_reset lone_reset random
+ECO_RING_RUNS := $(ECO_RING_TESTS:%=ring-sim-%)
+
+.PHONY: ring-sims-eco ring-sims-eco-bad $(ECO_RING_RUNS)
+
+ring-sims-eco: $(ECO_RING_RUNS)
+	@echo "ring-sims-eco: $(words $(ECO_RING_RUNS)) tests pass on the ECO's netlist"
+
+# List the cell models, macro models, netlists and bench of one run
+ring_files = { grep '^-v' $(ECO_SCAN_DIR)/bist.f; ls models/*.sv; echo $(ECO_SCAN_DIR)/partition/tsa_partition.v; echo $(2); \
+  echo +incdir+$(ECO_SRC)/tests/cases; echo $(ECO_SRC)/rtl/common/tsa_pkg.sv; \
+  echo $(ECO_SRC)/tb/tsa_ref_model.sv; echo $(ECO_SRC)/tb/tsa_ring_tb.sv; } > $(1)
+
+$(ECO_RING_RUNS): ring-sim-%: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_RING_DIR)
+	@test -s $(ECO_SCAN_DIR)/tile/tsa_tile.v -a -s $(ECO_SCAN_DIR)/bist.f \
+	  || { echo "$@: run make netlist-sims-eco first"; exit 1; }
+	@$(call ring_files,$(ECO_RING_DIR)/$*.f,$(ECO_SCAN_DIR)/tile/tsa_tile.v)
+	@echo "$@: log in $(ECO_RING_DIR)/$*.log"
+	@$(POPPY) sim -f $(ECO_RING_DIR)/$*.f --top tsa_ring_tb --seed $(SCAN_SEED) --threads 4 -nospecify \
+	  +test=$* $(if $(filter random,$*),+seed=3) > $(ECO_RING_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^tsa_ring_tb: ' $(ECO_RING_DIR)/$*.log | tail -2; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(ECO_RING_DIR)/$*.log \
+	  || { echo "$@: FAIL"; grep -m5 -i 'error\|fail' $(ECO_RING_DIR)/$*.log; exit 1; }
+	@echo "$@: PASS"
+
+# 1.0's routed netlist has no tile selection, so the enumeration test must fail on it
+ring-sims-eco-bad: $(ECO_SRC)/design.json
+	@mkdir -p $(ECO_RING_DIR)
+	@test -s $(SCAN_DIR)/tile/tsa_tile.v || { echo "$@: run make netlist-sims first"; exit 1; }
+	@$(call ring_files,$(ECO_RING_DIR)/bad.f,$(SCAN_DIR)/tile/tsa_tile.v)
+	@echo "$@: the bench on 1.0's netlist must fail, log in $(ECO_RING_DIR)/bad.log"
+	@if $(POPPY) sim -f $(ECO_RING_DIR)/bad.f --top tsa_ring_tb --seed $(SCAN_SEED) --threads 4 -nospecify \
+	  +test=enumerate > $(ECO_RING_DIR)/bad.log 2>&1 && grep -q '^BENCH PASS' $(ECO_RING_DIR)/bad.log; then \
+	  echo "$@: the bench passed on 1.0's netlist"; exit 1; fi
+	@grep -q '^BENCH PASS' $(ECO_RING_DIR)/bad.log && exit 1 || true
+	@echo "$@: the bench fails on 1.0's netlist"
