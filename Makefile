@@ -58,9 +58,10 @@ signoff-early: $(PD_PARTITION_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.def \
 ci: bench-mutants bench-eco bench-partition xcheck place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
 	@echo "ci: every step passed"
 
-# Sign-off of both levels from a clean build: layout to GDS, the sign-off command on the partition and
-# then on the tile, and the project's own checks and netlist simulations. Each step runs even when an
-# earlier one fails, and the target fails if any did.
+# Sign-off from a clean build: both levels of 1.0 to GDS, the sign-off command on the partition and then
+# on the tile, the project's own checks and netlist simulations; then the 1.1 ECO on 1.0's routed tile,
+# its sign-off, and the same checks and simulations with the three-tile bench on its netlist. Each step
+# runs even when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) layout || status=1; \
@@ -68,4 +69,8 @@ signoff:
 	signoff run signoff/tsa_tile.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k checks checks-bad || status=1; \
 	$(MAKE) -k netlist-sims xcheck || status=1; \
+	$(MAKE) eco eco-cones-bad || status=1; \
+	signoff run signoff/tsa_tile_ring_eco.toml -j $(THREADS) || status=1; \
+	$(MAKE) -k checks-eco netlist-sims-eco || status=1; \
+	$(MAKE) -k ring-sims-eco ring-sims-eco-bad || status=1; \
 	exit $$status
