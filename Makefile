@@ -13,7 +13,7 @@ stamp = $(patsubst %,$(STAMP_DIR)/%.sha256,$(1))
 
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+	@sha256sum $< > $@.$$$$ && { cmp -s $@.$$$$ $@ && rm $@.$$$$ || mv -f $@.$$$$ $@; }
 
 .PHONY: FORCE
 FORCE:
@@ -53,10 +53,21 @@ signoff-early: $(PD_PARTITION_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.def \
 	signoff run signoff/tsa_partition.toml -j $(THREADS) --early $(PD_PARTITION_DIR)/4_placed.def --out build/signoff/early-partition
 	signoff run signoff/tsa_tile.toml -j $(THREADS) --early $(PD_TILE_DIR)/4_placed.def --out build/signoff/early-tile
 
-# Continuous integration: bench, the ECO's bench, the partition's flow through placement with its integrity
-# checks, equivalence of that flow's last netlist, early sign-off of both levels and the floorplan checks
-ci: bench-mutants bench-eco bench-partition xcheck place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
+# Continuous integration in two lines that run side by side: the benches of 1.0 and the ECO with mutants and
+# coverage and the four-state reset check; and the partition's flow through placement with its integrity
+# checks, equivalence of that flow's last netlist, early sign-off of both levels and the floorplan checks.
+# The patched sources are copied first, and every content stamp is written under a name of its own.
+.PHONY: ci-bench ci-flow
+ci:
+	$(MAKE) eco-src
+	$(MAKE) -j 2 ci-bench ci-flow
 	@echo "ci: every step passed"
+
+ci-bench:
+	$(MAKE) -j 1 bench-mutants bench-eco bench-partition xcheck
+
+ci-flow:
+	$(MAKE) -j 1 place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
 
 # Sign-off from a clean build: both levels of 1.0 to GDS, the sign-off command on the partition and then
 # on the tile, the project's own checks and netlist simulations; then the 1.1 ECO on 1.0's routed tile,
