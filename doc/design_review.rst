@@ -236,8 +236,10 @@ tests named are runs of the three-tile bench ``tb/tsa_ring_tb.sv``
      - The head renames an arriving header for node 5 too, keeping 5 in bits
        2:0. The tail counts bytes from each header and rewrites only headers.
      - ``+test=node5``, with a packet for node 5 and a data byte that looks
-       like a header for node 5
-     - open: not yet run
+       like a header for node 5, also while tile 1 or tile 2 leaves a reset
+       of its own in mid-packet (``DF`` returns as ``D8 00 00 00``)
+     - closed: passes on the patched RTL in the ECO's sign-off and on the
+       ECO's routed netlist (run R016)
    * - E2
      - Three tiles with ``SELECT`` naming tile 2, and tile 1 reset alone. It
        selects all and is numbered 0, so it takes tile 2's writes and answers
@@ -251,7 +253,8 @@ tests named are runs of the three-tile bench ``tb/tsa_ring_tb.sv``
      - ``+test=ring_reset``, a reset of all tiles in mid-packet and in
        mid-enumeration; ``+test=lone_reset``, one tile reset alone with its
        stated outcome checked
-     - open: not yet run
+     - closed: passes on the patched RTL in the ECO's sign-off and on the
+       ECO's routed netlist (run R016)
    * - E3
      - The bench offered ``88 10 9C 40`` in the first ``ring_clk`` cycle
        after ``ring_rst_n`` rose. The synchronized reset dropped ``88`` and
@@ -260,8 +263,10 @@ tests named are runs of the three-tile bench ``tb/tsa_ring_tb.sv``
      - The bench sends idle bytes until the first cycle that the interface
        allows, with the header at the third rising edge of ``ring_clk``
        after ``ring_rst_n`` rises.
-     - ``+test=ring_reset``, a packet in that cycle after each reset
-     - open: not yet run
+     - ``+test=ring_reset`` and ``+test=lone_reset``, a packet in that cycle
+       after each reset
+     - closed: passes on the patched RTL in the ECO's sign-off and on the
+       ECO's routed netlist (run R016)
    * - E4
      - In a tile that is not selected, node 4 must drop ``BIST_CTRL``
        writes but take ``SELECT`` writes, and the two differ only in the
@@ -272,11 +277,13 @@ tests named are runs of the three-tile bench ``tb/tsa_ring_tb.sv``
      - The head renames only headers for nodes 0 to 3 and 7. Node 4 decides
        its own packets from the header and the address.
      - ``+test=reselect``, selecting all again from one selected tile
-     - open: not yet run
+     - closed: passes on the patched RTL in the ECO's sign-off and on the
+       ECO's routed netlist (run R016)
    * - E5
      - A 257th tile on a ring is numbered 0 and aliases tile 0, and the
        enumeration reply looks like that of one tile.
      - low
      - The interface limits a ring to 256 tiles. The chip has 40.
-     - interface, section Tiles on one ring
+     - interface, section Tiles on one ring; ``+test=enumerate`` checks that
+       numbering wraps at 256
      - closed: the limit is stated in the interface

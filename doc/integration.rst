@@ -684,8 +684,12 @@ write ``SELECT``, so software written for release 1.0 runs unchanged on a
 ring of one tile and on a ring on which it only broadcasts writes. A tile of
 release 1.0 acts on every packet, so do not mix the releases on a ring on
 which you select tiles. The section Tiles on one ring of the interface gives
-the exact rules. The layout and views of release 1.1 are not yet built, and
-the figures elsewhere in this guide are those of release 1.0.
+the exact rules. Release 1.1's tile is release 1.0's routed tile with the
+change made as an ECO: its pins, outline, power grid and partitions are
+1.0's, and its ring latency is 11 cycles as before. ``make handoff`` writes
+its views into ``build/eco/handoff`` beside 1.0's, and its timing figures
+differ from those in this guide by a picosecond or less (run R016). It is
+signed off on release 1.0's build but not yet released.
 
 .. list-table:: Ring registers of node 4 (release 1.1)
    :header-rows: 1

@@ -1145,8 +1145,10 @@ partitions, macros, pins, outline, power grid and every unchanged cell. Its
 own goals are a bounded count of changed cells, the same die and pins, and
 the same four modes met at both corners.
 
-The ECO stage and its sign-off have not been run yet, and this section
-gives no figure of the ECO's layout.
+Run R016 built the ECO on release 1.0's routed tile and signed it off: it
+added 313 cells (34 registers, 235 gates and 44 buffers for slew) and removed
+98, moved or resized none, kept the die and pins, and met every mode at every
+corner with the event port's margins within half a picosecond of 1.0's.
 
 Bound on changed cells
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -170,3 +170,14 @@ over the four modes. Area is standard-cell area.
      - n/a
      - as R014
      - `R015 <R015_test_mode_views.rst>`_
+   * - R016
+     - tile
+     - release 1.1 ECO on 1.0's routed tile: SIGNOFF PASS of
+       tsa_tile_ring_eco, checks, netlist and three-tile simulations, hand-off
+     - 0 at latches and +7.4 on flops, sign-off
+     - 0
+     - +3.0, sign-off
+     - 0
+     - 0
+     - 4,667 top (313 cells added, 98 removed)
+     - `R016 <R016_ring_select_eco.rst>`_

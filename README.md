@@ -9,6 +9,13 @@ partition `tsa_partition`, with 34 SRAM macros and about 104,600 cells at
 synthesis (about 126,000 placed). Both levels pass sign-off (SIGNOFF PASS) in all four modes, with nothing pending.
 Release 1.0 is commit `2a9eb19`: one `make signoff` from a clean checkout
 of it and the release runs of both levels pass (run R014).
+Release 1.1 adds tile selection on the configuration ring (`TILE` and
+`SELECT` at node 4, so that a chip can reach one tile of its 40) as a
+functional ECO on 1.0's routed tile; 1.0's RTL and scripts stay as they are.
+Its sign-off configuration `signoff/tsa_tile_ring_eco.toml` gives SIGNOFF
+PASS on 1.0's build (run R016, commit `28eb90a`). 1.1 is not released yet:
+`make signoff` from a clean checkout, which now builds both releases, and
+the release run of the ECO's configuration have not run.
 
 ![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
@@ -49,6 +56,36 @@ typical-only views (power, IR drop, paths at macro pins) are estimates.
 | Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off, R014 |
 | Mutants, all and control | 85%, 70% | 90%, 100% | 96.7%, 100% | sign-off, R014 |
 
+## Release 1.1 targets and results
+
+Figures come from run R016: the ECO stage and its sign-off on the layouts of
+release 1.0 (R012, reproduced in R014), with the partitions of 1.0. The
+targets of the ECO itself are the goals of its sign-off configuration; the
+rest are the tile's limits, as for 1.0.
+
+| Target | Limit | Tile 1.1 (ECO) | Source |
+|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | sign-off, R016 |
+| Cells that the ECO adds and removes | goal 400 and 100, from the patch | 313 added (34 registers, 235 gates, 44 buffers), 98 removed, none moved or resized | sign-off (frozen, goals), R016 |
+| Partitions, macros, pins, outline, grid, unchanged cells | kept from 1.0's routed tile | kept (frozen: ports, pins, pin order, outline, placement) | sign-off, R016 |
+| Die area | goal equal to 1.0's | 66,644.36 um2, equal | sign-off, R016 |
+| Setup at 909 ps, every mode, SS | 0 or more | 0 ps at the scan_in latches (borrowing); +7.4 ps on flop paths (event port, +7.0 at 1.0) | sign-off, R016 |
+| Hold, every mode, SS, TT and FF | 0 or more | +3.0 ps (event port, +3.1 at 1.0) | sign-off, R016 |
+| Static IR drop at the workload | 2.0% | 1.664%, as at 1.0 | sign-off, R016 |
+| Power at the workload (estimate) | | 287.3 mW, as at 1.0 | sign-off, R016 |
+| Hold buffers, SLVT | under 10%, at most 32% | 5.71%, 0.05% | project check, R016 |
+| Chain lengths | within 10% | 574 to 587 flops, 2.3% | project check, R016 |
+| Stagger, SS and FF | at least 400 ps | 889.2 ps, 427.1 ps | project check, R016 |
+| Shift IR at 1.25 times the load | 2.5% | 0.334% | project check, R016 |
+| Flat timing, four modes, SS and FF | 0 or more between registers | pass; worst hold +4.7 ps (capture FF) | project check, R016 |
+| Netlist scan and BIST | pass | 40 chains at SS and FF with scan_in 0.1 and 2.4 ns after the edge; 34 of 34 macros | netlist simulation, R016 |
+| Three-tile bench, patched RTL | pass | 10 runs pass in the sign-off's coverage and mutants checks | sign-off, R016 |
+| Three-tile bench, ECO's routed netlist | pass | 9 tests pass; fails on 1.0's netlist | netlist simulation, R016 |
+| 1.0's bench on the patched RTL and the ECO's netlists | pass | 11 runs on the RTL; 22 of 22 on the synthesized and routed netlists | sign-off (bench, gatesim), R016 |
+| Coverage, lines and branches | 90% | 100%, 100% | sign-off, R016 |
+| Mutants, all and control | 85%, 70% | 93.3%, 90% | sign-off, R016 |
+| Hand-off views within 8 ps of flat timing, SS | 8 ps | +7.21 ps functional, +4.24 ps shift, +2.71 ps capture | make handoff, R016 |
+
 ## Status
 
 Closed, with the runs that show it (runs/index.rst):
@@ -79,6 +116,13 @@ Closed, with the runs that show it (runs/index.rst):
   doc/integration.rst.
 * The ordering models (`make model`) pass, and find every seeded fault.
 * signoff/pending is empty.
+* Release 1.1's ECO on 1.0's routed tile (R016, commit `28eb90a`):
+  `signoff/tsa_tile_ring_eco.toml` gives SIGNOFF PASS on 1.0's build with
+  its frozen table and goals, the project's checks and netlist simulations
+  pass on the ECO's layout (`make checks-eco netlist-sims-eco`), the
+  three-tile bench passes on the patched RTL and on the ECO's netlist
+  (`make ring-sims-eco`), and `make handoff` writes 1.1's views with the
+  tile's shift and capture models (R015 on 1.0's tile, R016 on 1.1's).
 
 Open, and weaknesses found on the way:
 
@@ -89,14 +133,24 @@ Open, and weaknesses found on the way:
   hold buffers for their minimum delay of 0 against the mean at FF, which
   leaves setup at SS thin; a useful-skew or input-delay-cell trade between the
   two corners is untried.
-* The tile's hold-buffer share is 5.75% (limit 10%), up from 3.15% in R009:
+* The tile's hold-buffer share is 5.75% (limit 10%; 5.71% after the ECO), up from 3.15% in R009:
   the hold repair after global routing inserts most of them once setup
   repair has sped paths up.
 * The tile's clock tree step levels each partition's two clock pins with one
   buffer size and stops after four steps; three partitions stay 11.9 to
   12.7 ps apart, inside the 15 ps that the partition's layout allows.
-* The tile's Liberty views carry the functional mode only; the ring has no
-  tile address (see the integration notes).
+* Release 1.1 is not released: `make signoff` from a clean checkout, which
+  builds 1.0 and the ECO, and `signoff run signoff/tsa_tile_ring_eco.toml
+  --release` have not run. At a release run only the design's own bench
+  counts for coverage and mutants, and 1.0's bench alone catches about 43%
+  of all and 40% of control mutants on the patched RTL, below the bars of 85%
+  and 70%; the three-tile bench cannot be the design's bench, which holds
+  one tile.
+* eqcheck gave no answer on the ECO's whole tile (`make equiv-eco`, R016);
+  the sign-off command's `rtl` and `equiv` checks prove the ECO's netlist.
+* The ECO's new cells sit up to 43.5 um from their connections, because the
+  rows beside the ring logic are 80% full; 44 buffers keep their slew within
+  limits (R016).
 * The RTL changed twice after its freeze at `f1b0b9e`: `8d24c38` (stagger
   step of thirteen cells, from the stagger report) and `25e316c` (the
   partitions' `scan_in` gated from the tile's `scan_in` bits, from the
@@ -109,16 +163,23 @@ The test command, which CI runs through `bash .ci/run`, is
 
     make ci
 
-It runs the bench with mutants and coverage, the four-state reset check, the
+It runs, in two lines side by side, the benches of 1.0 and of the patched
+RTL with mutants and coverage and the four-state reset check; and the
 partition's flow with its integrity checks, equivalence of the placed
 partition, sign-off's early checks on both placed levels and the floorplan and
 scan checks. Other targets: `make model` (the ordering models, outside CI),
-`make bench`, `make synth-partition synth-tile`, `make layout` (both levels
-to GDS and the partition's views), `make handoff` (the hand-off views of both
-levels in `build/handoff/`, described in the integration notes), `make checks`
-(the project's own target checks), `make netlist-sims`, and `make signoff`,
-which rebuilds everything and runs the sign-off command on both levels with the
-project's checks. `make picture-tile-routed` draws the picture above. Only the
+`make bench`, `make bench-eco`, `make synth-partition synth-tile`,
+`make layout` (both levels of 1.0 to GDS and the partition's views),
+`make eco` (release 1.1: the patches of `eco/` applied to a copy of the
+sources in `build/eco/src`, the patched top synthesized and its changed cones
+copied into 1.0's routed tile, placed, routed, filled and merged in
+`build/eco/tsa_tile`), `make handoff` (the hand-off views of 1.0 in
+`build/handoff/` and of 1.1 in `build/eco/handoff/`, described in the
+integration notes), `make checks` and `make checks-eco` (the project's own
+target checks), `make netlist-sims`, `make netlist-sims-eco` and
+`make ring-sims-eco`, and `make signoff`, which rebuilds everything, 1.0 and
+the ECO, and runs the sign-off command on `tsa_partition`, `tsa_tile` and
+`tsa_tile_ring_eco` with the project's checks. `make picture-tile-routed` draws the picture above. Only the
 sign-off command's SIGNOFF PASS counts as signed off; the project's own checks
 come on top of it and stand in for nothing it checks.
 
@@ -139,9 +200,10 @@ layout, simulation and equivalence tools described in
 | `tests/cases/` | test inputs and bad inputs written for this project |
 | `model/` | Murphi models of the ordering protocol |
 | `constraints/` | SDC of both levels, all four modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, and the project's checks |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, the ECO stage (`flow/eco/`), and the project's checks |
 | `scripts/` | the project's own checks and netlist tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs, their records and pictures |
+| `eco/` | release 1.1: the patches of the RTL and benches, and the ECO's changed points |
 | `tools/` | everything that names the team's tools |
