@@ -314,6 +314,13 @@ top = "tsa_ring_tb"
 files = ["build/eco/src/tb/tsa_ref_model.sv", "build/eco/src/tb/tsa_ring_tb.sv"]
 plusargs = ["+test=enumerate", "+test=alone", "+test=broadcast", "+test=bist_one", "+test=reselect", "+test=node5", "+test=ring_reset", "+test=lone_reset", "+test=random +seed=1", "+test=random +seed=2"]
 
+# Release 1.0's bench, unchanged, on the patched RTL
+[[extra_bench]]
+top = "tsa_tb"
+files = ["tb/tsa_ref_model.sv", "tb/tsa_tb.sv"]
+inc = ["tests/cases"]
+plusargs = ["+test=workload", "+test=ordering +scan_clk", "+test=decay", "+test=resets", "+test=prime", "+test=bist", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=ring +scan_clk", "+test=random +seed=3", "+test=random +seed=4"]
+
 # Mutants in tsa_top_regs and the top's own logic, with the modules below simulated as written
 [[mutants.keep]]
 module = "tsa_evt_router"
