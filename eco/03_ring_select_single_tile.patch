@@ -13,7 +13,7 @@ index 406ce4f..3825249 100644
    },
    "spec": "doc/specification.rst",
 diff --git a/tb/tsa_tb.sv b/tb/tsa_tb.sv
-index 8fac246..aee9091 100644
+index 8fac246..1405bbc 100644
 --- a/tb/tsa_tb.sv
 +++ b/tb/tsa_tb.sv
 @@ -18,6 +18,8 @@ module tsa_tb;
@@ -25,7 +25,7 @@ index 8fac246..aee9091 100644
  
    // Ports
    logic core_clk = 1'b0;
-@@ -578,6 +580,87 @@ module tsa_tb;
+@@ -578,6 +580,88 @@ module tsa_tb;
      end
    endtask
  
@@ -86,7 +86,8 @@ index 8fac246..aee9091 100644
 +    return ring_post_changed(header, address, data, back[0].value, {back[2].value, back[3].value}, {back[2].care, back[3].care}, gap);
 +  endfunction
 +
-+  // Send a packet to the tile and hold what returns to the test's own expectation too; header_back -1 means unchanged
++  // Send a packet to the tile and hold what returns to the test's own expectation as well.
++  // A header_back of -1 expects the header to return as sent.
 +  task automatic tile_check(bit [7:0] header, int address, bit [15:0] data, bit [15:0] expected, bit [15:0] mask = 16'hffff,
 +                            int header_back = -1);
 +    int id;
@@ -113,7 +114,7 @@ index 8fac246..aee9091 100644
    // Event words
    function automatic bit [31:0] event_word(int x, int y, int polarity, bit [15:0] ts);
      return {2'd0, 7'(x), 6'(y), 1'(polarity), ts};
-@@ -1740,6 +1823,157 @@ module tsa_tb;
+@@ -1740,6 +1824,157 @@ module tsa_tb;
      check_drop_counts();
    endtask
  
@@ -271,7 +272,7 @@ index 8fac246..aee9091 100644
    // Watchdog
    initial begin : watchdog
      void'($value$plusargs("limit_us=%f", limit_us));
-@@ -1777,6 +2011,7 @@ module tsa_tb;
+@@ -1777,6 +2012,7 @@ module tsa_tb;
        "ring": test_ring();
        "random": test_random();
        "bistfail": test_bistfail();
