@@ -1221,3 +1221,24 @@ their cones. The ECO's goals are therefore at most 400 cells added and at
 most 100 cells removed, with no unchanged cell moved or resized. A count
 above the bound means that the stage has rebuilt more than the patch
 changes.
+
+Verification of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three benches check the patched RTL. The three-tile bench ``tsa_ring_tb``
+(``eco/02``) puts three tiles on one ring and compares every byte on each
+tile's ``ring_dout`` with a model of a chain of tiles, in the nine tests that
+the design review names. The tile bench of the patched copy (``eco/03``)
+adds one run, ``+test=select``, which checks everything that a single tile
+shows of ``TILE`` and ``SELECT``, because at a release only the design's own
+bench counts for coverage and mutants. 1.0's bench runs unchanged, from the
+repository's ``tb/``, as an extra bench on the patched RTL.
+
+Mutants are drawn in every module except seven that are unchanged since
+release 1.0 and whose mutants 1.0's sign-off judged through the same bench;
+the configuration lists them under ``[[mutants.keep]]``. Four survivors lie
+in logic of release 1.0 that no bench can reach through the ports: the
+``scan_en`` gate on a partition's ``scan_in`` (the RTL partition never reads
+it), two mutants of the BIST request pulse, whose longer pulse only stretches
+a clear that the next start repeats, and one that moves by one cycle the
+start of a BIST run requested in the very cycle in which a run or frame ends.
