@@ -181,3 +181,14 @@ over the four modes. Area is standard-cell area.
      - 0
      - 4,667 top (313 cells added, 98 removed)
      - `R016 <R016_ring_select_eco.rst>`_
+   * - R017
+     - tile
+     - single-tile select test in the patched bench for the release bars;
+       bench and gatesim on R016's layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - as R016
+     - `R017 <R017_select_test.rst>`_

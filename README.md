@@ -143,9 +143,12 @@ Open, and weaknesses found on the way:
   builds 1.0 and the ECO, and `signoff run signoff/tsa_tile_ring_eco.toml
   --release` have not run. At a release run only the design's own bench
   counts for coverage and mutants, and 1.0's bench alone catches about 43%
-  of all and 40% of control mutants on the patched RTL, below the bars of 85%
-  and 70%; the three-tile bench cannot be the design's bench, which holds
-  one tile.
+  of all and 40% of control mutants on the patched RTL. The single-tile test
+  `+test=select` that `eco/03` adds to the patched bench brings the design's
+  bench alone to 90% and 90% (bars 85% and 70%), measured on a copy of the
+  configuration without its extra benches, because the sign-off command
+  refuses `--release` with `--only`; it passes in bench and gatesim on R016's
+  layout, but no whole sign-off run has included it yet (R017).
 * eqcheck gave no answer on the ECO's whole tile (`make equiv-eco`, R016);
   the sign-off command's `rtl` and `equiv` checks prove the ECO's netlist.
 * The ECO's new cells sit up to 43.5 um from their connections, because the
