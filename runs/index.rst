@@ -192,3 +192,13 @@ over the four modes. Area is standard-cell area.
      - n/a
      - as R016
      - `R017 <R017_select_test.rst>`_
+   * - R018
+     - tile
+     - release run of tsa_tile_ring_eco on R016's layout, PASS
+     - 0 at latches and +7.4 on flops, sign-off
+     - 0
+     - +3.0, sign-off
+     - 0
+     - 0
+     - as R016
+     - `R018 <R018_eco_release_run.rst>`_

@@ -13,9 +13,9 @@ Release 1.1 adds tile selection on the configuration ring (`TILE` and
 `SELECT` at node 4, so that a chip can reach one tile of its 40) as a
 functional ECO on 1.0's routed tile; 1.0's RTL and scripts stay as they are.
 Its sign-off configuration `signoff/tsa_tile_ring_eco.toml` gives SIGNOFF
-PASS on 1.0's build (run R016, commit `28eb90a`). 1.1 is not released yet:
-`make signoff` from a clean checkout, which now builds both releases, and
-the release run of the ECO's configuration have not run.
+PASS on 1.0's build (run R016, commit `28eb90a`), and also under the release
+bars (run R018, commit `dd148b1`). 1.1 is not released yet: `make signoff`
+from a clean checkout, which now builds both releases, has not run.
 
 ![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
@@ -65,9 +65,9 @@ rest are the tile's limits, as for 1.0.
 
 | Target | Limit | Tile 1.1 (ECO) | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (30 checks) | sign-off, R016 |
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks); PASS with --release | sign-off, R016 and R018 |
 | Cells that the ECO adds and removes | goal 400 and 100, from the patch | 313 added (34 registers, 235 gates, 44 buffers), 98 removed, none moved or resized | sign-off (frozen, goals), R016 |
-| Partitions, macros, pins, outline, grid, unchanged cells | kept from 1.0's routed tile | kept (frozen: ports, pins, pin order, outline, placement) | sign-off, R016 |
+| Partitions, macros, pins, outline, grid, unchanged cells | kept from 1.0's routed tile | kept: frozen ports, pins, pin order, outline and placement pass, and the grid is 1.0's, untouched by the stage | sign-off, R016 |
 | Die area | goal equal to 1.0's | 66,644.36 um2, equal | sign-off, R016 |
 | Setup at 909 ps, every mode, SS | 0 or more | 0 ps at the scan_in latches (borrowing); +7.4 ps on flop paths (event port, +7.0 at 1.0) | sign-off, R016 |
 | Hold, every mode, SS, TT and FF | 0 or more | +3.0 ps (event port, +3.1 at 1.0) | sign-off, R016 |
@@ -140,15 +140,11 @@ Open, and weaknesses found on the way:
   buffer size and stops after four steps; three partitions stay 11.9 to
   12.7 ps apart, inside the 15 ps that the partition's layout allows.
 * Release 1.1 is not released: `make signoff` from a clean checkout, which
-  builds 1.0 and the ECO, and `signoff run signoff/tsa_tile_ring_eco.toml
-  --release` have not run. At a release run only the design's own bench
-  counts for coverage and mutants, and 1.0's bench alone catches about 43%
-  of all and 40% of control mutants on the patched RTL. The single-tile test
-  `+test=select` that `eco/03` adds to the patched bench brings the design's
-  bench alone to 90% and 90% (bars 85% and 70%), measured on a copy of the
-  configuration without its extra benches, because the sign-off command
-  refuses `--release` with `--only`; it passes in bench and gatesim on R016's
-  layout, but no whole sign-off run has included it yet (R017).
+  builds 1.0 and the ECO in one command, has not run, and doc/release-1.1.rst
+  is the note of the candidate. The release run of the ECO's configuration
+  passed on R016's layout of 1.0's build (R018), with the single-tile test
+  `+test=select` of `eco/03` (R017), which the release bars need because
+  only the design's own bench counts there.
 * eqcheck gave no answer on the ECO's whole tile (`make equiv-eco`, R016);
   the sign-off command's `rtl` and `equiv` checks prove the ECO's netlist.
 * The ECO's new cells sit up to 43.5 um from their connections, because the
