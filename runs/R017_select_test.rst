@@ -74,5 +74,5 @@ buffer, which only the fault-injecting extra bench has.
 Not run
 -------
 
-No whole sign-off run has yet included the select test: R016 ran before it,
-and the release run of the configuration has not run.
+No whole sign-off run included the select test here, because R016 ran
+before it. The release run of R018 then ran it in full.
