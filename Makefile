@@ -69,17 +69,29 @@ ci-bench:
 ci-flow:
 	$(MAKE) -j 1 place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
 
-# Sign-off from a clean build: both levels of 1.0 to GDS, the sign-off command on the partition and then
-# on the tile, the project's own checks and netlist simulations; then the 1.1 ECO on 1.0's routed tile,
-# its sign-off, and the same checks and simulations with the three-tile bench on its netlist. Each step
-# runs even when an earlier one fails, and the target fails if any did.
+# Sign-off from a clean build: both levels of 1.0 to GDS, then two lines side by side. The first runs
+# the sign-off command on the partition and then on the tile, the project's own checks and netlist
+# simulations; the second builds the 1.1 ECO on 1.0's routed tile, signs it off, and runs the same
+# checks and simulations with the three-tile bench on its netlist. Each step runs even when an earlier
+# one fails, and the target fails if any did.
+.PHONY: signoff signoff-1.0 signoff-1.1
+
 signoff:
 	@status=0; \
 	$(MAKE) layout || status=1; \
+	$(MAKE) -j 2 -k signoff-1.0 signoff-1.1 || status=1; \
+	exit $$status
+
+signoff-1.0:
+	@status=0; \
 	signoff run signoff/tsa_partition.toml -j $(THREADS) || status=1; \
 	signoff run signoff/tsa_tile.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k checks checks-bad || status=1; \
 	$(MAKE) -k netlist-sims xcheck || status=1; \
+	exit $$status
+
+signoff-1.1:
+	@status=0; \
 	$(MAKE) eco eco-cones-bad || status=1; \
 	signoff run signoff/tsa_tile_ring_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k checks-eco netlist-sims-eco || status=1; \
