@@ -72,14 +72,16 @@ ci-flow:
 # Sign-off from a clean build: both levels of 1.0 to GDS, then two lines side by side. The first runs
 # the sign-off command on the partition and then on the tile, the project's own checks and netlist
 # simulations; the second builds the 1.1 ECO on 1.0's routed tile, signs it off, and runs the same
-# checks and simulations with the three-tile bench on its netlist. Each step runs even when an earlier
-# one fails, and the target fails if any did.
+# checks and simulations with the three-tile bench on its netlist. The bench's run on 1.0's netlist,
+# which must fail, waits for both lines, since the first writes that netlist. Each step runs even when
+# an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-1.0 signoff-1.1
 
 signoff:
 	@status=0; \
 	$(MAKE) layout || status=1; \
 	$(MAKE) -j 2 -k signoff-1.0 signoff-1.1 || status=1; \
+	$(MAKE) ring-sims-eco-bad || status=1; \
 	exit $$status
 
 signoff-1.0:
@@ -95,5 +97,5 @@ signoff-1.1:
 	$(MAKE) eco eco-cones-bad || status=1; \
 	signoff run signoff/tsa_tile_ring_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k checks-eco netlist-sims-eco || status=1; \
-	$(MAKE) -k ring-sims-eco ring-sims-eco-bad || status=1; \
+	$(MAKE) -k ring-sims-eco || status=1; \
 	exit $$status

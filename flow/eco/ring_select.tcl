@@ -10,6 +10,8 @@ foreach corner $corners {
   lappend corner_libraries($corner) $view
 }
 set out $::env(ECO_TILE_DIR)
+# The router writes its report of the changed nets into the reports folder, which a clean build lacks
+file mkdir $out/reports
 read_db $::env(PD_TILE_DIR)/7_route.odb
 source $::env(FLOW_DIR)/common/placement_settings.tcl
 set_wire_rc -clock -layer M5
