@@ -71,22 +71,29 @@ ci-flow:
 
 # Sign-off from a clean build: both levels of 1.0 to GDS, then two lines side by side. The first runs
 # the sign-off command on the partition and then on the tile, the project's own checks and netlist
-# simulations; the second builds the 1.1 ECO on 1.0's routed tile, signs it off, and runs the same
-# checks and simulations with the three-tile bench on its netlist. The bench's run on 1.0's netlist,
-# which must fail, waits for both lines, since the first writes that netlist. Each step runs even when
-# an earlier one fails, and the target fails if any did.
+# simulations. The second builds the 1.1 ECO on 1.0's routed tile, runs the same checks and simulations
+# with the three-tile bench on its netlist, and signs the ECO off once the partition's own sign-off run
+# has ended, since the tile's levels check and its power read that run. The bench's run on 1.0's
+# netlist, which must fail, waits for both lines, since the first writes that netlist. Each step runs
+# even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff signoff-1.0 signoff-1.1
+
+PARTITION_SIGNED := build/signoff/partition_run_ended
+PARTITION_WAIT_S ?= 14400
 
 signoff:
 	@status=0; \
 	$(MAKE) layout || status=1; \
+	rm -f $(PARTITION_SIGNED); \
 	$(MAKE) -j 2 -k signoff-1.0 signoff-1.1 || status=1; \
 	$(MAKE) ring-sims-eco-bad || status=1; \
 	exit $$status
 
+# The two lines are parts of make signoff, which clears the mark that the partition's run has ended
 signoff-1.0:
 	@status=0; \
 	signoff run signoff/tsa_partition.toml -j $(THREADS) || status=1; \
+	mkdir -p $(dir $(PARTITION_SIGNED)) && touch $(PARTITION_SIGNED); \
 	signoff run signoff/tsa_tile.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k checks checks-bad || status=1; \
 	$(MAKE) -k netlist-sims xcheck || status=1; \
@@ -95,7 +102,14 @@ signoff-1.0:
 signoff-1.1:
 	@status=0; \
 	$(MAKE) eco eco-cones-bad || status=1; \
-	signoff run signoff/tsa_tile_ring_eco.toml -j $(THREADS) || status=1; \
 	$(MAKE) -k checks-eco netlist-sims-eco || status=1; \
 	$(MAKE) -k ring-sims-eco || status=1; \
+	waited=0; \
+	while [ ! -e $(PARTITION_SIGNED) ] && [ $$waited -lt $(PARTITION_WAIT_S) ]; do sleep 30; waited=$$((waited + 30)); done; \
+	if [ -e $(PARTITION_SIGNED) ]; then \
+	  signoff run signoff/tsa_tile_ring_eco.toml -j $(THREADS) || status=1; \
+	else \
+	  echo "signoff-1.1: the partition's sign-off run did not end within $(PARTITION_WAIT_S) s, so the ECO is not signed off"; \
+	  status=1; \
+	fi; \
 	exit $$status
