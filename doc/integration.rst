@@ -689,7 +689,8 @@ change made as an ECO: its pins, outline, power grid and partitions are
 1.0's, and its ring latency is 11 cycles as before. ``make handoff`` writes
 its views into ``build/eco/handoff`` beside 1.0's, and its timing figures
 differ from those in this guide by a picosecond or less (run R016). It is
-signed off on release 1.0's build but not yet released.
+signed off on release 1.0's build (run R016) and on a clean build of both
+releases (run R019), but not yet released.
 
 .. list-table:: Ring registers of node 4 (release 1.1)
    :header-rows: 1

@@ -20,16 +20,20 @@ State
 
 This note describes the release candidate. Release 1.1 is not released yet.
 
-The ECO was built on release 1.0's build, whose layouts R014 reproduced
-from a clean checkout, and its configuration gives SIGNOFF PASS there (run
-R016, commit ``28eb90a``) and under the release bars (run R018, commit
-``dd148b1``). The project's checks and netlist simulations pass on the ECO's
-layout, and the three-tile bench passes on the patched RTL and on the ECO's
-routed netlist (R016). One step remains before the release: ``make signoff``
-from a clean checkout of the release commit, which builds release 1.0 and
-the ECO in one command and runs all three sign-off configurations with the
-project's checks. Until it has passed, no commit is named here as release
-1.1.
+The ECO was built on release 1.0's build and signed off there (run R016,
+commit ``28eb90a``), also under the release bars (run R018, commit
+``dd148b1``). Run R019 then built both releases from a clean checkout of
+commit ``648d1b8`` with ``make signoff``: release 1.0 gave every figure of
+R014 again, and on the ECO's layout every project check, netlist simulation
+and three-tile bench run passed. The ECO's sign-off run in that command
+started before the partition's own run had ended, and failed two checks that
+read that run (levels, and the partition's power in the record); the same
+configuration, run again on the same build, gave SIGNOFF PASS, and so did its
+release run ``signoff run signoff/tsa_tile_ring_eco.toml --release``. Commit
+``c0f723a`` makes ``make signoff`` wait for the partition's run before it
+signs the ECO off. Release 1.1 waits for one ``make signoff`` from a clean
+checkout of that commit or a later one that passes in one piece; until then
+no commit is named here as release 1.1.
 
 Contents
 --------
@@ -61,8 +65,9 @@ Contents
 Figures
 -------
 
-Figures come from run R016 on 1.0's build, with the bench figures of R017
-and R018.
+Figures come from run R019 on a clean build of commit ``648d1b8``, and
+equal those of run R016 on 1.0's build; the bench figures are those of the
+release run in R019 (and R018).
 Power and IR drop, and every timing figure at a macro pin, are estimates.
 
 .. list-table::
@@ -73,7 +78,8 @@ Power and IR drop, and every timing figure at a macro pin, are estimates.
      - Tile 1.1
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS (30 checks)
+     - SIGNOFF PASS (31 checks, also with ``--release``), run again after
+       the partition's run
    * - cells added and removed by the ECO
      - at most 400 and 100
      - 313 and 98, none moved or resized

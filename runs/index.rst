@@ -202,3 +202,16 @@ over the four modes. Area is standard-cell area.
      - 0
      - as R016
      - `R018 <R018_eco_release_run.rst>`_
+   * - R019
+     - both
+     - make signoff from a clean checkout of 648d1b8: 1.0 and the ECO pass
+       every sign-off, check and simulation, but the ECO's sign-off ran before
+       the partition's run ended and failed levels and record, and passed run
+       again; release run of the ECO PASS
+     - 0 at latches, +7.0 (1.0) and +7.4 (1.1) on flops, sign-off
+     - 0
+     - +3.1 (1.0), +3.0 (1.1), sign-off
+     - 0
+     - 0
+     - as R014 and R016
+     - `R019 <R019_release_1_1_clean_build.rst>`_
