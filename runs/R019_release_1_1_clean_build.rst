@@ -105,6 +105,24 @@ logic that the specification lists, and ``status_core_q[1]`` stuck at 0,
 which only the fault-injecting extra bench reaches and which the release
 view leaves out. None lies in the ring logic that the patch changes.
 
+``make handoff`` on the same build (excerpt, exit status 0)::
+
+    handoff: 44 files in build/handoff, listed in build/handoff/MANIFEST
+    handoff: 44 files in build/eco/handoff, listed in build/eco/handoff/MANIFEST
+    PASS model arcs tsa_tile SS: 1060 arcs within 8 ps
+    PASS model arcs tsa_tile_shift SS: 880 arcs within 8 ps
+    PASS model arcs tsa_tile_capture SS: 1060 arcs within 8 ps
+    model arcs tsa_tile SS: hold_rising: 164 arcs, largest difference +7.21 ps at evt_valid from core_clk rise
+    model arcs tsa_tile_shift SS: max_clock_tree_path: 2 arcs, largest difference +4.24 ps at scan_clk from - rise
+    model arcs tsa_tile_capture SS: max_clock_tree_path: 2 arcs, largest difference +2.71 ps at scan_clk from - rise
+    handoff: the bad view is refused
+    handoff: the bad shift view is refused
+
+The last three ``model arcs`` lines are 1.1's. ``make picture-eco
+picture-tile-routed`` on this build drew the committed pictures
+``runs/images/tile_eco_routed.png`` and ``runs/images/tile_routed.png`` byte
+for byte.
+
 Figures
 -------
 
