@@ -20,8 +20,8 @@ partition's own run had ended (21:59). ``make handoff`` followed the runs in
 the same build, after a pull to ``c0f723a``, whose changes touch only the
 sign-off target and the tools' guide.
 
-Two earlier tries
------------------
+A first try, and the ECO's early sign-off
+-----------------------------------------
 
 * At commit ``f54abb6`` the same command stopped in the ECO stage 25 minutes
   in: the router could not write its report of the changed nets into
