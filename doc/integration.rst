@@ -690,7 +690,8 @@ change made as an ECO: its pins, outline, power grid and partitions are
 its views into ``build/eco/handoff`` beside 1.0's, and its timing figures
 differ from those in this guide by a picosecond or less (run R016). It is
 signed off on release 1.0's build (run R016) and on a clean build of both
-releases (run R019), but not yet released.
+releases (runs R019 and R020). Release 1.1 is commit ``65639ca`` (run
+R020).
 
 .. list-table:: Ring registers of node 4 (release 1.1)
    :header-rows: 1

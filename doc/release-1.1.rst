@@ -18,11 +18,17 @@ release 1.0, and the patches in ``eco/`` and the stage in ``flow/eco/`` build
 State
 -----
 
-This note describes the release candidate. Release 1.1 is not released yet.
+Release 1.1 is commit ``65639ca``. Run R020 cloned it into an empty build
+folder and ran ``make signoff``, which built release 1.0 and the ECO and
+gave SIGNOFF PASS for the partition, the tile and the ECO's configuration
+``signoff/tsa_tile_ring_eco.toml``, with every project check, netlist
+simulation and three-tile bench run passing on both releases; the release
+run ``signoff run signoff/tsa_tile_ring_eco.toml --release`` on that build
+gave SIGNOFF PASS too.
 
-The ECO was built on release 1.0's build and signed off there (run R016,
-commit ``28eb90a``), also under the release bars (run R018, commit
-``dd148b1``). Run R019 then built both releases from a clean checkout of
+Before that, the ECO was built on release 1.0's build and signed off there
+(run R016, commit ``28eb90a``), also under the release bars (run R018,
+commit ``dd148b1``). Run R019 then built both releases from a clean checkout of
 commit ``648d1b8`` with ``make signoff``: release 1.0 gave every figure of
 R014 again, and on the ECO's layout every project check, netlist simulation
 and three-tile bench run passed. The ECO's sign-off run in that command
@@ -31,9 +37,7 @@ read that run (levels, and the partition's power in the record); the same
 configuration, run again on the same build, gave SIGNOFF PASS, and so did its
 release run ``signoff run signoff/tsa_tile_ring_eco.toml --release``. Commit
 ``c0f723a`` makes ``make signoff`` wait for the partition's run before it
-signs the ECO off. Release 1.1 waits for one ``make signoff`` from a clean
-checkout of that commit or a later one that passes in one piece; until then
-no commit is named here as release 1.1.
+signs the ECO off, and R020 is the first clean run in that order.
 
 Contents
 --------
@@ -65,9 +69,10 @@ Contents
 Figures
 -------
 
-Figures come from run R019 on a clean build of commit ``648d1b8``, and
-equal those of run R016 on 1.0's build; the bench figures are those of the
-release run in R019 (and R018).
+Figures come from run R020 on a clean build of commit ``65639ca``, and
+equal those of runs R016 on 1.0's build and R019 on a clean build of
+``648d1b8``; the bench figures are those of the release run in R020 (and
+R018, R019).
 Power and IR drop, and every timing figure at a macro pin, are estimates.
 
 .. list-table::
@@ -78,8 +83,8 @@ Power and IR drop, and every timing figure at a macro pin, are estimates.
      - Tile 1.1
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS (31 checks, also with ``--release``), run again after
-       the partition's run
+     - SIGNOFF PASS (31 checks, inside ``make signoff`` and also with
+       ``--release``)
    * - cells added and removed by the ECO
      - at most 400 and 100
      - 313 and 98, none moved or resized

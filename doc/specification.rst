@@ -1149,8 +1149,9 @@ Run R016 built the ECO on release 1.0's routed tile and signed it off: it
 added 313 cells (34 registers, 235 gates and 44 buffers for slew) and removed
 98, moved or resized none, kept the die and pins, and met every mode at every
 corner with the event port's margins within half a picosecond of 1.0's.
-Run R019 built release 1.0 and the ECO again from a clean checkout and gave
-the same figures.
+Runs R019 and R020 built release 1.0 and the ECO again from clean checkouts
+and gave the same figures; R020, one ``make signoff`` of commit ``65639ca``
+that passed in one piece, is release 1.1.
 
 Bound on changed cells
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -215,3 +215,15 @@ over the four modes. Area is standard-cell area.
      - 0
      - as R014 and R016
      - `R019 <R019_release_1_1_clean_build.rst>`_
+   * - R020
+     - both
+     - make signoff from a clean checkout of 65639ca: 1.0 and the ECO pass
+       every sign-off (partition 29, tile 30, ECO 31 checks), check and
+       simulation in one piece; release run of the ECO PASS; release 1.1
+     - 0 at latches, +7.0 (1.0) and +7.4 (1.1) on flops, sign-off
+     - 0
+     - +3.1 (1.0), +3.0 (1.1), sign-off
+     - 0
+     - 0
+     - as R014 and R016
+     - `R020 <R020_release_1_1.rst>`_

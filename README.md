@@ -12,13 +12,10 @@ of it and the release runs of both levels pass (run R014).
 Release 1.1 adds tile selection on the configuration ring (`TILE` and
 `SELECT` at node 4, so that a chip can reach one tile of its 40) as a
 functional ECO on 1.0's routed tile; 1.0's RTL and scripts stay as they are.
-Its sign-off configuration `signoff/tsa_tile_ring_eco.toml` gives SIGNOFF
-PASS on 1.0's build (run R016, commit `28eb90a`) and on a clean build of
-commit `648d1b8` (run R019), where the release run of it passed too. 1.1 is
-not released yet: in R019's `make signoff` the ECO's sign-off ran before the
-partition's own run had ended and failed on that (it passed when run again
-on the same build); commit `c0f723a` orders the two, and its own clean
-`make signoff` has not run.
+Release 1.1 is commit `65639ca`: one `make signoff` from a clean checkout
+of it builds and signs off 1.0 and the ECO (SIGNOFF PASS for the partition,
+the tile and `signoff/tsa_tile_ring_eco.toml`), and the release run of the
+ECO's configuration passes on that build (run R020).
 
 ![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
@@ -61,34 +58,34 @@ typical-only views (power, IR drop, paths at macro pins) are estimates.
 
 ## Release 1.1 targets and results
 
-Figures come from run R019, a clean build of commit `648d1b8` that built
-release 1.0 and the ECO in one `make signoff`, and equal those of run R016
-(the ECO on 1.0's build). R019's sign-off figures come from the ECO's
-configuration run again on that build after the partition's own run, and
-from its release run. The targets of the ECO itself are the goals of its
+Figures come from run R020, one `make signoff` from a clean checkout of
+commit `65639ca` (release 1.1) that built release 1.0 and the ECO and signed
+both off, and from the release run of the ECO's configuration on that build.
+They equal those of runs R016 (the ECO on 1.0's build) and R019 (a clean
+build of `648d1b8`). The targets of the ECO itself are the goals of its
 sign-off configuration; the rest are the tile's limits, as for 1.0.
 
 | Target | Limit | Tile 1.1 (ECO) | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (31 checks) and PASS with --release, each run after the partition's run; the run inside `make signoff` failed levels and record, having started before it | sign-off, R019 (R016, R018) |
-| Cells that the ECO adds and removes | goal 400 and 100, from the patch | 313 added (34 registers, 235 gates, 44 buffers), 98 removed, none moved or resized | sign-off (frozen, goals), R019 |
-| Partitions, macros, pins, outline, grid, unchanged cells | kept from 1.0's routed tile | kept: frozen ports, pins, pin order, outline and placement pass, and the grid is 1.0's, untouched by the stage | sign-off, R019 |
-| Die area | goal equal to 1.0's | 66,644.36 um2, equal | sign-off, R019 |
-| Setup at 909 ps, every mode, SS | 0 or more | 0 ps at the scan_in latches (borrowing); +7.4 ps on flop paths (event port, +7.0 at 1.0) | sign-off, R019 |
-| Hold, every mode, SS, TT and FF | 0 or more | +3.0 ps (event port, +3.1 at 1.0) | sign-off, R019 |
-| Static IR drop at the workload | 2.0% | 1.664%, as at 1.0 | sign-off, R019 |
-| Power at the workload (estimate) | | 287.3 mW, as at 1.0 | sign-off, R019 |
-| Hold buffers, SLVT | under 10%, at most 32% | 5.71%, 0.05% | project check, R019 |
-| Chain lengths | within 10% | 574 to 587 flops, 2.3% | project check, R019 |
-| Stagger, SS and FF | at least 400 ps | 889.2 ps, 427.1 ps | project check, R019 |
-| Shift IR at 1.25 times the load | 2.5% | 0.334% | project check, R019 |
-| Flat timing, four modes, SS and FF | 0 or more between registers | pass; worst hold +4.7 ps (capture FF) | project check, R019 |
-| Netlist scan and BIST | pass | 40 chains at SS and FF with scan_in 0.1 and 2.4 ns after the edge; 34 of 34 macros | netlist simulation, R019 |
-| Three-tile bench, patched RTL | pass | the runs pass in the sign-off's coverage and mutants checks | sign-off, R019 |
-| Three-tile bench, ECO's routed netlist | pass | 9 tests pass; fails on 1.0's netlist | netlist simulation, R019 |
-| 1.0's bench on the patched RTL and the ECO's netlists | pass | 1.0's 11 runs and the select test on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off (bench, gatesim), R019 |
-| Coverage, lines and branches | 90% | 100%, 100% (the design's bench alone) | sign-off, R019 release run |
-| Mutants, all and control | 85%, 70% | 90%, 90% (the design's bench alone, release run); 93.3%, 90% with the extra benches | sign-off, R019 |
+| Sign-off verdict | SIGNOFF PASS | PASS (31 checks) inside `make signoff`, and PASS with --release | sign-off, R020 (R016, R018, R019) |
+| Cells that the ECO adds and removes | goal 400 and 100, from the patch | 313 added (34 registers, 235 gates, 44 buffers), 98 removed, none moved or resized | sign-off (frozen, goals), R020 |
+| Partitions, macros, pins, outline, grid, unchanged cells | kept from 1.0's routed tile | kept: frozen ports, pins, pin order, outline and placement pass, and the grid is 1.0's, untouched by the stage | sign-off, R020 |
+| Die area | goal equal to 1.0's | 66,644.36 um2, equal | sign-off, R020 |
+| Setup at 909 ps, every mode, SS | 0 or more | 0 ps at the scan_in latches (borrowing); +7.4 ps on flop paths (event port, +7.0 at 1.0) | sign-off, R020 |
+| Hold, every mode, SS, TT and FF | 0 or more | +3.0 ps (event port, +3.1 at 1.0) | sign-off, R020 |
+| Static IR drop at the workload | 2.0% | 1.664%, as at 1.0 | sign-off, R020 |
+| Power at the workload (estimate) | | 287.3 mW, as at 1.0 | sign-off, R020 |
+| Hold buffers, SLVT | under 10%, at most 32% | 5.71%, 0.05% | project check, R020 |
+| Chain lengths | within 10% | 574 to 587 flops, 2.3% | project check, R020 |
+| Stagger, SS and FF | at least 400 ps | 889.2 ps, 427.1 ps | project check, R020 |
+| Shift IR at 1.25 times the load | 2.5% | 0.334% | project check, R020 |
+| Flat timing, four modes, SS and FF | 0 or more between registers | pass; worst hold +4.7 ps (capture FF) | project check, R020 |
+| Netlist scan and BIST | pass | 40 chains at SS and FF with scan_in 0.1 and 2.4 ns after the edge; 34 of 34 macros | netlist simulation, R020 |
+| Three-tile bench, patched RTL | pass | the runs pass in the sign-off's coverage and mutants checks | sign-off, R020 |
+| Three-tile bench, ECO's routed netlist | pass | 9 tests pass; fails on 1.0's netlist | netlist simulation, R020 |
+| 1.0's bench on the patched RTL and the ECO's netlists | pass | 1.0's 11 runs and the select test on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off (bench, gatesim), R020 |
+| Coverage, lines and branches | 90% | 100%, 100% (the design's bench alone) | sign-off, R020 release run |
+| Mutants, all and control | 85%, 70% | 90%, 90% (the design's bench alone, release run); 93.3%, 90% with the extra benches | sign-off, R020 |
 | Hand-off views within 8 ps of flat timing, SS | 8 ps | +7.21 ps functional, +4.24 ps shift, +2.71 ps capture | make handoff, R019 (R016) |
 
 ## Status
@@ -132,12 +129,21 @@ Closed, with the runs that show it (runs/index.rst):
   ECO (R019): 1.0 gave R014's figures and SIGNOFF PASS at both levels, and
   every project check, netlist simulation and three-tile bench run passed on
   both releases. The ECO's configuration gave SIGNOFF PASS on that build,
-  and with `--release`, each run after the partition's own run.
+  and with `--release`, each run after the partition's own run; the run
+  inside `make signoff` had started before it and failed levels and record.
+* Release 1.1 (R020): one `make signoff` from a clean checkout of `65639ca`
+  passed in one piece in 2 hours 49 minutes: SIGNOFF PASS for the partition
+  (29 checks), the tile (30) and the ECO (31, record 23 of 23), every
+  project check and its bad input, the netlist scan and BIST runs and the
+  four-state reset check on both releases, and the three-tile bench on the
+  ECO's netlist (9 of 9, and it fails on 1.0's). The ECO's release run on
+  that build gave SIGNOFF PASS (31 checks). doc/release-1.1.rst is its
+  release note.
 
 Open, and weaknesses found on the way:
 
 * Flat timing reads the event port's input paths at -13.2 ps of setup at SS
-  in func and bist (57 port paths), against a mean clock arrival that also
+  in func and bist (57 port paths; -14.4 ps at 60 on 1.1's layout, R020), against a mean clock arrival that also
   counts the partitions' registers. The tile's sign-off, which takes the mean
   over the tile's own registers, passes them at +7.0 ps. These inputs carry
   hold buffers for their minimum delay of 0 against the mean at FF, which
@@ -149,13 +155,6 @@ Open, and weaknesses found on the way:
 * The tile's clock tree step levels each partition's two clock pins with one
   buffer size and stops after four steps; three partitions stay 11.9 to
   12.7 ps apart, inside the 15 ps that the partition's layout allows.
-* Release 1.1 is not released, and doc/release-1.1.rst is the note of the
-  candidate. In R019's `make signoff` the ECO's sign-off started while the
-  partition's own run was still going, and failed the two checks that read
-  that run: levels (the partition's GDS not yet judged) and record (power
-  21.0 mW, the top without its partitions). Commit `c0f723a` makes that line
-  wait for the partition's run; one clean `make signoff` of it, about 3.5
-  hours, has not run.
 * eqcheck gave no answer on the ECO's whole tile (`make equiv-eco`, R016,
   and three more jobs in R019, described in tools/README.rst); the sign-off
   command's `rtl` and `equiv` checks prove the ECO's netlist.
