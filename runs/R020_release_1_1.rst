@@ -24,7 +24,7 @@ three-tile bench run passed.
 Beside it, in the same build, ``signoff run signoff/tsa_tile_ring_eco.toml
 -j 4 --release --out build/signoff/release-eco`` ran from 02:51, after the
 partition's run had ended (02:47), to 03:55. ``make handoff THREADS=4``
-was started in the same build after the runs.
+followed in the same build after the runs, from 05:16 to 06:03.
 
 So release 1.1 is commit ``65639ca``: the tile of 1.0 with the ECO that
 ``make signoff`` builds from it.
@@ -153,11 +153,36 @@ about 27 minutes. It emptied that run's folder, so the partition's verdict
 above comes from the command's log; the folders of the tile's, the ECO's
 and the release run are as those runs left them. Nothing in the layouts changed.
 
+Hand-off
+--------
+
+``make handoff THREADS=4`` on the same build (excerpt, exit status 0)::
+
+    handoff: 44 files in build/handoff, listed in build/handoff/MANIFEST
+    PASS model arcs tsa_partition SS: 564 arcs within 8 ps
+    PASS model arcs tsa_tile SS: 1060 arcs within 8 ps
+    PASS model arcs tsa_tile_shift SS: 880 arcs within 8 ps
+    PASS model arcs tsa_tile_capture SS: 1060 arcs within 8 ps
+    handoff: 44 files in build/eco/handoff, listed in build/eco/handoff/MANIFEST
+    model arcs tsa_tile SS: hold_rising: 164 arcs, largest difference +7.21 ps at evt_valid from core_clk rise
+    PASS model arcs tsa_tile SS: 1060 arcs within 8 ps
+    model arcs tsa_tile_shift SS: max_clock_tree_path: 2 arcs, largest difference +4.24 ps at scan_clk from - rise
+    PASS model arcs tsa_tile_shift SS: 880 arcs within 8 ps
+    model arcs tsa_tile_capture SS: max_clock_tree_path: 2 arcs, largest difference +2.71 ps at scan_clk from - rise
+    PASS model arcs tsa_tile_capture SS: 1060 arcs within 8 ps
+    handoff: the bad view is refused
+    handoff: the bad shift view is refused
+
+Release 1.1's views in ``build/eco/handoff`` match flat timing within
++7.21 ps (functional), +4.24 ps (shift) and +2.71 ps (capture), and 1.0's
+within +6.91 ps (partition), +7.22 ps, +4.02 ps and +2.63 ps, as in R019.
+``make picture-eco picture-tile-routed`` on this build then drew the
+committed pictures ``runs/images/tile_eco_routed.png`` and
+``runs/images/tile_routed.png`` byte for byte.
+
 Not run
 -------
 
-* ``make handoff`` on this build had not ended when this record was
-  written; 1.1's views and their arcs are R016's and R019's.
 * The ordering models (``make model``) were not run on this checkout.
 * eqcheck was not run on the ECO's whole tile here; it gave no answer in
   R016 and R019. The sign-off command's ``rtl`` and ``equiv`` checks prove

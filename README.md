@@ -86,7 +86,7 @@ sign-off configuration; the rest are the tile's limits, as for 1.0.
 | 1.0's bench on the patched RTL and the ECO's netlists | pass | 1.0's 11 runs and the select test on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off (bench, gatesim), R020 |
 | Coverage, lines and branches | 90% | 100%, 100% (the design's bench alone) | sign-off, R020 release run |
 | Mutants, all and control | 85%, 70% | 90%, 90% (the design's bench alone, release run); 93.3%, 90% with the extra benches | sign-off, R020 |
-| Hand-off views within 8 ps of flat timing, SS | 8 ps | +7.21 ps functional, +4.24 ps shift, +2.71 ps capture | make handoff, R019 (R016) |
+| Hand-off views within 8 ps of flat timing, SS | 8 ps | +7.21 ps functional, +4.24 ps shift, +2.71 ps capture | make handoff, R020 (R016, R019) |
 
 ## Status
 
