@@ -93,7 +93,7 @@ check-slvt-bad:
 .PHONY: check-chains check-chains-bad
 check-chains:
 	$(call run_check,chains,chains,python3 scripts/chains.py --tile $(CHECK_TILE_DIR)/final.v \
-	  --partition $(CHECK_PARTITION_DIR)/final.v --chains 40 --spread 10)
+	  --partition $(CHECK_PARTITION_DIR)/final.v --chains 40 --spread 10 --spare 'spare_g*_flop*')
 
 check-chains-bad:
 	$(call expect_failure,chains,chains_bad,python3 scripts/chains.py --tile tests/cases/chains_bad_tile.v \

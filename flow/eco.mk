@@ -5,7 +5,8 @@
 ECO_DIR := build/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/cases/* models/*.sv constraints/*.sdc)) design.json tools/synth.tcl
+# Folders of test inputs hold the bad cases of the project checks, which the benches never read.
+ECO_COPIED := $(sort $(wildcard rtl/*/*.sv tb/*.sv tests/cases/*.* models/*.sv constraints/*.sdc)) design.json tools/synth.tcl
 
 .PHONY: eco-src
 

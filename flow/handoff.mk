@@ -17,6 +17,13 @@ HANDOFF_TILE_DIR ?= $(PD_TILE_DIR)
 HANDOFF_TILE_DB ?= $(HANDOFF_TILE_DIR)/8_final.odb
 HANDOFF_TILE_CONFIG ?= tsa_tile
 
+# The partition's layout and views, and its sign-off configuration
+HANDOFF_PARTITION_DIR ?= $(PD_PARTITION_DIR)
+HANDOFF_PARTITION_CONFIG ?= tsa_partition
+
+# Files that a release hands off beside the views, such as its spare inventories
+HANDOFF_EXTRA ?=
+
 # Compare the timing views with flat timing at one corner
 # Both levels' constraints load every output with 10 fF, and the views are
 # read there. A view may differ from flat timing by the specification's hold
@@ -29,16 +36,17 @@ ARCS_TOLERANCE ?= 8
 HANDOFF_VIEWS := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level),.odb .gds .lef .v _power.v \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc)))
 HANDOFF_TEST_VIEWS := $(foreach mode,$(HANDOFF_TEST_MODES),$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_$(mode)_%.lib))
-HANDOFF_SIGNOFF := $(addprefix $(HANDOFF_DIR)/,tsa_partition.toml tsa_partition.limits.toml $(HANDOFF_TILE_CONFIG).toml \
+HANDOFF_SIGNOFF := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_PARTITION_CONFIG).toml tsa_partition.limits.toml $(HANDOFF_TILE_CONFIG).toml \
   tsa_tile.limits.toml)
 HANDOFF_ARC_VIEWS := $(HANDOFF_LEVELS) $(HANDOFF_TEST_MODES:%=tsa_tile_%)
 HANDOFF_ARCS := $(HANDOFF_ARC_VIEWS:%=$(HANDOFF_DIR)/arcs_%_$(ARCS_CORNER).rpt)
-HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_ARCS) $(HANDOFF_TEST_VIEWS)
+HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_ARCS) $(HANDOFF_TEST_VIEWS) $(addprefix $(HANDOFF_DIR)/,$(notdir $(HANDOFF_EXTRA)))
 
 .PHONY: handoff handoff-views handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
 
-# Release 1.0's views in build/handoff and release 1.1's in build/eco/handoff (flow/eco.mk)
-handoff: handoff-views handoff-eco
+# Release 1.0's views in build/handoff, release 1.1's in build/eco/handoff (flow/eco.mk) and
+# release 1.2's in build/spare/handoff (flow/spare.mk)
+handoff: handoff-views handoff-eco handoff-spare
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
 
@@ -52,19 +60,19 @@ $(HANDOFF_DIR)/MANIFEST: $(HANDOFF_FILES)
 	@echo "handoff: $(words $^) files in $(HANDOFF_DIR), listed in $@"
 
 # Copy the routed databases, GDS and the partition's views
-$(HANDOFF_DIR)/tsa_partition.odb: $(PD_PARTITION_DIR)/8_final.odb
+$(HANDOFF_DIR)/tsa_partition.odb: $(HANDOFF_PARTITION_DIR)/8_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tsa_partition.gds: $(PD_PARTITION_DIR)/final.gds
+$(HANDOFF_DIR)/tsa_partition.gds: $(HANDOFF_PARTITION_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tsa_partition.lef: $(PD_PARTITION_DIR)/tsa_partition.lef
+$(HANDOFF_DIR)/tsa_partition.lef: $(HANDOFF_PARTITION_DIR)/tsa_partition.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_DIR)/tsa_partition_%.lib: $(PD_PARTITION_DIR)/tsa_partition_%.lib
+$(HANDOFF_DIR)/tsa_partition_%.lib: $(HANDOFF_PARTITION_DIR)/tsa_partition_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -75,6 +83,9 @@ $(HANDOFF_DIR)/tsa_tile.odb: $(HANDOFF_TILE_DB)
 $(HANDOFF_DIR)/tsa_tile.gds: $(HANDOFF_TILE_DIR)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
+
+# Copy the files that the release names beside the views
+$(foreach file,$(HANDOFF_EXTRA),$(eval $(HANDOFF_DIR)/$(notdir $(file)): $(file) ; @mkdir -p $$(@D) && cp $$< $$@))
 
 # Copy the sign-off configurations and their locked limits
 $(HANDOFF_DIR)/%.toml: signoff/%.toml

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Scan chain lengths across the tile and its partitions"""
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -13,6 +14,7 @@ parser.add_argument("--tile-top", default="tsa_tile")
 parser.add_argument("--partition-top", default="tsa_partition")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--spread", type=float, required=True, help="largest spread in percent of the shortest chain")
+parser.add_argument("--spare", action="append", default=[], help="instance pattern of spare flops, which wait off the chains")
 args = parser.parse_args()
 
 
@@ -205,11 +207,20 @@ for chain in range(args.chains):
     print(f"chains: chain {chain}: {len(flops)} top flops, {name} segment {segment} of {length}, "
           f"{latches} lockup latches, {total} flops in all")
 
-# Every scan flop must be on a chain
-missing = len(tile.flops - covered_tile) + len(partition.flops - covered_partition)
+# Every scan flop but the spares must be on a chain
+# A spare flop joins a chain only when a metal fix puts it to use.
+def spare(level, index):
+    return any(fnmatch.fnmatchcase(level.name(index), pattern) for pattern in args.spare)
+
+
+off_tile = {index for index in tile.flops - covered_tile if not spare(tile, index)}
+off_partition = {index for index in partition.flops - covered_partition if not spare(partition, index)}
+spares = len(tile.flops - covered_tile) - len(off_tile) + len(partition.flops - covered_partition) - len(off_partition)
+if args.spare:
+    print(f"chains: {spares} spare flops off the chains ({', '.join(args.spare)})")
+missing = len(off_tile) + len(off_partition)
 if missing:
-    names = [tile.name(index) for index in sorted(tile.flops - covered_tile)][:3] \
-        + [partition.name(index) for index in sorted(partition.flops - covered_partition)][:3]
+    names = [tile.name(index) for index in sorted(off_tile)][:3] + [partition.name(index) for index in sorted(off_partition)][:3]
     fail(f"{missing} scan flops on no chain, such as {', '.join(names)}")
 
 shortest, longest = min(lengths), max(lengths)
