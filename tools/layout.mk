@@ -98,20 +98,23 @@ $(PD_TILE_DIR)/8_final.odb $(PD_TILE_DIR)/final.def $(PD_TILE_DIR)/final.v &: $(
 
 
 # Hand-off views of both levels, written into the hand-off folder (flow/handoff.mk)
+# Every session reads the partition that HANDOFF_PARTITION_DIR names.
+HANDOFF_BLOCK_ENV = PD_PARTITION_DIR=$(abspath $(HANDOFF_PARTITION_DIR)) PARTITION_LEF=$(abspath $(HANDOFF_PARTITION_DIR))/tsa_partition.lef
+
 # Write each of the tile's timing views in a session of its own, with the partitions' view of the same
 # corner; the SS session also writes the abstract
-$(HANDOFF_DIR)/tsa_tile_%.lib: $(HANDOFF_TILE_DB) $(PD_PARTITION_DIR)/tsa_partition.lef \
-  $(PD_PARTITION_DIR)/tsa_partition_%.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/views.tcl)
-	$(call run_layout,flow/tile/views.tcl,$(HANDOFF_WORK),views_tsa_tile_$*,VIEW_CORNER=$* \
+$(HANDOFF_DIR)/tsa_tile_%.lib: $(HANDOFF_TILE_DB) $(HANDOFF_PARTITION_DIR)/tsa_partition.lef \
+  $(HANDOFF_PARTITION_DIR)/tsa_partition_%.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/views.tcl)
+	$(call run_layout,flow/tile/views.tcl,$(HANDOFF_WORK),views_tsa_tile_$*,VIEW_CORNER=$* $(HANDOFF_BLOCK_ENV) \
 	  PD_TILE_DIR=$(abspath $(HANDOFF_TILE_DIR)) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK)))
 
 $(HANDOFF_DIR)/tsa_tile.lef: $(HANDOFF_DIR)/tsa_tile_SS.lib
 
 # Write the tile's views of each test mode from HANDOFF_TILE_DB (flow/handoff.mk), each corner in a session
 # of its own with the partitions' view of the same corner, and with the timer settings of view_timing.tcl
-TEST_VIEW_ENV = VIEW_CORNER=$* VIEW_DB=$(abspath $(HANDOFF_TILE_DB)) VIEW_SETTINGS=$(CURDIR)/tools/view_timing.tcl \
+TEST_VIEW_ENV = VIEW_CORNER=$* $(HANDOFF_BLOCK_ENV) VIEW_DB=$(abspath $(HANDOFF_TILE_DB)) VIEW_SETTINGS=$(CURDIR)/tools/view_timing.tcl \
   VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK))
-TEST_VIEW_INPUTS = $(HANDOFF_TILE_DB) $(PD_PARTITION_DIR)/tsa_partition.lef $(PD_PARTITION_DIR)/tsa_partition_%.lib \
+TEST_VIEW_INPUTS = $(HANDOFF_TILE_DB) $(HANDOFF_PARTITION_DIR)/tsa_partition.lef $(HANDOFF_PARTITION_DIR)/tsa_partition_%.lib \
   $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/test_views.tcl) $(call stamp,tools/view_timing.tcl)
 
 # The rules name their targets, so that a missing database stops make rather than leaving it to the
@@ -124,25 +127,25 @@ $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_capture_%.lib): $(HANDOFF_DIR)/tsa_t
 
 # Write both netlists and each corner's parasitics of a level in one session
 handoff_netlists = $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_power.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)_%.spef)
-HANDOFF_ENV := HANDOFF_DIR=$(abspath $(HANDOFF_DIR))
+HANDOFF_ENV = HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) $(HANDOFF_BLOCK_ENV)
 
-$(call handoff_netlists,tsa_partition) &: $(PD_PARTITION_DIR)/8_final.odb $(call stamp,flow/common/handoff.tcl)
+$(call handoff_netlists,tsa_partition) &: $(HANDOFF_PARTITION_DIR)/8_final.odb $(call stamp,flow/common/handoff.tcl)
 	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_partition,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_partition HANDOFF_DB=$(abspath $<))
 
-$(call handoff_netlists,tsa_tile) &: $(HANDOFF_TILE_DB) $(PD_PARTITION_DIR)/tsa_partition.lef \
-  $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,flow/common/handoff.tcl)
+$(call handoff_netlists,tsa_tile) &: $(HANDOFF_TILE_DB) $(HANDOFF_PARTITION_DIR)/tsa_partition.lef \
+  $(HANDOFF_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,flow/common/handoff.tcl)
 	$(call run_layout,flow/common/handoff.tcl,$(HANDOFF_WORK),handoff_tsa_tile,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_tile HANDOFF_DB=$(abspath $<))
 
 # Write each mode's constraints in a session of its own, from the slow parasitics
-$(HANDOFF_DIR)/tsa_partition_%.sdc: $(PD_PARTITION_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_partition_SS.spef $(call stamp,$(PARTITION_SDC)) \
+$(HANDOFF_DIR)/tsa_partition_%.sdc: $(HANDOFF_PARTITION_DIR)/8_final.odb $(HANDOFF_DIR)/tsa_partition_SS.spef $(call stamp,$(PARTITION_SDC)) \
   $(call stamp,flow/common/handoff_sdc.tcl)
 	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_partition_$*,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_partition HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(PARTITION_SDC)))
 
-$(HANDOFF_DIR)/tsa_tile_%.sdc: $(HANDOFF_TILE_DB) $(HANDOFF_DIR)/tsa_tile_SS.spef $(PD_PARTITION_DIR)/tsa_partition.lef \
-  $(PD_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/common/handoff_sdc.tcl)
+$(HANDOFF_DIR)/tsa_tile_%.sdc: $(HANDOFF_TILE_DB) $(HANDOFF_DIR)/tsa_tile_SS.spef $(HANDOFF_PARTITION_DIR)/tsa_partition.lef \
+  $(HANDOFF_PARTITION_DIR)/tsa_partition_SS.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/common/handoff_sdc.tcl)
 	$(call run_layout,flow/common/handoff_sdc.tcl,$(HANDOFF_WORK),sdc_tsa_tile_$*,$(HANDOFF_ENV) \
 	  HANDOFF_LEVEL=tsa_tile HANDOFF_MODE=$* HANDOFF_DB=$(abspath $<) HANDOFF_SDC=$(abspath $(TILE_SDC)))
 

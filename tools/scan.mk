@@ -11,8 +11,10 @@ KIT_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 KIT_CELL_FILES := $(wildcard $(KIT_CELL_DIR)/asap7sc7p5t_*.v) $(KIT_CELL_DIR)/empty.v
 
 # Layouts to simulate: the routed tile once it exists, else its clock tree
-SCAN_PARTITION_DB := $(PD_PARTITION_DIR)/8_final.odb
-SCAN_PARTITION_SPEF := $(PD_PARTITION_DIR)/final.spef
+# SCAN_BLOCK_DIR names the partition's layout and views, which a later release may replace.
+SCAN_BLOCK_DIR ?= $(PD_PARTITION_DIR)
+SCAN_PARTITION_DB := $(SCAN_BLOCK_DIR)/8_final.odb
+SCAN_PARTITION_SPEF := $(SCAN_BLOCK_DIR)/final.spef
 SCAN_TILE_DB := $(firstword $(wildcard $(PD_TILE_DIR)/8_final.odb) $(PD_TILE_DIR)/5_cts.odb)
 SCAN_TILE_SPEF := $(if $(filter %/8_final.odb,$(SCAN_TILE_DB)),$(PD_TILE_DIR)/final.spef)
 
@@ -39,7 +41,7 @@ netlist-sims: scan-sim-zero $(SCAN_SIMS) scan-r7 scan-bad scan-sim-refused scan-
 # Track the layouts by name and date instead of naming them as prerequisites, so that a simulation
 # never starts the layout flow; a missing layout fails the run
 SCAN_LAYOUT_FILES := $(SCAN_PARTITION_DB) $(SCAN_PARTITION_SPEF) $(SCAN_TILE_DB) $(SCAN_TILE_SPEF) \
-  $(PD_PARTITION_DIR)/tsa_partition.lef $(foreach corner,$(SCAN_CORNERS),$(PD_PARTITION_DIR)/tsa_partition_$(corner).lib)
+  $(SCAN_BLOCK_DIR)/tsa_partition.lef $(foreach corner,$(SCAN_CORNERS),$(SCAN_BLOCK_DIR)/tsa_partition_$(corner).lib)
 SCAN_LAYOUT_STATE := $(shell stat -c '%n %Y' $(SCAN_LAYOUT_FILES) 2>&1)
 
 .PHONY: scan-layouts
@@ -71,7 +73,7 @@ $(SCAN_TILE_SDF): $(SCAN_TILE)_%.sdf: $(SCAN_DIR)/layouts.txt flow/common/write_
 	@echo "sdf: $(SCAN_TILE_DB) at $* $(if $(SCAN_TILE_SPEF),with $(SCAN_TILE_SPEF),with parasitics estimated from the placement)"
 	@rm -f $@
 	@$(LAYOUT_ENV) SDF_CORNER=$* SDF_DB=$(abspath $(SCAN_TILE_DB)) SDF_SPEF=$(if $(SCAN_TILE_SPEF),$(abspath $(SCAN_TILE_SPEF))) \
-	  SDF_BLOCK_LEF=$(abspath $(PD_PARTITION_DIR))/tsa_partition.lef SDF_BLOCK_LIB=$(abspath $(PD_PARTITION_DIR))/tsa_partition_$*.lib \
+	  SDF_BLOCK_LEF=$(abspath $(SCAN_BLOCK_DIR))/tsa_partition.lef SDF_BLOCK_LIB=$(abspath $(SCAN_BLOCK_DIR))/tsa_partition_$*.lib \
 	  SDF_NETLIST=$(if $(filter SS,$*),$(abspath $(SCAN_TILE)).v) SDF_FILE=$(abspath $@) \
 	  $(LAYPNR) -exit flow/common/write_sdf.tcl > $(@D)/sdf_$*.log 2>&1 || { tail -20 $(@D)/sdf_$*.log; exit 1; }
 	@grep '^sdf:' $(@D)/sdf_$*.log
