@@ -26,6 +26,11 @@ include tools/layout.mk
 include tools/sim.mk
 include flow/eco.mk
 include tools/eco.mk
+include flow/spare.mk
+include tools/spare.mk
+include flow/spare_checks.mk
+include flow/power_model.mk
+include flow/port_paths.mk
 
 .PHONY: all model bench bench-partition bench-mutants signoff-early ci signoff
 
