@@ -44,7 +44,7 @@ $(SPARE_TILE_DIR)/8_final.odb $(SPARE_TILE_DIR)/final.def $(SPARE_TILE_DIR)/fina
 SPARE_SCAN_DIR := $(SPARE_DIR)/scan
 
 netlist-sims-spare:
-	$(MAKE) netlist-sims SCAN_DIR=$(SPARE_SCAN_DIR) PD_PARTITION_DIR=$(SPARE_PARTITION_DIR) \
+	$(MAKE) netlist-sims SCAN_DIR=$(SPARE_SCAN_DIR) SCAN_BLOCK_DIR=$(SPARE_PARTITION_DIR) \
 	  SCAN_TILE_DB=$(SPARE_TILE_DIR)/8_final.odb SCAN_TILE_SPEF=$(SPARE_TILE_DIR)/final.spef
 
 ring-sims-spare:
