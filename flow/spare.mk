@@ -116,3 +116,18 @@ $(SPARE_TILE_DIR)/images/spares.png: $(SPARE_TILE_DIR)/7_route.def $(SPARE_TILE_
 	  PICTURE_INVENTORY=$(abspath $(word 2,$^)) PICTURE_RESOLUTION=0.3 PICTURE_PNG=$(abspath $@) \
 	  openroad -no_init -exit flow/spare/picture.tcl > $(@D)/picture.log 2>&1
 	@test -s $@
+
+# The event port's worst paths before and after the tile's stage, and the power of both levels under the
+# specification's macro model, from the finished sign-off runs of 1.1 and 1.2
+.PHONY: reports-spare
+reports-spare:
+	@status=0; \
+	$(MAKE) port-paths PORT_RUN=build/signoff/tsa_tile_ring_eco CHECKS_DIR=$(SPARE_DIR)/checks || status=1; \
+	$(MAKE) port-paths PORT_RUN=build/signoff/tsa_tile_spare CHECKS_DIR=$(SPARE_DIR)/checks || status=1; \
+	$(MAKE) power-model POWER_TILE_RUN=build/signoff/tsa_tile_ring_eco POWER_PARTITION_RUN=build/signoff/tsa_partition \
+	  CHECKS_DIR=$(SPARE_DIR)/checks/power_1.1 || status=1; \
+	$(MAKE) power-model POWER_TILE_RUN=build/signoff/tsa_tile_spare POWER_TILE_CONFIG=signoff/tsa_tile_spare.toml \
+	  POWER_PARTITION_RUN=build/signoff/tsa_partition_spare POWER_PARTITION_CONFIG=signoff/tsa_partition_spare.toml \
+	  CHECKS_DIR=$(SPARE_DIR)/checks/power_1.2 || status=1; \
+	$(MAKE) port-paths-bad power-model-bad CHECKS_DIR=$(SPARE_DIR)/checks || status=1; \
+	exit $$status
