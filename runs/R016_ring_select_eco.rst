@@ -194,8 +194,8 @@ arrival of the clock tree.
 Not run or open
 ---------------
 
-* Equivalence with eqcheck (``make equiv-eco``) gave no answer on the whole
-  tile. Guided by the synthesis stages it found no relation between the
+* The equivalence checker (``make equiv-eco``, tools/README.rst) gave no
+  answer on the whole tile. Guided by the synthesis stages it found no relation between the
   registers, because the stages name the partitions as modules; with the
   resets named it was still searching after 30 minutes and was stopped. The
   sign-off command's ``rtl`` and ``equiv`` checks prove the ECO's netlist

@@ -171,10 +171,10 @@ chains 574 to 575, stagger 888.9 and 426.9 ps, shift IR 0.100% and 0.334%,
 flat timing worst hold +5.0 ps, the netlist simulations and the four-state
 reset check as in R014.
 
-Equivalence in eqcheck
-----------------------
+Equivalence of the whole tile
+-----------------------------
 
-Outside ``make``, three more eqcheck jobs were run on R016's netlists of the
+Outside ``make``, three more jobs of the equivalence checker (tools/README.rst) were run on R016's netlists of the
 ECO while this run went on, each with an hour's budget or refused at once;
 none gave an answer. The tools' guide says which and why. The sign-off
 command's ``rtl`` and ``equiv`` checks prove the ECO's netlist, as above.

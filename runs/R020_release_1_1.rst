@@ -184,8 +184,8 @@ Not run
 -------
 
 * The ordering models (``make model``) were not run on this checkout.
-* eqcheck was not run on the ECO's whole tile here; it gave no answer in
-  R016 and R019. The sign-off command's ``rtl`` and ``equiv`` checks prove
+* The equivalence checker (tools/README.rst) was not run on the ECO's whole
+  tile here; it gave no answer in R016 and R019. The sign-off command's ``rtl`` and ``equiv`` checks prove
   the ECO's netlist.
 
 Times on this machine (15 cores): ``make signoff`` took 2 hours 49 minutes,
