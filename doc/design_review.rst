@@ -287,3 +287,76 @@ tests named are runs of the three-tile bench ``tb/tsa_ring_tb.sv``
      - interface, section Tiles on one ring; ``+test=enumerate`` checks that
        numbering wraps at 256
      - closed: the limit is stated in the interface
+
+Release 1.2: spare cells
+------------------------
+
+The plan for release 1.2 was reviewed against the requirements and the plan
+alone, for faults in ordinary operation, at limits and mode changes, and
+against the budgets and the form of the stage. Each finding below changed the
+plan as stated. The group's area, the counts at 1% of each level's cell area,
+the grid that gives a 20 um reach and the die areas were recomputed and found
+sound. The group finally built takes the kit's x1 sizes, since the design bars
+the ``xp`` sizes, and is 1.954 um^2 instead of 1.69 um^2, which the
+specification's counts follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 16 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - S1
+     - The ring head, tail and node 4 registers sit in the south strip, at
+       most 15 um tall, whose rows there are about 80% full, and 1.1's ECO
+       cells landed up to 43.5 um away. With every cell locked, no site for
+       a group's spare flops would exist within 20 um of them, so the
+       coverage check would fail where a fix is most likely.
+     - high
+     - A group's cells may spread over free sites within 5 um of its
+       centre. Where none exists, the stage may move unchanged logic cells
+       by at most 2 um along their row, each listed under the placement
+       ``except``, and a goal bounds ``cells_moved``.
+     - the spare coverage check on the tile; the tile's sign-off with its
+       frozen table and goals
+     - closed: every group found free sites within 5 um, nine of them in
+       the south strip, no cell moved, and the coverage check passes on the
+       tile (run R021)
+   * - S2
+     - With tied clock pins every spare flop is an unclocked register,
+       which the constrained check fails in every mode, and the partition's
+       failure also fails the tile's levels check.
+     - medium
+     - Spare flops hang on the nearest ungated leaf of the tree of the logic
+       they serve and are listed under the ``clock_tree`` except. The
+       coverage check exempts their clock pins from being tied and requires
+       them on a register's leaf.
+     - both levels' sign-off (constrained, clocks, frozen)
+     - closed: both levels' sign-off passes constrained, clocks and frozen,
+       with 40 and 58 spare flops as added sinks (run R021)
+   * - S3
+     - The router moves neighbouring nets and clock trunks on any reroute,
+       and the goals allowed no repair cell. A shift of 3 ps fails the
+       tile's hold at FF (+3.0 ps) with no legal remedy.
+     - medium
+     - Only the spares' nets are routed while every other net keeps its
+       wires, but for neighbours that the router shifts to clear a spacing
+       fault. Goals bound ``nets_rerouted`` and allow up to 20 repair cells
+       a level, each named in the run record.
+     - both levels' sign-off (slack, frozen, goals); the event port's paths
+       before and after the tile's stage
+     - closed: 84 and 93 nets rerouted against bounds of 123 and 171, no
+       repair cell, and the event port's worst paths unchanged (run R021)
+   * - S4
+     - The floorplan check holds the partition to 53% at floorplan, while
+       the routed layout reads about 56.3% without spares and more with
+       them, so routed utilization with and without spares decides nothing.
+     - low
+     - Utilization stays judged at floorplan, where 1.2 equals 1.0. The
+       routed figures with and without spares are reported for information.
+     - the floorplan check in CI; the 1.2 run record
+     - closed: 56.26% and 56.63% of the partition's routed core (run R021)

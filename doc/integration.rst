@@ -396,6 +396,34 @@ have every scan flop toggling in every ``scan_clk`` cycle.
      - 46.47 mW
      - R012
 
+Sign-off's power check counts each stand-in macro twice over: once with the
+fixed figure of the table above, and once with the power that the macro's own
+Liberty view states, which charges its clock pins in every ``core_clk``
+cycle (about 5.9 mW a register file and 3.0 mW a frame buffer). The
+requirements' macro model counts the fixed figure only. The figures above are
+sign-off's, and the IR drop is judged at them, so they are a conservative
+load. For the tile's power at the workload, take the figure under the
+specification's macro model instead. ``make power-model`` computes it from
+sign-off's own power table: sign-off's total, less each stand-in's Liberty
+power (internal and leakage), with each partition counted at its own model
+figure.
+
+.. list-table:: Power at SS over the sweep cycles, in both accountings
+   :header-rows: 1
+
+   * - Level
+     - Sign-off (IR load)
+     - Specification's macro model (estimate)
+     - Runs
+   * - partition, each (1.0, 1.1)
+     - 66.57 mW
+     - 18.18 mW
+     - R021, from R020's sign-off runs
+   * - tile, release 1.1
+     - 287.31 mW
+     - 87.51 mW
+     - R021, from R020's sign-off runs
+
 Static IR drop
 ~~~~~~~~~~~~~~
 
@@ -839,11 +867,99 @@ every mode at SS and FF, and in run R012 it gave no path between registers below
 The netlist simulations of BIST and scan use the project's behavioural models
 of the macros, in which a read during a write returns the old word.
 
+Metal-only fixes
+----------------
+
+Release 1.2 places spare cells on both levels, so that a logic fix found
+after the base masks are made needs new metal masks only. Each level carries
+groups of 16 cells, 20 groups in a partition (the same in all four copies)
+and 29 in the top, placed so that every register of the level lies within
+20 um of a group, with more groups in the ordering unit and the store's write
+path, and in the router, the ring head and tail, node 4 and the frame
+control. The specification derives the counts and the placement in its
+section Release 1.2: spare cells.
+
+Spare inventory
+~~~~~~~~~~~~~~~
+
+The hand-off of release 1.2 carries ``tsa_partition_spares.csv`` and
+``tsa_tile_spares.csv``, one row per spare cell:
+
+.. list-table:: Columns of a spare inventory
+   :header-rows: 1
+
+   * - Column
+     - Contents
+   * - ``instance``
+     - instance name in the level's netlist and database
+   * - ``group``
+     - group name, ``g00`` upwards from south-west to north-east
+   * - ``cell``
+     - cell master
+   * - ``kind``
+     - ``flop``, ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi22``,
+       ``oai22``, ``xor2`` or ``tie``
+   * - ``x_um``, ``y_um``
+     - centre of the placed cell, in the level's coordinates
+
+Every spare input is on the net ``spare_gNN_low`` of its group's tie cell,
+except the flops' clock pins, which sit on the clock leaf of the nearest
+register. Every spare output is open. The spare flops are on no scan chain.
+
+What one group can build
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+One group holds two scan flops, four inverters, two buffers, two NAND2, two
+NOR2, one AOI22, one OAI22, one XOR2 and the tie cell. That is enough for any
+one of these, with cells to spare:
+
+* two more register bits with a load enable (each flop with an AOI22 or
+  OAI22 and an inverter as the hold multiplexer)
+* a two-input multiplexer in a data path (AOI22 and inverter)
+* a decode or a qualifier of up to four inputs (NAND2 and NOR2)
+* one bit of a compare or a parity (XOR2)
+* an inverted or buffered copy of a signal, or a delay of up to four stages
+  for a hold repair
+
+A fix that needs more takes cells from the next group, at the cost of a
+longer route.
+
+Making a fix
+~~~~~~~~~~~~
+
+A metal-only fix starts from release 1.2's routed databases, before fill, in
+the same way as the 1.1 and 1.2 stages did:
+
+1. Change the RTL and its testbench as patches, and prove the patched RTL in
+   the testbench.
+2. Choose spares near the changed logic from the inventory. Disconnect each
+   chosen input from its group's tie net and connect it to the logic; connect
+   the chosen outputs. A new register takes a spare flop, which already has
+   its clock, and is stitched into the chain of the flop on its leaf.
+3. Route only the changed nets, with every cell in place. The router may move
+   neighbouring wires but no cell.
+4. Sign the fix off with a configuration that includes the level's locked
+   limits and has a ``[frozen]`` table that starts from release 1.2's routed
+   database and keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and
+   ``base_layers``. ``base_layers`` holds every cell, fill cell and tap in
+   its place, which makes the change metal-only. The fix may change wires and
+   vias on every routing layer (M1 to M6 in a partition, M1 to M7 at the
+   top), and nothing else.
+5. Prove the routed netlist equal to the patched RTL and run the netlist
+   simulations, as for 1.2.
+
+A fix in the partition changes all four copies, and the tile then takes the
+fixed partition's views, as release 1.2's tile stage takes the 1.2
+partition's.
+
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff`` and
-lists each file with its size and checksum in ``MANIFEST``.
+lists each file with its size and checksum in ``MANIFEST``. It writes release
+1.1's views into ``build/eco/handoff`` and release 1.2's into
+``build/spare/handoff``, the latter with both spare inventories and the 1.2
+sign-off configurations.
 
 .. list-table:: Views of each level
    :header-rows: 1

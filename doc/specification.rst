@@ -802,6 +802,17 @@ At 4 lanes the bound is 9/32, or 0.92 mW. The drain after the sweep reads each
 frame buffer in half of its 512 cycles as well, but it lies outside the
 window.
 
+Sign-off's power check adds these figures to the power that each stand-in
+macro's own Liberty view states, and that view charges the macro's clock pins
+in every ``core_clk`` cycle: about 5.9 mW a register file and 3.0 mW a frame
+buffer. Sign-off's figures (66.57 mW a partition, 287.3 mW the tile)
+therefore hold about 200 mW that the macro model of the requirements does not
+count. The IR drop is judged at sign-off's figures, as a conservative load.
+The tile's power estimate under the macro model above is sign-off's total less
+the stand-ins' own Liberty power, which ``make power-model`` computes from
+sign-off's power table: 18.18 mW a partition and 87.51 mW the tile of release
+1.1 (run R021).
+
 The shift load is checked by the project's own script at the same 1.25 scale
 against the same shares. Every scan flop toggles in every ``scan_clk`` cycle,
 the clock tree toggles with it, and every macro is idle at 0.1 mW, because
@@ -1245,3 +1256,189 @@ in logic of release 1.0 that no bench can reach through the ports: the
 it), two mutants of the BIST request pulse, whose longer pulse only stretches
 a clear that the next start repeats, and one that moves by one cycle the
 start of a BIST run requested in the very cycle in which a run or frame ends.
+
+Release 1.2: spare cells
+------------------------
+
+Release 1.2 prepares the tile for metal-only fixes. It places groups of
+unused cells on both levels, near the logic that a late fix is most likely to
+touch, so that such a fix costs metal masks only. Function, ports, outline,
+pins and every cell of release 1.1 stay as they are. The groups are added by
+scripted stages on the released routed databases, as release 1.1 was, and 1.0
+and 1.1 still build and sign off unchanged.
+
+Spare groups
+~~~~~~~~~~~~
+
+Every group holds the same 16 cells. The design's synthesis and placement bar
+the kit's ``xp`` sizes, so the group takes the smallest sizes that the design
+itself uses.
+
+.. list-table:: Cells of one spare group
+   :header-rows: 1
+   :widths: 30 40 10 20
+
+   * - Kind
+     - Cell
+     - Count
+     - Row length (um)
+   * - scan flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - 2.700
+   * - inverter
+     - ``INVx2_ASAP7_75t_R``
+     - 4
+     - 0.864
+   * - buffer
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - 0.540
+   * - NAND2
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.648
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.648
+   * - AOI22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+   * - OAI22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.540
+   * - XOR2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 0.594
+   * - tie-low
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - 0.162
+   * - group
+     -
+     - 16
+     - 7.236, or 1.954 um^2
+
+Every data, scan and enable input of a group is tied low through the group's
+own tie cell, and every output is left open, so a spare draws leakage only.
+The clock pin of each spare flop is connected to the clock leaf of the nearest
+register of its level that sits on an ungated leaf. That is a ``core_clk``
+leaf in most places and a ``ring_clk`` leaf beside the ring logic. A tied
+clock pin would make the flop an unclocked register, which the constrained
+check fails in every mode, and a later fix then needs no clock connection.
+The top's scan-in latches and scan-out flops are clocked apart from the mean
+arrival on purpose, so no spare flop hangs on their leaves. The spare flops
+are on no scan chain. A fix that puts one to use stitches it into a chain by
+metal, next to a flop of the same leaf.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The count of each level starts from 1% of its standard-cell area in the
+routed database that the stage starts from, taps left out. Groups are then
+placed in two passes by ``scripts/spare_place.py``. The first pass covers the
+registers: it takes, each time, the candidate centre on a 2 um grid that
+reaches the most registers still more than 20 um from every group, until
+every register is within 20 um of one. The second pass places one more group
+beside each unit of the logic that a fix is most likely to touch, and then
+more in those units up to the count. A level therefore gets the larger of the
+1% count and the covering groups plus one group per named unit.
+
+.. list-table:: Spare groups of each level
+   :header-rows: 1
+
+   * - Item
+     - Partition
+     - Top
+   * - standard-cell area of the start
+     - 3,717.2 um^2
+     - 4,667.4 um^2
+   * - 1% of it, in groups of 1.954 um^2
+     - 19.0, so 20
+     - 23.9, so 24
+   * - groups that cover every register
+     - 13
+     - 25
+   * - named units
+     - ordering unit, store write path
+     - router, ring head and tail, node 4, frame control
+   * - groups
+     - 20
+     - 29
+   * - spare cells
+     - 320
+     - 464
+   * - spare area, share of the cell area
+     - 39.1 um^2, 1.05%
+     - 56.7 um^2, 1.21%
+
+The same placement serves all four partition instances. The top's count is
+above 1% because its registers lie in three strips around the partitions, so
+covering them takes more groups than its area does.
+
+Groups never go in the channels (the spine, the vertical channel and the gap
+west of the frame buffers, each with the partitions' halos), in a macro halo,
+or in the fence of the test clock generator. The channels hold 45 registers
+of the top: the 40 lockup latches at the partitions' scan outputs and five
+flops of the frame assembly that the placer put in the spine. They cannot
+have a group within 20 um, so the placement and the coverage check list them
+and do not judge them. A fix to one of them would reach the nearest group
+over a longer metal route.
+
+A group's cells need not touch. Each may sit on any free site whose centre is
+within 5 um of the group's centre, which is the mean of its cells' centres.
+Where a group finds no such site, the stage may move unchanged logic cells by
+at most 2 um along their row to open one. Registers, clock cells and cells on
+a clock net never move. Each moved cell would be listed in the placement
+report and under the placement ``except`` of the level's sign-off. In release
+1.2 every group found free sites within 5 um, the nine in the south strip
+included, so no cell moved.
+
+Bounds of the stages
+~~~~~~~~~~~~~~~~~~~~
+
+The stages add the placed groups and route only the nets that the groups
+create or change: one tie net per group, and each clock leaf that gains a
+spare flop. Every other net keeps its wires, but the router may shift
+neighbouring wires to clear a spacing fault next to a new wire. The goals of
+each level's sign-off are derived from the placement report, not measured.
+
+.. list-table:: Goals of the 1.2 stages
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+     - Derivation
+   * - ``cells_added``
+     - 320 to 340
+     - 464 to 484
+     - 16 cells a group, and at most 20 repair cells for a path that the
+       spares' wires would push past its limit
+   * - ``cells_removed``
+     - 0
+     - 0
+     - the stage removes nothing
+   * - ``cells_moved``
+     - 0
+     - 0
+     - the moves that the placement report lists, none in 1.2
+   * - ``nets_rerouted``
+     - at most 123
+     - at most 171
+     - three for each new or changed net: 20 tie nets and 21 leaves in the
+       partition, 29 and 28 at the top, each with up to two neighbours
+       shifted
+   * - ``die_area_um2``
+     - 11,172.24576
+     - 66,644.36352
+     - the release's die, to the square nanometre
+
+The utilization of the partition is judged at floorplan, where 1.2 equals
+1.0. Over the routed partition the placed cells and macros fill 56.26% of the
+core without spares and 56.63% with them, and these figures are reported for
+information only.

@@ -227,3 +227,16 @@ over the four modes. Area is standard-cell area.
      - 0
      - as R014 and R016
      - `R020 <R020_release_1_1.rst>`_
+   * - R021
+     - both
+     - release 1.2's spare stages on release 1.1's build: 20 groups in the
+       partition and 29 in the top, both configurations SIGNOFF PASS (the
+       partition also with --release), every check and simulation on 1.2's
+       layouts
+     - +34.3 (partition); 0 at latches, +7.5 on flops (tile), sign-off
+     - 0
+     - +9.7 (partition), +2.9 (tile), sign-off
+     - 0
+     - 0
+     - 3,756.3 partition, 4,724.1 top
+     - `R021 <R021_spare_cells.rst>`_

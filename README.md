@@ -16,6 +16,12 @@ Release 1.1 is commit `65639ca`: one `make signoff` from a clean checkout
 of it builds and signs off 1.0 and the ECO (SIGNOFF PASS for the partition,
 the tile and `signoff/tsa_tile_ring_eco.toml`), and the release run of the
 ECO's configuration passes on that build (run R020).
+Release 1.2 places spare cells on both levels (20 groups of 16 cells in the
+partition, 29 in the top), so that a later logic fix can be made in metal
+alone, as scripted stages on 1.0's routed partition and 1.1's routed tile.
+Both 1.2 configurations give SIGNOFF PASS on release 1.1's build (run R021).
+Release 1.2 names no commit yet: one `make signoff` from a clean checkout,
+which builds and signs off 1.0, 1.1 and 1.2, is run R022.
 
 ![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
@@ -38,7 +44,7 @@ typical-only views (power, IR drop, paths at macro pins) are estimates.
 | Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +3.1 ps | sign-off, R014 |
 | Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.664% (partitions' current included) | sign-off, R014 |
 | Shift IR at 1.25 times the load | 0.5% / 2.5% | 0.100% | 0.334% (top's grid, partitions' shift load included) | project check, R014 |
-| Power at the workload (estimate) | | 66.57 mW | 287.3 mW (21.0 mW top, 4 x 66.57 mW partitions) | sign-off, R014 |
+| Power at the workload (estimate) | | 66.57 mW at sign-off, the IR load; 18.18 mW under the specification's macro model | 287.3 mW at sign-off (21.0 mW top, 4 x 66.57 mW partitions), the IR load; 87.50 mW under the specification's macro model | sign-off, R014; `make power-model`, R021 |
 | Die area | goal 11,200 / 67,000 um2 | 11,172 um2 (132.6 x 84.2 um) | 66,644 um2 (344.7 x 193.3 um) | sign-off, R014 |
 | Partition utilization, aspect | 53%, 1.5 to 2 | 52.6% at floorplan, 56.3% routed, 1.57 | | R014 |
 | Cells at synthesis (own) | 44,000 / 24,000 | 20,301 | 20,515 | sign-off, R014 |
@@ -74,7 +80,7 @@ sign-off configuration; the rest are the tile's limits, as for 1.0.
 | Setup at 909 ps, every mode, SS | 0 or more | 0 ps at the scan_in latches (borrowing); +7.4 ps on flop paths (event port, +7.0 at 1.0) | sign-off, R020 |
 | Hold, every mode, SS, TT and FF | 0 or more | +3.0 ps (event port, +3.1 at 1.0) | sign-off, R020 |
 | Static IR drop at the workload | 2.0% | 1.664%, as at 1.0 | sign-off, R020 |
-| Power at the workload (estimate) | | 287.3 mW, as at 1.0 | sign-off, R020 |
+| Power at the workload (estimate) | | 287.3 mW at sign-off, the IR load; 87.51 mW under the specification's macro model | sign-off, R020; `make power-model` on R020's runs, R021 |
 | Hold buffers, SLVT | under 10%, at most 32% | 5.71%, 0.05% | project check, R020 |
 | Chain lengths | within 10% | 574 to 587 flops, 2.3% | project check, R020 |
 | Stagger, SS and FF | at least 400 ps | 889.2 ps, 427.1 ps | project check, R020 |
@@ -87,6 +93,46 @@ sign-off configuration; the rest are the tile's limits, as for 1.0.
 | Coverage, lines and branches | 90% | 100%, 100% (the design's bench alone) | sign-off, R020 release run |
 | Mutants, all and control | 85%, 70% | 90%, 90% (the design's bench alone, release run); 93.3%, 90% with the extra benches | sign-off, R020 |
 | Hand-off views within 8 ps of flat timing, SS | 8 ps | +7.21 ps functional, +4.24 ps shift, +2.71 ps capture | make handoff, R020 (R016, R019) |
+
+Sign-off's power counts each stand-in macro's own Liberty power, which
+charges the macros' clock pins in every cycle (about 200 mW over the tile),
+on top of the specification's figures for the macros. The IR drop is judged
+at sign-off's figure as a conservative load. The tile's power estimate is
+the figure under the specification's macro model, which `make power-model`
+computes from sign-off's own power table (doc/integration.rst, section
+Power).
+
+## Release 1.2 targets and results
+
+Figures come from run R021, in which both 1.2 stages ran on release 1.1's
+build (whose routed partition and tile equal R020's clean build) at commits
+`f8ff3c6` to `8d551fa`, with the same layout scripts. The targets of the
+stages are the goals of the two sign-off configurations,
+`signoff/tsa_partition_spare.toml` and `signoff/tsa_tile_spare.toml`,
+derived in the specification's section Release 1.2: spare cells.
+
+| Target | Limit | Partition 1.2 | Tile 1.2 | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks), and PASS with --release (30) | PASS (30 checks) | sign-off, R021 |
+| Spare groups, cells, area | about 1% of the cell area, every register within 20 um | 20 groups, 320 cells, 39.1 um2 (1.05%) | 29 groups, 464 cells, 56.7 um2 (1.21%) | stage report, R021 |
+| Cells added, removed, moved | goal: planned to planned + 20, 0, 0 | 320, 0, 0 | 464, 0, 0 | sign-off (frozen, goals), R021 |
+| Nets rerouted | goal: three per changed net | 84 (at most 123) | 93 (at most 171) | sign-off, R021 |
+| Ports, pins, pin order, outline, placement, clock tree | kept from the release's routed database | kept; 40 and 58 spare flops are the clock tree's only added sinks | | sign-off (frozen), R021 |
+| Die area | goal equal to the release's | 11,172.25 um2, equal | 66,644.36 um2, equal | sign-off, R021 |
+| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps | 0 ps at the scan_in latches, +7.5 ps on flops (1.1: +7.4) | sign-off, R021 |
+| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +2.9 ps (1.1: +3.0) | sign-off, R021 |
+| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.666% | sign-off, R021 |
+| Power at the workload (estimate) | | 66.62 mW at sign-off; 18.23 mW under the macro model | 287.60 mW at sign-off; 87.80 mW under the macro model | sign-off, `make power-model`, R021 |
+| Spare coverage | every register within 20 um, groups whole within 5 um, inputs tied, outputs free | pass: worst register 19.11 um, worst spread 2.09 um | pass: worst register 19.40 um, worst spread 1.88 um; 45 registers in the channels listed, not judged | project check, R021 |
+| Hold buffers, SLVT | under 8% / 10%, at most 32% | 3.13%, 1.14% | 5.64%, 0.05% | project check, R021 |
+| Chain lengths | within 10% | 574 to 587 flops, 2.3%, spare flops off the chains | | project check, R021 |
+| Stagger, SS and FF; shift IR at 1.25 times | 400 ps; 0.5% / 2.5% | 0.100% | 889.2 ps, 427.1 ps; 0.334% | project check, R021 |
+| Flat timing, four modes, SS and FF | 0 or more between registers | | pass; worst hold +4.7 ps (capture FF) | project check, R021 |
+| Equivalence with the RTL | proved | 1.0's RTL, by the equivalence checker and by sign-off's rtl and equiv | 1.1's patched RTL, by sign-off's rtl and equiv | R021 |
+| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R021 |
+| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 100% (release run) | 100%; 93.3%, 90% | sign-off, R021 |
+
+![The 1.2 tile before fill, each of the top's spare groups marked (make picture-spare)](runs/images/tile_spare.png)
 
 ## Status
 
@@ -139,25 +185,58 @@ Closed, with the runs that show it (runs/index.rst):
   ECO's netlist (9 of 9, and it fails on 1.0's). The ECO's release run on
   that build gave SIGNOFF PASS (31 checks). doc/release-1.1.rst is its
   release note.
+* Release 1.2's stages on release 1.1's build (R021): both levels'
+  configurations give SIGNOFF PASS with their frozen tables and goals (the
+  partition also under `--release`), the spare coverage check passes on both
+  levels and refuses its bad input, every project check and netlist
+  simulation passes on 1.2's layouts, the three-tile bench passes on the 1.2
+  tile's netlist, and the equivalence checker proves the 1.2 partition's
+  netlist equal to 1.0's RTL. The event port's worst paths moved by 0.1 ps.
 
 Open, and weaknesses found on the way:
 
-* Flat timing reads the event port's input paths at -13.2 ps of setup at SS
-  in func and bist (57 port paths; -14.4 ps at 60 on 1.1's layout, R020), against a mean clock arrival that also
-  counts the partitions' registers. The tile's sign-off, which takes the mean
-  over the tile's own registers, passes them at +7.0 ps. These inputs carry
-  hold buffers for their minimum delay of 0 against the mean at FF, which
-  leaves setup at SS thin; a useful-skew or input-delay-cell trade between the
-  two corners is untried.
+* Release 1.2 names no commit: one `make signoff` from a clean checkout
+  of the final code (R022) and the release run of the tile's 1.2
+  configuration on that build have not yet passed, and `make handoff` has
+  not yet written 1.2's views.
+* The event port's inputs pass the tile's sign-off with little margin at
+  both corners: setup at SS by +7.4 ps (`evt_data[20]` to
+  `u_router.slot_data_q[1][20]`) and hold at FF by +3.0 ps (`evt_data[13]`
+  to `u_router.slot_data_q[0][13]`) on 1.1, +7.5 and +2.9 ps on 1.2. At SS
+  the setup path loses 67 ps to the clock difference between the input
+  delay's reference register, timed late, and the capture register, timed
+  early; 52 ps of that comes from the two 5% derates on about 0.52 ns of
+  insertion, and the timer gives no reconvergence credit against a
+  reference pin, so the 43 ps that arise on the two registers' shared trunk
+  stay in. At FF the hold path needs 65 ps of data delay against a 50 ps
+  clock difference, and three hold buffers give 34 ps of its 68 ps; the same
+  three take 85 ps at SS, and the setup path's own three take 109 ps there
+  against 44 ps at FF. The capture register's mean arrival is 2 to 7 ps
+  after the reference at both corners, so the derates' early and late
+  spread, not the tree's own skew, sets the difference, which puts the
+  capture register early on the reference at SS setup and late on it at FF
+  hold. Flat timing, which also counts the partitions' registers in its
+  mean, reads these paths at -13.2 ps on 1.0 (-14.4 ps on 1.1 in R020,
+  -13.1 ps on 1.2 in R021). A shorter clock insertion to the top's registers
+  would narrow that spread at both corners, and so would port registers
+  whose skew to the reference tracks across corners, so that hold at FF no
+  longer rests on buffers that slow down two and a half times at SS. No fix
+  is made here.
 * The tile's hold-buffer share is 5.75% (limit 10%; 5.71% after the ECO), up from 3.15% in R009:
   the hold repair after global routing inserts most of them once setup
   repair has sped paths up.
 * The tile's clock tree step levels each partition's two clock pins with one
   buffer size and stops after four steps; three partitions stay 11.9 to
   12.7 ps apart, inside the 15 ps that the partition's layout allows.
-* eqcheck gave no answer on the ECO's whole tile (`make equiv-eco`, R016,
-  and three more jobs in R019, described in tools/README.rst); the sign-off
+* The equivalence checker gave no answer on the ECO's whole tile
+  (`make equiv-eco`, R016, and three more jobs in R019, described in
+  tools/README.rst); the sign-off
   command's `rtl` and `equiv` checks prove the ECO's netlist.
+* 45 registers of the top lie in the channels, where no spare group may
+  go: the 40 lockup latches at the partitions' scan outputs and five flops
+  of the frame assembly that the placer put in the spine. The coverage rule
+  lists them and does not judge them, so a fix there reaches its nearest
+  group over a longer route (R021).
 * The ECO's new cells sit up to 43.5 um from their connections, because the
   rows beside the ring logic are 80% full; 44 buffers keep their slew within
   limits (R016).
@@ -187,9 +266,18 @@ copied into 1.0's routed tile, placed, routed, filled and merged in
 `build/handoff/` and of 1.1 in `build/eco/handoff/`, described in the
 integration notes), `make checks` and `make checks-eco` (the project's own
 target checks), `make netlist-sims`, `make netlist-sims-eco` and
-`make ring-sims-eco`, and `make signoff`, which rebuilds everything, 1.0 and
-the ECO, and runs the sign-off command on `tsa_partition`, `tsa_tile` and
-`tsa_tile_ring_eco` with the project's checks. `make picture-tile-routed` draws the picture above. Only the
+`make ring-sims-eco`, `make spare` (release 1.2: the spare groups placed
+and their nets routed on 1.0's routed partition and 1.1's routed tile, with
+the 1.2 partition's views, in `build/spare/`), `make checks-spare`,
+`make netlist-sims-spare`, `make ring-sims-spare`, `make xcheck-spare` and
+`make equiv-spare` (the same checks, simulations and proof on 1.2),
+`make reports-spare` (the event port's paths before and after the tile's
+stage, and the power of 1.1 and 1.2 under the specification's macro model),
+`make picture-spare`, and `make signoff`, which rebuilds everything, 1.0,
+1.1 and 1.2, and runs the sign-off command on `tsa_partition`, `tsa_tile`,
+`tsa_tile_ring_eco`, `tsa_partition_spare` and `tsa_tile_spare` with the
+project's checks. `make handoff` also writes 1.2's views in
+`build/spare/handoff/`. `make picture-tile-routed` draws the picture above. Only the
 sign-off command's SIGNOFF PASS counts as signed off; the project's own checks
 come on top of it and stand in for nothing it checks.
 
@@ -210,7 +298,7 @@ layout, simulation and equivalence tools described in
 | `tests/cases/` | test inputs and bad inputs written for this project |
 | `model/` | Murphi models of the ordering protocol |
 | `constraints/` | SDC of both levels, all four modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, the ECO stage (`flow/eco/`), and the project's checks |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, the 1.1 ECO stage (`flow/eco/`), the 1.2 spare stage (`flow/spare/`), and the project's checks |
 | `scripts/` | the project's own checks and netlist tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
