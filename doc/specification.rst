@@ -861,6 +861,12 @@ Budgets and checks
      - testbench assertion
    * - ordering rules
      - ``make model`` and ``+test=ordering``
+   * - release 1.2: every register within 20 um of a spare group, groups
+       whole within 5 um, spare inputs tied, spare outputs free
+     - spare coverage script on both routed levels
+   * - release 1.2: cells added, removed and moved, nets rerouted, die area
+     - goals of the 1.2 sign-off configurations, derived in the section
+       Release 1.2: spare cells
 
 Mutants
 -------

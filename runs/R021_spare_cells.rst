@@ -219,6 +219,10 @@ Not run
   R022.
 * The release run of the tile's 1.2 configuration and ``make handoff`` for
   1.2 had not ended when this record was written.
+* The equivalence checker was not run on the 1.2 tile's whole netlist, on
+  which it gave no answer at 1.1 (R016, R019). Sign-off's ``rtl`` and
+  ``equiv`` checks prove the 1.2 tile's netlist equal to 1.1's patched RTL
+  and to its synthesized netlist.
 
 .. image:: images/partition_spare.png
    :alt: The 1.2 partition before fill, each spare group marked by a square of its spread
