@@ -211,14 +211,34 @@ the edge, and BIST on all 34 macros; ``make ring-sims-spare`` passed 9 of 9
 three-tile tests on the 1.2 tile's netlist, and ``make xcheck-spare`` passed
 the four-state reset check with three seeds on the 1.2 netlists.
 
+Hand-off
+--------
+
+``make handoff-spare THREADS=4`` on the same build wrote 46 files into
+``build/spare/handoff``: the 44 views and configurations of both levels, as
+for 1.1, and the two spare inventories. Every SS model is within 8 ps of flat
+timing. ::
+
+    handoff: 46 files in build/spare/handoff, listed in build/spare/handoff/MANIFEST
+    PASS model arcs tsa_partition SS: 564 arcs within 8 ps
+    PASS model arcs tsa_tile SS: 1060 arcs within 8 ps
+    PASS model arcs tsa_tile_shift SS: 880 arcs within 8 ps
+    PASS model arcs tsa_tile_capture SS: 1060 arcs within 8 ps
+
+The largest differences are +6.91 ps (partition), +7.21 ps (tile), +4.16 ps
+(shift) and +2.64 ps (capture), against +6.91, +7.21, +4.24 and +2.71 ps for
+1.1 in R020. The shift views leave out the D checks at 6,015 scan flops, the
+58 spare flops among them.
+
 Not run
 -------
 
 * This run used release 1.1's build, not a clean checkout. One
   ``make signoff`` from a clean checkout, which builds 1.0, 1.1 and 1.2, is
   R022.
-* The release run of the tile's 1.2 configuration and ``make handoff`` for
-  1.2 had not ended when this record was written.
+* The release run of the tile's 1.2 configuration on this build was stopped
+  after its first checks to leave the machine to R022, which runs it on a
+  clean build.
 * The equivalence checker was not run on the 1.2 tile's whole netlist, on
   which it gave no answer at 1.1 (R016, R019). Sign-off's ``rtl`` and
   ``equiv`` checks prove the 1.2 tile's netlist equal to 1.1's patched RTL

@@ -131,6 +131,7 @@ derived in the specification's section Release 1.2: spare cells.
 | Equivalence with the RTL | proved | 1.0's RTL, by the equivalence checker and by sign-off's rtl and equiv | 1.1's patched RTL, by sign-off's rtl and equiv | R021 |
 | Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R021 |
 | Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 100% (release run) | 100%; 93.3%, 90% | sign-off, R021 |
+| Hand-off views within 8 ps of flat timing, SS | 8 ps | +6.91 ps | +7.21 ps functional, +4.16 ps shift, +2.64 ps capture; 46 files with both spare inventories | make handoff, R021 |
 
 ![The 1.2 tile before fill, each of the top's spare groups marked (make picture-spare)](runs/images/tile_spare.png)
 
@@ -197,8 +198,7 @@ Open, and weaknesses found on the way:
 
 * Release 1.2 names no commit: one `make signoff` from a clean checkout
   of the final code (R022) and the release run of the tile's 1.2
-  configuration on that build have not yet passed, and `make handoff` has
-  not yet written 1.2's views.
+  configuration on that build have not yet passed.
 * The event port's inputs pass the tile's sign-off with little margin at
   both corners: setup at SS by +7.4 ps (`evt_data[20]` to
   `u_router.slot_data_q[1][20]`) and hold at FF by +3.0 ps (`evt_data[13]`
