@@ -423,6 +423,14 @@ figure.
      - 287.31 mW
      - 87.51 mW
      - R021, from R020's sign-off runs
+   * - partition, each, release 1.2
+     - 66.62 mW
+     - 18.23 mW
+     - R022
+   * - tile, release 1.2
+     - 287.60 mW
+     - 87.80 mW
+     - R022
 
 Static IR drop
 ~~~~~~~~~~~~~~

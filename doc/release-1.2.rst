@@ -21,12 +21,14 @@ signs off releases 1.0 and 1.1 as they were.
 State
 -----
 
-Release 1.2 names no commit yet. Run R021 built both stages on release 1.1's
-build and signed them off: both configurations gave SIGNOFF PASS, the
-partition's also under the release bars, and every project check, netlist
-simulation and the spare coverage check passed on 1.2's layouts. One
-``make signoff`` from a clean checkout, which builds and signs off 1.0, 1.1
-and 1.2, is run R022.
+Release 1.2 is commit ``e0bf78c``. Run R022 cloned it (from ``8d551fa``,
+whose build inputs are the same) into an empty build folder and ran
+``make signoff``, which built releases 1.0, 1.1 and 1.2 and gave SIGNOFF PASS
+for all five configurations, with every project check, netlist simulation,
+three-tile bench run and the spare coverage check passing; the release runs
+of ``signoff/tsa_partition_spare.toml`` and ``signoff/tsa_tile_spare.toml``
+on that build gave SIGNOFF PASS too. Run R021 had first built both stages on
+release 1.1's build, with the same figures, and wrote 1.2's hand-off views.
 
 Contents
 --------
@@ -60,7 +62,8 @@ Contents
 Figures
 -------
 
-Figures come from run R021 on release 1.1's build. Power and IR drop, and
+Figures come from run R022 on a clean build of commit ``e0bf78c`` and equal
+those of run R021; the hand-off figure is R021's. Power and IR drop, and
 every timing figure at a macro pin, are estimates.
 
 .. list-table::
@@ -72,8 +75,8 @@ every timing figure at a macro pin, are estimates.
      - Tile 1.2
    * - sign-off verdict
      - SIGNOFF PASS
-     - SIGNOFF PASS (29 checks; 30 with ``--release``)
-     - SIGNOFF PASS (30 checks)
+     - SIGNOFF PASS (30 checks, also with ``--release``)
+     - SIGNOFF PASS (31 checks, also with ``--release``)
    * - cells added, removed, moved
      - planned to planned + 20, 0, 0
      - 320, 0, 0
@@ -113,4 +116,8 @@ every timing figure at a macro pin, are estimates.
    * - coverage, mutants (all, control)
      - 90%; 85%, 70%
      - 100%; 90%, 100%
-     - 100%; 93.3%, 90%
+     - 100%; 90%, 90% (the design's bench alone)
+   * - hand-off views against flat timing, SS
+     - within 8 ps
+     - +6.91 ps
+     - +7.21 ps functional, +4.16 ps shift, +2.64 ps capture

@@ -1271,7 +1271,9 @@ unused cells on both levels, near the logic that a late fix is most likely to
 touch, so that such a fix costs metal masks only. Function, ports, outline,
 pins and every cell of release 1.1 stay as they are. The groups are added by
 scripted stages on the released routed databases, as release 1.1 was, and 1.0
-and 1.1 still build and sign off unchanged.
+and 1.1 still build and sign off unchanged. Run R021 built and signed off both
+stages on release 1.1's build, and run R022, one ``make signoff`` of commit
+``e0bf78c`` from a clean checkout, is release 1.2.
 
 Spare groups
 ~~~~~~~~~~~~

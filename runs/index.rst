@@ -240,3 +240,16 @@ over the four modes. Area is standard-cell area.
      - 0
      - 3,756.3 partition, 4,724.1 top
      - `R021 <R021_spare_cells.rst>`_
+   * - R022
+     - both
+     - make signoff from a clean checkout of 8d551fa, fast-forwarded to
+       e0bf78c: 1.0, 1.1 and 1.2 pass every sign-off (partition 29, tile 30,
+       ECO 31, 1.2 partition 30, 1.2 tile 31 checks), check and simulation in
+       one piece; release runs of both 1.2 configurations PASS; release 1.2
+     - as R021
+     - 0
+     - as R021
+     - 0
+     - 0
+     - as R021
+     - `R022 <R022_release_1_2.rst>`_

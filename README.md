@@ -19,9 +19,10 @@ ECO's configuration passes on that build (run R020).
 Release 1.2 places spare cells on both levels (20 groups of 16 cells in the
 partition, 29 in the top), so that a later logic fix can be made in metal
 alone, as scripted stages on 1.0's routed partition and 1.1's routed tile.
-Both 1.2 configurations give SIGNOFF PASS on release 1.1's build (run R021).
-Release 1.2 names no commit yet: one `make signoff` from a clean checkout,
-which builds and signs off 1.0, 1.1 and 1.2, is run R022.
+Release 1.2 is commit `e0bf78c`: one `make signoff` from a clean checkout
+builds and signs off 1.0, 1.1 and 1.2 (SIGNOFF PASS for all five
+configurations), and the release runs of both 1.2 configurations pass on
+that build (run R022; the stages were first built in R021).
 
 ![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
 
@@ -104,16 +105,17 @@ Power).
 
 ## Release 1.2 targets and results
 
-Figures come from run R021, in which both 1.2 stages ran on release 1.1's
-build (whose routed partition and tile equal R020's clean build) at commits
-`f8ff3c6` to `8d551fa`, with the same layout scripts. The targets of the
+Figures come from run R022, one `make signoff` from a clean checkout of
+release 1.2 (commit `e0bf78c`) with the release runs of both 1.2
+configurations on that build, and equal those of run R021, in which both
+stages first ran on release 1.1's build. The targets of the
 stages are the goals of the two sign-off configurations,
 `signoff/tsa_partition_spare.toml` and `signoff/tsa_tile_spare.toml`,
 derived in the specification's section Release 1.2: spare cells.
 
 | Target | Limit | Partition 1.2 | Tile 1.2 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (29 checks), and PASS with --release (30) | PASS (30 checks) | sign-off, R021 |
+| Sign-off verdict | SIGNOFF PASS | PASS (30 checks), also with --release | PASS (31 checks), also with --release | sign-off, R022 (R021) |
 | Spare groups, cells, area | about 1% of the cell area, every register within 20 um | 20 groups, 320 cells, 39.1 um2 (1.05%) | 29 groups, 464 cells, 56.7 um2 (1.21%) | stage report, R021 |
 | Cells added, removed, moved | goal: planned to planned + 20, 0, 0 | 320, 0, 0 | 464, 0, 0 | sign-off (frozen, goals), R021 |
 | Nets rerouted | goal: three per changed net | 84 (at most 123) | 93 (at most 171) | sign-off, R021 |
@@ -130,7 +132,7 @@ derived in the specification's section Release 1.2: spare cells.
 | Flat timing, four modes, SS and FF | 0 or more between registers | | pass; worst hold +4.7 ps (capture FF) | project check, R021 |
 | Equivalence with the RTL | proved | 1.0's RTL, by the equivalence checker and by sign-off's rtl and equiv | 1.1's patched RTL, by sign-off's rtl and equiv | R021 |
 | Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R021 |
-| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 100% (release run) | 100%; 93.3%, 90% | sign-off, R021 |
+| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 100% (release run) | 100%; 90%, 90% (release run; 93.3%, 90% with the extra benches) | sign-off, R022 (R021) |
 | Hand-off views within 8 ps of flat timing, SS | 8 ps | +6.91 ps | +7.21 ps functional, +4.16 ps shift, +2.64 ps capture; 46 files with both spare inventories | make handoff, R021 |
 
 ![The 1.2 tile before fill, each of the top's spare groups marked (make picture-spare)](runs/images/tile_spare.png)
@@ -193,12 +195,18 @@ Closed, with the runs that show it (runs/index.rst):
   simulation passes on 1.2's layouts, the three-tile bench passes on the 1.2
   tile's netlist, and the equivalence checker proves the 1.2 partition's
   netlist equal to 1.0's RTL. The event port's worst paths moved by 0.1 ps.
+* Release 1.2 (R022): one `make signoff` from a clean checkout built 1.0,
+  1.1 and 1.2 and gave SIGNOFF PASS for `tsa_partition`, `tsa_tile`,
+  `tsa_tile_ring_eco`, `tsa_partition_spare` and `tsa_tile_spare`, with
+  every project check, netlist simulation and three-tile bench run passing
+  on the releases that it applies to and the spare coverage check on 1.2;
+  the release runs of both 1.2 configurations passed on that build. The
+  clone was made at `8d551fa` and fast-forwarded to `e0bf78c`, which only
+  adds the 1.2 tile's recorded figures, before any 1.2 tile step ran.
+  doc/release-1.2.rst is its release note.
 
 Open, and weaknesses found on the way:
 
-* Release 1.2 names no commit: one `make signoff` from a clean checkout
-  of the final code (R022) and the release run of the tile's 1.2
-  configuration on that build have not yet passed.
 * The event port's inputs pass the tile's sign-off with little margin at
   both corners: setup at SS by +7.4 ps (`evt_data[20]` to
   `u_router.slot_data_q[1][20]`) and hold at FF by +3.0 ps (`evt_data[13]`
