@@ -318,12 +318,15 @@ tile acts on a packet only as given in Tiles on one ring.
      - ``DROP_COUNT``
      - read
      - 0
-     - bits 7:0: events dropped without a valid store, modulo 256
+     - bits 7:0: events dropped without a valid store, modulo 256; from
+       release 1.3 they stop at 255, and bit 15 shows that the store is valid
+       (see Drop counts and revision)
    * - 0x1B
      - ``ID``
      - read
      -
-     - bits 11:8 L, bits 1:0 the partition's node number
+     - bits 11:8 L, bits 1:0 the partition's node number; from release 1.3
+       bits 15:12 give the metal revision, 1
 
 The default table has ``base`` = 255, 155, 94, 57, 35, 21, 13, 8, 5, 3, 2, 1,
 1, 0, 0, 0 and ``slope[i] = base[i] - base[i + 1]`` (``base[16]`` = 0).
@@ -350,7 +353,8 @@ The default table has ``base`` = 255, 155, 94, 57, 35, 21, 13, 8, 5, 3, 2, 1,
      - ``DROP_COUNT``
      - read
      - 0
-     - bits 7:0: reserved words dropped, modulo 256
+     - bits 7:0: reserved words dropped, modulo 256; from release 1.3 they
+       stop at 255
    * - 0x1C
      - ``TILE``
      - read, write
@@ -467,6 +471,59 @@ header had passed writes 0 there (to address 0 if its address byte was cut
 too). The reset tile frames the bytes that reach it after the reset
 afresh, and takes any byte with bit 7 set as a header.
 
+Drop counts and revision
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes the ``DROP_COUNT`` registers and the partitions' ``ID``
+as follows. Every other register, the ring's timing and every other
+behaviour stay as in release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Node
+     - Releases 1.0 to 1.2
+     - Release 1.3
+   * - ``DROP_COUNT`` bits 7:0
+     - 0 to 3
+     - count modulo 256, cleared by a core reset
+     - events dropped since the last core reset or the start of the
+       partition's last BIST run, stopping at 255, so that 255 reads
+       "255 or more"
+   * - ``DROP_COUNT`` bits 7:0
+     - 4
+     - count modulo 256, cleared by a core reset
+     - reserved words dropped since the last core reset, stopping at 255
+   * - ``DROP_COUNT`` bit 15
+     - 0 to 3
+     - 0
+     - 1 while the partition's store is valid. The marker that starts the
+       priming sweep sets it, and a core reset and the start of a BIST run
+       clear it. The ring domain sees a change within 3 ``ring_clk`` cycles.
+   * - ``ID`` bits 15:12
+     - 0 to 3
+     - 0
+     - metal revision, 1
+
+Events are dropped only while a partition's store is not valid (see
+Priming), so bit 15 marks the end of each period of drops. After a core
+reset or a BIST run, poll the partition's ``DROP_COUNT`` until bit 15 is
+set. Bits 7:0 of that read give the events lost in the period. The count
+then stays as it is until the next core reset or BIST start.
+
+A count crosses from ``core_clk`` to ``ring_clk`` in Gray code, one bit at a
+time as it counts up. A clear changes several bits at once (254 is 0x81 in
+Gray code), so a read that samples a count while a core reset or a BIST
+start clears it may return any value. A read whose data byte is sampled 3
+``ring_clk`` cycles or more after the clear returns 0 in bits 7:0.
+
+Software written for releases 1.0 to 1.2 that reads only ``DROP_COUNT`` bits
+7:0 sees the same values on release 1.3 until a count reaches 255, or until
+a BIST run starts. Software that compares a whole ``DROP_COUNT`` or ``ID``
+word with a value of an earlier release sees bit 15 and bits 15:12 set. Read
+``ID`` bits 15:12 to tell a tile of release 1.3 (1) from an earlier one (0).
+
 BIST
 ----
 
@@ -478,7 +535,8 @@ partition's queue is full. After the run its store is not valid (see
 Priming). The top starts a requested run only after the last beat of any
 frame in progress, and holds markers until the run has ended. A run takes
 at most 2,000 cycles after it starts. ``done`` stays set until the next
-request or a core reset.
+request or a core reset. From release 1.3 the start of a partition's run
+clears its ``DROP_COUNT`` and bit 15.
 
 Resets
 ------
