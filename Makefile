@@ -31,6 +31,9 @@ include tools/spare.mk
 include flow/spare_checks.mk
 include flow/power_model.mk
 include flow/port_paths.mk
+include flow/drop.mk
+include tools/drop.mk
+include flow/mask_list.mk
 
 .PHONY: all model bench bench-partition bench-mutants signoff-early ci signoff
 

@@ -1,0 +1,787 @@
+"""Metal-only fix of a routed, filled layout"""
+import argparse
+import json
+import math
+import re
+import sys
+
+CHANGED_LAYERS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3"}
+ANCHOR_LAYERS = ("M3", "M2", "M4")
+# Second metal is the most crowded beside the cells, so a join there must be this much nearer (um)
+ANCHOR_M2_PENALTY = 3.0
+
+
+class FixError(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# Technology and cell views
+
+class Library:
+    def __init__(self):
+        self.layer_type = {}
+        self.layer_order = []
+        self.width = {}
+        self.vias = {}
+        self.macros = {}
+
+    def read_lef(self, path):
+        try:
+            lines = open(path).read().splitlines()
+        except OSError as error:
+            raise FixError(f"cannot read {path} ({error.strerror})")
+        index = 0
+        while index < len(lines):
+            words = lines[index].split()
+            index += 1
+            if not words:
+                continue
+            if words[0] == "LAYER" and len(words) == 2:
+                index = self.layer(lines, index, words[1])
+            elif words[0] == "VIA" and len(words) >= 2:
+                index = self.via(lines, index, words[1])
+            elif words[0] == "MACRO":
+                index = self.macro(lines, index, words[1])
+
+    def layer(self, lines, index, name):
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if words[:2] == ["END", name]:
+                break
+            if words[:1] == ["TYPE"] and name not in self.layer_type:
+                self.layer_type[name] = words[1]
+                self.layer_order.append(name)
+            if words[:1] == ["WIDTH"] and name not in self.width:
+                self.width[name] = float(words[1])
+        return index
+
+    def via(self, lines, index, name):
+        rects = []
+        layer = None
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if words[:2] == ["END", name]:
+                break
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            if words[:1] == ["RECT"]:
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                rects.append((layer, x1, y1, x2, y2))
+        self.vias.setdefault(name, rects)
+        return index
+
+    def macro(self, lines, index, name):
+        pins = {}
+        size = (0.0, 0.0)
+        pin = None
+        layer = None
+        while index < len(lines):
+            words = lines[index].replace(";", " ; ").split()
+            index += 1
+            if words[:2] == ["END", name]:
+                break
+            if words[:1] == ["SIZE"]:
+                size = (float(words[1]), float(words[3]))
+            elif words[:1] == ["PIN"]:
+                pin = words[1]
+                pins[pin] = []
+            elif words[:1] == ["OBS"]:
+                pin = None
+            elif words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and pin is not None:
+                x1, y1, x2, y2 = (float(value) for value in words[1:5])
+                pins[pin].append((layer, x1, y1, x2, y2))
+            elif words[:1] == ["POLYGON"] and pin is not None:
+                values = [float(value) for value in words[1:] if value != ";"]
+                xs, ys = values[0::2], values[1::2]
+                pins[pin].append((layer, min(xs), min(ys), max(xs), max(ys)))
+        self.macros[name] = (size, pins)
+        return index
+
+
+# Placement transform of a cell's shapes
+
+def place(rect, size, location, orient, scale):
+    layer, x1, y1, x2, y2 = rect
+    width, height = size
+    corners = []
+    for x, y in ((x1, y1), (x2, y2)):
+        if orient == "N":
+            point = (x, y)
+        elif orient == "FS":
+            point = (x, height - y)
+        elif orient == "S":
+            point = (width - x, height - y)
+        elif orient == "FN":
+            point = (width - x, y)
+        else:
+            raise FixError(f"placement orientation {orient} is not handled")
+        corners.append(point)
+    xs = sorted(round(value * scale) + location[0] for value, _ in corners)
+    ys = sorted(round(value * scale) + location[1] for _, value in corners)
+    return (layer, xs[0], ys[0], xs[1], ys[1])
+
+
+# DEF of the routed layout
+
+class Net:
+    def __init__(self, name, lines):
+        self.name = name
+        self.lines = lines
+        text = " ".join(line.strip() for line in lines)
+        head = text.split(" + ", 1)[0]
+        self.pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        self.rule = None
+        match = re.search(r"\+ NONDEFAULTRULE (\S+)", text)
+        if match:
+            self.rule = match.group(1)
+        self.use = re.search(r"\+ USE (\S+)", text)
+        self.changed = False
+        self.routing = None
+
+    def routing_statements(self):
+        """The routing as a list of statements, each a list of words"""
+        if self.routing is not None:
+            return self.routing
+        text = " ".join(line.strip() for line in self.lines)
+        text = text.rstrip(";").strip()
+        statements = []
+        parts = re.split(r"(\+ ROUTED |\+ FIXED |\+ COVER | NEW )", text)
+        for position in range(1, len(parts), 2):
+            body = parts[position + 1]
+            body = re.split(r" \+ (?!ROUTED|FIXED|COVER)", body)[0]
+            statements.append(body.split())
+        self.routing = statements
+        return statements
+
+    def text(self):
+        lines = [f"    - {self.name}"]
+        line = "     "
+        for inst, pin in self.pins:
+            item = f" ( {inst} {pin} )"
+            if len(line) + len(item) > 100:
+                lines.append(line)
+                line = "     "
+            line += item
+        if self.pins:
+            lines.append(line)
+        if self.use:
+            lines.append(f"      + USE {self.use.group(1)}")
+        if self.rule:
+            lines.append(f"      + NONDEFAULTRULE {self.rule}")
+        statements = self.routing_statements()
+        for number, words in enumerate(statements):
+            lead = "      + ROUTED " if number == 0 else "      NEW "
+            lines.append(lead + " ".join(words))
+        lines[-1] += " ;"
+        return [line + "\n" for line in lines]
+
+
+class Layout:
+    def __init__(self, path, library):
+        self.path = path
+        self.library = library
+        try:
+            self.lines = open(path).readlines()
+        except OSError as error:
+            raise FixError(f"cannot read {path} ({error.strerror})")
+        self.scale = 1000
+        self.vias = {}
+        self.rules = {}
+        self.cells = {}
+        self.nets = {}
+        self.order = []
+        self.nets_start = self.nets_end = None
+        self.parse()
+
+    def parse(self):
+        section = None
+        entry = []
+        for number, line in enumerate(self.lines):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "UNITS":
+                self.scale = int(words[3])
+            if words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "NETS") and words[-1] == ";":
+                section = words[0]
+                if section == "NETS":
+                    self.nets_start = number
+                entry = []
+                continue
+            if words[0] == "END" and len(words) > 1 and words[1] == section:
+                if section == "NETS":
+                    self.nets_end = number
+                section = None
+                continue
+            if section is None:
+                continue
+            entry.append(line)
+            if not line.rstrip().endswith(";"):
+                continue
+            raw = entry
+            text = " ".join(item.strip() for item in entry)
+            first = entry[0].split()
+            entry = []
+            if section == "VIAS":
+                rects = re.findall(r"\+ RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+                self.vias[first[1]] = [(layer, int(a), int(b), int(c), int(d)) for layer, a, b, c, d in rects]
+            elif section == "NONDEFAULTRULES":
+                widths = re.findall(r"\+ LAYER (\S+) WIDTH (\d+)", text)
+                self.rules[first[1]] = {layer: int(width) for layer, width in widths}
+            elif section == "COMPONENTS":
+                match = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", text)
+                if match:
+                    self.cells[first[1]] = (first[2], (int(match.group(1)), int(match.group(2))), match.group(3))
+            elif section == "NETS":
+                net = Net(first[1], raw)
+                self.nets[first[1]] = net
+                self.order.append(first[1])
+
+    def write(self, path, extra_nets=()):
+        with open(path, "w") as file:
+            file.writelines(self.lines[:self.nets_start])
+            file.write(f"NETS {len(self.order)} ;\n")
+            for name in self.order:
+                net = self.nets[name]
+                file.writelines(net.text() if net.changed else net.lines)
+            file.writelines(self.lines[self.nets_end:])
+
+    # Geometry of one net
+
+    def via_rects(self, name, x, y):
+        if name in self.vias:
+            rects = self.vias[name]
+        elif name in self.library.vias:
+            rects = [(layer, round(a * self.scale), round(b * self.scale), round(c * self.scale), round(d * self.scale))
+                     for layer, a, b, c, d in self.library.vias[name]]
+        else:
+            raise FixError(f"via {name} has no shapes in the LEF or the DEF")
+        return [(layer, x + a, y + b, x + c, y + d) for layer, a, b, c, d in rects]
+
+    def other_layer(self, via, layer):
+        metals = [rect[0] for rect in self.via_rects(via, 0, 0) if self.library.layer_type.get(rect[0]) == "ROUTING"]
+        others = [name for name in dict.fromkeys(metals) if name != layer]
+        if len(others) != 1:
+            raise FixError(f"via {via} does not join {layer} to one other layer")
+        return others[0]
+
+    def elements(self, net):
+        """Each wire, via and patch of a net as (statement, kind, name, rects)"""
+        result = []
+        for number, words in enumerate(net.routing_statements()):
+            layer = words[0]
+            position = 1
+            taper = False
+            if position < len(words) and words[position] in ("TAPER",):
+                taper = True
+                position += 1
+            if position < len(words) and words[position] in ("TAPERRULE", "STYLE"):
+                raise FixError(f"net {net.name}: {words[position]} is not handled")
+            width = self.width(net, layer, taper)
+            point = None
+            point_extension = 0
+            previous_kind = None
+            lead = [layer, "TAPER"] if taper else [layer]
+            while position < len(words):
+                word = words[position]
+                if word == "(":
+                    end = words.index(")", position)
+                    values = words[position + 1:end]
+                    x = point[0] if values[0] == "*" else int(values[0])
+                    y = point[1] if values[1] == "*" else int(values[1])
+                    extension = int(values[2]) if len(values) > 2 else width // 2
+                    if point is not None and previous_kind == "point":
+                        words_out = lead + point_words(point, point_extension, width) + point_words((x, y), extension, width)
+                        result.append((number, "wire", layer,
+                                       [segment(layer, point, (x, y), width, point_extension, extension)], words_out))
+                    point = (x, y)
+                    point_extension = extension
+                    previous_kind = "point"
+                    position = end + 1
+                elif word == "RECT":
+                    end = words.index(")", position)
+                    a, b, c, d = (int(value) for value in words[position + 2:end])
+                    words_out = lead + point_words(point, width // 2, width) + ["RECT", "(", str(a), str(b), str(c), str(d), ")"]
+                    result.append((number, "rect", layer, [(layer, point[0] + a, point[1] + b, point[0] + c, point[1] + d)], words_out))
+                    previous_kind = "rect"
+                    position = end + 1
+                elif word in ("MASK", "VIRTUAL"):
+                    raise FixError(f"net {net.name}: {word} is not handled")
+                else:
+                    rects = self.via_rects(word, point[0], point[1])
+                    words_out = lead + point_words(point, width // 2, width) + [word]
+                    result.append((number, "via", word, rects, words_out))
+                    layer = self.other_layer(word, layer)
+                    lead = [layer, "TAPER"] if taper else [layer]
+                    width = self.width(net, layer, taper)
+                    previous_kind = "via"
+                    position += 1
+        return result
+
+    def width(self, net, layer, taper):
+        if net.rule and not taper and layer in self.rules.get(net.rule, {}):
+            return self.rules[net.rule][layer]
+        if layer not in self.library.width:
+            raise FixError(f"layer {layer} has no width in the LEF")
+        return round(self.library.width[layer] * self.scale)
+
+    def pin_rects(self, inst, pin):
+        if inst == "PIN":
+            return []
+        if inst not in self.cells:
+            raise FixError(f"no placed cell {plain(inst)} in {self.path}")
+        master, location, orient = self.cells[inst]
+        if master not in self.library.macros:
+            raise FixError(f"cell {master} is not in the LEF files")
+        size, pins = self.library.macros[master]
+        if pin not in pins:
+            raise FixError(f"cell {master} has no pin {pin}")
+        return [place(rect, size, location, orient, self.scale) for rect in pins[pin]]
+
+
+def point_words(point, extension, width):
+    if extension == width // 2:
+        return ["(", str(point[0]), str(point[1]), ")"]
+    return ["(", str(point[0]), str(point[1]), str(extension), ")"]
+
+
+def segment(layer, start, end, width, start_extension, end_extension):
+    (x1, y1), (x2, y2) = start, end
+    half = width // 2
+    if y1 == y2:
+        if x1 > x2:
+            x1, x2 = x2, x1
+            start_extension, end_extension = end_extension, start_extension
+        return (layer, x1 - start_extension, y1 - half, x2 + end_extension, y1 + half)
+    if x1 == x2:
+        if y1 > y2:
+            y1, y2 = y2, y1
+            start_extension, end_extension = end_extension, start_extension
+        return (layer, x1 - half, y1 - start_extension, x1 + half, y2 + end_extension)
+    raise FixError(f"diagonal wire on {layer}")
+
+
+def touch(first, second):
+    for layer, a, b, c, d in first:
+        for other, e, f, g, h in second:
+            if layer == other and a <= g and e <= c and b <= h and f <= d:
+                return True
+    return False
+
+
+def layers_of(rects):
+    return {rect[0] for rect in rects}
+
+
+# The fix: pins moved to nets
+
+def read_fix(path):
+    moves = []
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise FixError(f"cannot read {path} ({error.strerror})")
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) != 3:
+            raise FixError(f"{path}:{number}: expected 'instance pin net', found '{line.strip()}'")
+        moves.append(tuple(words))
+    return moves
+
+
+def read_spares(path):
+    spares = {}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise FixError(f"cannot read {path} ({error.strerror})")
+    header = lines[0].split(",")
+    for line in lines[1:]:
+        if line.strip():
+            row = dict(zip(header, line.split(",")))
+            spares[row["instance"]] = row
+    return spares
+
+
+class Fix:
+    def __init__(self, layout, moves, spares):
+        self.layout = layout
+        self.moves = moves
+        self.spares = spares
+        self.added = {}
+        self.removed = {}
+        self.created = []
+        self.used_spares = []
+
+    def apply(self):
+        layout = self.layout
+        cell_name = {plain(name): name for name in layout.cells}
+        net_name = {plain(name): name for name in layout.nets}
+        pin_net = {}
+        for name, net in layout.nets.items():
+            for inst, pin in net.pins:
+                pin_net[(inst, pin)] = name
+        for inst_plain, pin, target_plain in self.moves:
+            if inst_plain not in cell_name:
+                raise FixError(f"no cell {inst_plain} in the layout")
+            inst = cell_name[inst_plain]
+            if inst_plain.startswith("spare_") and inst_plain not in self.spares:
+                raise FixError(f"{inst_plain} is not in the spare inventory")
+            if inst_plain.startswith("spare_") and inst_plain not in self.used_spares:
+                self.used_spares.append(inst_plain)
+            master = layout.cells[inst][0]
+            if pin not in layout.library.macros[master][1]:
+                raise FixError(f"cell {inst_plain} ({master}) has no pin {pin}")
+            if target_plain not in net_name:
+                escaped = re.sub(r"([\[\]])", r"\\\1", target_plain)
+                net = Net(escaped, [f"    - {escaped} + USE SIGNAL ;\n"])
+                net.routing = []
+                layout.nets[escaped] = net
+                layout.order.append(escaped)
+                net_name[target_plain] = escaped
+                self.created.append(escaped)
+            target = net_name[target_plain]
+            source = pin_net.get((inst, pin))
+            if source == target:
+                raise FixError(f"{inst_plain}/{pin} is already on {target_plain}")
+            if source is not None:
+                old = layout.nets[source]
+                old.routing_statements()
+                old.pins = [item for item in old.pins if item != (inst, pin)]
+                old.changed = True
+                self.removed.setdefault(source, []).append((inst, pin))
+                if (inst, pin) in self.added.get(source, []):
+                    raise FixError(f"{inst_plain}/{pin} is moved twice")
+            new = layout.nets[target]
+            new.routing_statements()
+            new.pins.append((inst, pin))
+            new.changed = True
+            self.added.setdefault(target, []).append((inst, pin))
+            pin_net[(inst, pin)] = target
+
+    def changed_nets(self):
+        return [name for name in self.layout.order if self.layout.nets[name].changed]
+
+
+# Pruning of wiring that led to pins moved away
+
+def prune(layout, net, moved):
+    """Cut every wire and via that touches a moved pin, then what this leaves dead on M1 to M4: wires with one
+    neighbour and vias with nothing on one side. Shapes on held layers stay in place, with the wire below them,
+    so that no held mask changes."""
+    elements = layout.elements(net)
+    cell_pins = [rects for rects in (layout.pin_rects(inst, pin) for inst, pin in net.pins) if rects]
+    moved_pins = [layout.pin_rects(inst, pin) for inst, pin in moved]
+    alive = set(range(len(elements)))
+    low = {index for index in alive if layers_of(elements[index][3]) <= CHANGED_LAYERS}
+    for index in sorted(alive):
+        if any(touch(elements[index][3], rects) for rects in moved_pins):
+            if index not in low:
+                raise FixError(f"net {plain(net.name)}: a shape on a held layer touches a moved pin")
+            alive.discard(index)
+    neighbours = {index: set() for index in alive}
+    for first in alive:
+        for second in alive:
+            if first < second and touch(elements[first][3], elements[second][3]):
+                neighbours[first].add(second)
+                neighbours[second].add(first)
+    terminal = {index for index in alive if any(touch(elements[index][3], rects) for rects in cell_pins)}
+    terminal |= {index for index in alive & low if neighbours[index] - low}
+    changed = True
+    while changed:
+        changed = False
+        for index in sorted(alive & low):
+            if index in terminal:
+                continue
+            if len(neighbours[index] & alive) <= 1 or dead_side(elements, index, neighbours[index] & alive):
+                alive.discard(index)
+                changed = True
+    kept = sorted(alive)
+    removed = [elements[index] for index in range(len(elements)) if index not in alive]
+    stubs = [elements[index] for index in kept if index not in low and len(neighbours[index] & alive) <= 1]
+    if removed:
+        rebuild(net, elements, kept)
+    return removed, stubs
+
+
+def dead_side(elements, index, others):
+    """A via that meets nothing on its lower or its upper metal"""
+    if elements[index][1] != "via":
+        return False
+    rects = elements[index][3]
+    metals = [rect for rect in rects if not rect[0].startswith("V")]
+    for rect in metals:
+        if not any(touch([rect], elements[other][3]) for other in others):
+            return True
+    return False
+
+
+def rebuild(net, elements, kept):
+    """Keep whole statements whose elements all stay, and write the rest element by element"""
+    statements = net.routing_statements()
+    by_statement = {}
+    for index, element in enumerate(elements):
+        by_statement.setdefault(element[0], []).append(index)
+    keep = set(kept)
+    result = []
+    for number, words in enumerate(statements):
+        indexes = by_statement.get(number, [])
+        if all(index in keep for index in indexes):
+            result.append(words)
+        else:
+            result.extend(elements[index][4] for index in indexes if index in keep)
+    net.routing = result
+
+
+def components(elements, pins):
+    """Groups of elements and pins that touch, by union-find"""
+    items = [element[3] for element in elements] + [rects for rects in pins if rects]
+    parent = list(range(len(items)))
+
+    def find(index):
+        while parent[index] != index:
+            parent[index] = parent[parent[index]]
+            index = parent[index]
+        return index
+
+    for first in range(len(items)):
+        for second in range(first + 1, len(items)):
+            if touch(items[first], items[second]):
+                parent[find(first)] = find(second)
+    return len({find(index) for index in range(len(items))})
+
+
+def anchor_for(layout, net, elements, new_pins):
+    centres = []
+    for inst, pin in new_pins:
+        for layer, a, b, c, d in layout.pin_rects(inst, pin):
+            centres.append(((a + c) / 2, (b + d) / 2))
+    if not centres:
+        raise FixError(f"net {plain(net.name)}: the new pins have no shapes")
+    x = sum(point[0] for point in centres) / len(centres)
+    y = sum(point[1] for point in centres) / len(centres)
+    best = None
+    for element in elements:
+        if element[1] != "wire" or element[2] not in ANCHOR_LAYERS:
+            continue
+        layer, a, b, c, d = element[3][0]
+        distance = abs((a + c) / 2 - x) + abs((b + d) / 2 - y)
+        if layer == "M2":
+            distance += ANCHOR_M2_PENALTY * layout.scale
+        if best is None or distance < best[0]:
+            best = (distance, element[3][0])
+    if best is None:
+        raise FixError(f"net {plain(net.name)}: no wire on {'/'.join(ANCHOR_LAYERS)} to join the new pins to")
+    return best[1], best[0] / layout.scale
+
+
+def tcl_word(text):
+    return "{" + text + "}"
+
+
+def prepare(arguments):
+    library = Library()
+    for path in arguments.lef:
+        library.read_lef(path)
+    layout = Layout(arguments.start, library)
+    print(f"metal_fix: read {len(layout.cells)} cells and {len(layout.nets)} nets of {arguments.start}")
+    fix = Fix(layout, read_fix(arguments.fix), read_spares(arguments.spares))
+    fix.apply()
+    print(f"metal_fix: moved {len(fix.moves)} pins of {len(fix.used_spares)} spare cells, created {len(fix.created)} nets")
+    plan = []
+    report = {"spares": fix.used_spares, "nets": []}
+    original = {name: layout.elements(layout.nets[name]) for name in fix.changed_nets()}
+    for name in fix.changed_nets():
+        net = layout.nets[name]
+        removed, stubs = prune(layout, net, fix.removed[name]) if name in fix.removed else ([], [])
+        elements = layout.elements(net)
+        pins = [layout.pin_rects(inst, pin) for inst, pin in net.pins]
+        added = fix.added.get(name, [])
+        loose = [item for item in added if not any(touch(element[3], layout.pin_rects(*item)) for element in elements)]
+        entry = {"net": plain(name), "pins_removed": [f"{plain(i)}/{p}" for i, p in fix.removed.get(name, [])],
+                 "pins_added": [f"{plain(i)}/{p}" for i, p in added], "elements_removed": len(removed),
+                 "layers_removed": sorted({layer for element in removed for layer in layers_of(element[3])}),
+                 "held_dead_ends": len(stubs)}
+        whole = name in fix.removed and all(layers_of(element[3]) <= CHANGED_LAYERS for element in original[name])
+        if whole and len(net.pins) > 1:
+            kind = "reroute"
+            net.routing = []
+            plan.append({"net": name, "kind": "new", "pins": net.pins})
+        elif whole:
+            kind = "cut"
+            net.routing = []
+        elif not loose:
+            kind = "cut"
+            if len(net.pins) > 1 and components(elements, pins) != 1:
+                raise FixError(f"net {plain(name)}: its wiring falls apart once the moved pins are cut off")
+        elif not elements:
+            kind = "new"
+            plan.append({"net": name, "kind": kind, "pins": net.pins})
+        else:
+            kind = "extend"
+            anchor, distance = anchor_for(layout, net, elements, loose)
+            entry["anchor"] = list(anchor)
+            entry["anchor_distance_um"] = round(distance, 3)
+            plan.append({"net": name, "kind": kind, "pins": loose, "anchor": list(anchor),
+                         "scratch": f"fix_route_{len(plan)}"})
+        entry["kind"] = kind
+        report["nets"].append(entry)
+        print(f"metal_fix: {kind:6} {plain(name)}: {len(fix.removed.get(name, []))} pins off, {len(added)} pins on,"
+              f" {len(removed)} wires and vias cut")
+    layout.write(arguments.out)
+    with open(arguments.plan + ".json", "w") as file:
+        json.dump(plan, file, indent=1)
+    with open(arguments.plan, "w") as file:
+        file.write("# Nets that the scratch session routes: name, kind, scratch name, anchor, pins\n")
+        file.write("set fix_nets {\n")
+        for item in plan:
+            pins = " ".join(tcl_word(inst) + " " + pin for inst, pin in item["pins"])
+            anchor = " ".join(str(value) for value in item.get("anchor", []))
+            file.write(f"  {{{tcl_word(item['net'])} {item['kind']} {item.get('scratch', '-')} {{{anchor}}} {{{pins}}}}}\n")
+        file.write("}\n")
+    if arguments.inventory_out:
+        write_inventory(arguments.spares, arguments.inventory_out, fix.used_spares, arguments.release)
+    report["changed_nets"] = len(report["nets"])
+    with open(arguments.report, "w") as file:
+        json.dump(report, file, indent=1)
+    print(f"metal_fix: {report['changed_nets']} changed nets, {len(plan)} to route, written {arguments.out}")
+
+
+def write_inventory(source, path, used, release):
+    """The spare inventory with a column that names the release using each cell"""
+    lines = open(source).read().splitlines()
+    with open(path, "w") as file:
+        file.write(lines[0] + ",used_by\n")
+        for line in lines[1:]:
+            if line.strip():
+                name = line.split(",", 1)[0]
+                file.write(line + "," + (release if name in used else "") + "\n")
+
+
+def read_drc(path):
+    violations = []
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise FixError(f"cannot read {path} ({error.strerror})")
+    for block in text.split("violation type:")[1:]:
+        kind = block.split("\n", 1)[0].strip()
+        sources = re.findall(r"net:([^\s]+)", block)
+        unnamed = len(re.findall(r"net:(?=\s|$)", block))
+        others = re.findall(r"(?:inst|iterm|bterm|obs|pin|blockage):(\S+)", block)
+        match = re.search(r"bbox = \(\s*(-?[\d.]+),\s*(-?[\d.]+)\) - \(\s*(-?[\d.]+),\s*(-?[\d.]+)\)", block)
+        box = tuple(float(value) for value in match.groups()) if match else None
+        violations.append((kind, sources, others + [""] * unnamed, box, " ".join(block.split())[:200]))
+    return violations
+
+
+def splice(arguments):
+    library = Library()
+    for path in arguments.lef:
+        library.read_lef(path)
+    layout = Layout(arguments.pruned, library)
+    scratch = Layout(arguments.scratch, library)
+    plan = json.load(open(arguments.plan + ".json"))
+    report = json.load(open(arguments.report))
+    names = {}
+    added_layers = set()
+    for item in plan:
+        net = layout.nets[item["net"]]
+        source = scratch.nets.get(item["scratch"] if item["kind"] == "extend" else item["net"])
+        if source is None or not source.routing_statements():
+            raise FixError(f"net {plain(item['net'])} was not routed in the scratch session")
+        new_elements = scratch.elements(source)
+        for element in new_elements:
+            for layer in layers_of(element[3]):
+                if layer not in CHANGED_LAYERS:
+                    raise FixError(f"net {plain(item['net'])}: new wiring on held layer {layer}")
+                added_layers.add(layer)
+        net.routing = net.routing_statements() + source.routing_statements()
+        net.changed = True
+        names[item.get("scratch", item["net"])] = item["net"]
+        names[item["net"]] = item["net"]
+        print(f"metal_fix: {item['kind']:6} {plain(item['net'])}: {len(new_elements)} new wires and vias")
+
+    # Judge what the router left: only faults at a join, between a net and its own scratch part, may stand
+    anchors = {item["net"]: item["anchor"] for item in plan if item["kind"] == "extend"}
+    faults = []
+    for kind, sources, others, box, text in read_drc(arguments.drc):
+        real = {names.get(name, name) for name in sources}
+        own = len(real) == 1 and next(iter(real)) in anchors and box is not None
+        if own:
+            layer, x1, y1, x2, y2 = anchors[next(iter(real))]
+            margin = 0.1 * layout.scale
+            own = (box[0] * layout.scale <= x2 + margin and x1 - margin <= box[2] * layout.scale
+                   and box[1] * layout.scale <= y2 + margin and y1 - margin <= box[3] * layout.scale)
+        if not own:
+            faults.append(text)
+    if faults:
+        for text in faults[:20]:
+            print(f"metal_fix: router fault {text}")
+        raise FixError(f"{len(faults)} router faults besides the joins of the scratch nets")
+
+    # Check that every changed net joins all its pins in one piece
+    for entry in report["nets"]:
+        name = next(key for key in layout.nets if plain(key) == entry["net"])
+        net = layout.nets[name]
+        if len(net.pins) < 2:
+            continue
+        elements = layout.elements(net)
+        pins = [layout.pin_rects(inst, pin) for inst, pin in net.pins]
+        for (inst, pin), rects in zip(net.pins, pins):
+            if rects and not any(touch(element[3], rects) for element in elements):
+                raise FixError(f"net {entry['net']}: pin {plain(inst)}/{pin} is not reached")
+        if components(elements, pins) != 1:
+            raise FixError(f"net {entry['net']}: the wiring is in more than one piece")
+    layout.write(arguments.out)
+    report["new_layers"] = sorted(added_layers)
+    report["router_faults_at_joins"] = len(read_drc(arguments.drc))
+    with open(arguments.report, "w") as file:
+        json.dump(report, file, indent=1)
+    print(f"metal_fix: {len(plan)} nets routed on {', '.join(sorted(added_layers))}; every changed net is whole;"
+          f" written {arguments.out}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    first = commands.add_parser("prepare", help="move the pins, cut dead wiring and plan the routing")
+    first.add_argument("--start", required=True)
+    first.add_argument("--lef", action="append", required=True)
+    first.add_argument("--fix", required=True)
+    first.add_argument("--spares", required=True)
+    first.add_argument("--out", required=True)
+    first.add_argument("--plan", required=True)
+    first.add_argument("--report", required=True)
+    first.add_argument("--inventory-out", help="spare inventory with the used cells marked")
+    first.add_argument("--release", default="1.3", help="release named in the used_by column")
+    second = commands.add_parser("splice", help="join the scratch session's wiring to the changed nets")
+    second.add_argument("--pruned", required=True)
+    second.add_argument("--scratch", required=True)
+    second.add_argument("--lef", action="append", required=True)
+    second.add_argument("--plan", required=True)
+    second.add_argument("--drc", required=True)
+    second.add_argument("--report", required=True)
+    second.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    try:
+        if arguments.command == "prepare":
+            prepare(arguments)
+        else:
+            splice(arguments)
+    except (FixError, KeyError, ValueError, IndexError) as error:
+        sys.exit(f"metal_fix: {error}")
+
+
+if __name__ == "__main__":
+    main()
