@@ -37,6 +37,8 @@ parser.add_argument("--lef", action="append", required=True)
 parser.add_argument("--inventory", required=True, help="spare cells as CSV")
 parser.add_argument("--level", required=True)
 parser.add_argument("--report", help="full list of findings")
+parser.add_argument("--used-by", action="append", default=[],
+                    help="fix that wires spare cells in: its spares leave the tie and output checks and are listed")
 parser.add_argument("--channel", action="append", default=[],
                     help="x0,y0,x1,y1 in um of a channel, which holds no spare; registers placed in it are listed, not judged")
 args = parser.parse_args()
@@ -413,6 +415,23 @@ else:
         summary += f", worst spread {worst_spread[0]:.2f} um ({worst_spread[1]} in {worst_spread[2]})"
     verdict("mix", findings, summary)
 
+# List the spares that a fix wires in, which leave the tie and output checks
+used = set()
+for path in args.used_by:
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path} ({error.strerror})")
+    for line in lines:
+        words = line.split("#", 1)[0].split()
+        if words and words[0].startswith("spare_"):
+            used.add(words[0])
+unknown = sorted(name for name in used if group_of.get(name) is None)
+if unknown:
+    fail(f"the fix uses {', '.join(unknown[:5])}, which the inventory does not list")
+if args.used_by:
+    print(f"{title}: {plural(len(used), 'spare cell')} used by the fix: {', '.join(sorted(used))}")
+
 # Check that every input is tied within its group and every clock pin is on a leaf net
 print(f"{title}: spare inputs on their own group's tie, flop clocks on register leaf nets")
 tie_owner = {}
@@ -429,6 +448,8 @@ findings = []
 inputs = clocks = 0
 for group in sorted(members):
     for name in placed[group]:
+        if name in used:
+            continue
         master = components[name][0]
         for pin, info in sorted(macros[master]["pins"].items()):
             if info["direction"] == "" and info["use"] not in ("POWER", "GROUND"):
@@ -462,6 +483,8 @@ findings = []
 outputs = 0
 for group in sorted(members):
     for name in placed[group]:
+        if name in used:
+            continue
         master = components[name][0]
         for pin in pins_of(name, "OUTPUT"):
             outputs += 1
@@ -541,6 +564,10 @@ if args.report:
             lines.append(f"{group:<12} {0:>5} {'-':>10} {'-':>10} {'-':>8}")
     lines += ["", "farthest registers"]
     lines += [f"  {name} {distance:.2f} um from {group}" for distance, name, group in distances[:20]]
+    if used:
+        lines += ["", "spare cells used by the fix (group, kind)"]
+        kinds = {row["instance"]: row["kind"] for row in inventory}
+        lines += [f"  {name} {group_of[name]} {kinds.get(name, '')}" for name in sorted(used)]
     lines += [""] + report
     try:
         with open(args.report, "w") as handle:
