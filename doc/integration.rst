@@ -935,26 +935,74 @@ longer route.
 Making a fix
 ~~~~~~~~~~~~
 
-A metal-only fix starts from release 1.2's routed databases, before fill, in
-the same way as the 1.1 and 1.2 stages did:
+A metal-only fix starts from the level's final, filled database of the
+release it changes, because the base masks were made from it and
+``base_layers`` counts the fill cells too:
 
 1. Change the RTL and its testbench as patches, and prove the patched RTL in
    the testbench.
-2. Choose spares near the changed logic from the inventory. Disconnect each
-   chosen input from its group's tie net and connect it to the logic; connect
-   the chosen outputs. A new register takes a spare flop, which already has
-   its clock, and is stitched into the chain of the flop on its leaf.
-3. Route only the changed nets, with every cell in place. The router may move
-   neighbouring wires but no cell.
-4. Sign the fix off with a configuration that includes the level's locked
-   limits and has a ``[frozen]`` table that starts from release 1.2's routed
-   database and keeps ``ports``, ``pins``, ``pin_order``, ``outline`` and
-   ``base_layers``. ``base_layers`` holds every cell, fill cell and tap in
-   its place, which makes the change metal-only. The fix may change wires and
-   vias on every routing layer (M1 to M6 in a partition, M1 to M7 at the
-   top), and nothing else.
-5. Prove the routed netlist equal to the patched RTL and run the netlist
+2. Choose spares near the changed logic from the inventory, and write the
+   fix as a list of pins, each moved onto a net (``flow/drop/*.fix`` are
+   the examples). A new register takes a spare flop. Move its clock pin
+   onto the leaf of the registers that it joins, and stitch it into the
+   chain of a flop on that leaf.
+3. Cut the wiring that led to moved pins, route the changed nets in a
+   scratch session with every unchanged net held as fixed wiring, and join
+   the new wiring to the changed nets. A changed net keeps its wiring and
+   gains new segments only, and no unchanged net moves.
+4. Hold every layer above the ones that the fix needs. New wires and cuts
+   on M1 to M4 with V1 to V3 need seven new masks, and V4 and everything
+   above stay as they are. List the masks by comparing each level's GDS
+   layer by layer with the release's (``make masks-drop-partition
+   masks-drop-tile``).
+5. Sign the fix off with a configuration that includes the level's locked
+   limits and has a ``[frozen]`` table that starts from the release's final
+   database, keeps ``ports``, ``pins``, ``pin_order``, ``outline``,
+   ``base_layers`` and ``clock_tree``, and holds V4 to M9 in ``layers``.
+   Its goals allow no cell to be added, removed, moved or resized, and no
+   more rerouted nets than the changed nets that the fix lists.
+6. Prove the routed netlist equal to the patched RTL and run the netlist
    simulations, as for 1.2.
+
+Release 1.3 as an example
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 stops every ``DROP_COUNT`` at 255, clears a partition's count at
+the start of its BIST run, shows the store-valid flag in ``DROP_COUNT`` bit 15
+and the metal revision in ``ID`` bits 15:12 (see the interface). It uses 15
+spare cells of groups g15 and g16 in the partition and 3 of groups g13 and
+g26 at the top:
+
+.. list-table:: Spare cells used by release 1.3
+   :header-rows: 1
+
+   * - Level
+     - Function
+     - Spare cells
+   * - partition
+     - stop the count at 255
+     - ``spare_g15_inv0``, ``spare_g15_inv1``, ``spare_g15_oai220``
+   * - partition
+     - clear the count at a BIST start
+     - ``spare_g15_nor20``, ``spare_g15_nand20``, ``spare_g15_nor21``
+   * - partition
+     - synchronize the store-valid flag into ``ring_clk``
+     - ``spare_g15_flop0``, ``spare_g15_inv2``, ``spare_g15_flop1``
+   * - partition
+     - ``DROP_COUNT`` bit 15 and ``ID`` bit 12 on the ring
+     - ``spare_g16_nor20``, ``spare_g16_nor21``, ``spare_g16_nand20``,
+       ``spare_g16_nand21``, ``spare_g16_aoi220``, ``spare_g16_oai220``
+   * - top
+     - stop the router's count at 255
+     - ``spare_g13_nor20``, ``spare_g13_inv0``, ``spare_g26_nand20``
+
+The two synchronizer flops had their clock pins on a ``core_clk`` leaf. The
+fix moves them by metal onto ``clknet_leaf_14_ring_clk``, the leaf of the
+drop count's own synchronizer, and stitches them into that chain between
+``u_drop_sync.meta_q[7]`` and ``meta_q[0]``, so that chain grows by two
+flops. The hand-off of release 1.3 carries the spare inventories with the
+used cells marked, so that a later fix starts from the cells that are still
+free.
 
 A fix in the partition changes all four copies, and the tile then takes the
 fixed partition's views, as release 1.2's tile stage takes the 1.2
