@@ -49,14 +49,38 @@ $(DROP_PARTITION_DIR)/tsa_partition_%.lib: $(DROP_PARTITION_DIR)/8_final.odb $(c
 
 $(DROP_PARTITION_DIR)/tsa_partition.lef: $(DROP_PARTITION_DIR)/tsa_partition_SS.lib
 
-# Prove the 1.3 partition's routed netlist equal to the patched RTL, with the patched synthesis as hints
+# Prove the 1.3 partition's routed netlist equal to the patched RTL, with the patched synthesis as hints.
+# It has a recipe of its own, since the partition's netlist variables also drive 1.0's layout stages.
 .PHONY: equiv-drop
+DROP_EQUIV := $(EQUIV_DIR)/tsa_partition_drop
 DROP_PARTITION_RTL = $(DROP_SRC)/rtl/common/tsa_pkg.sv $(filter-out %/tsa_pkg.sv,$(sort $(wildcard $(DROP_SRC)/rtl/common/*.sv))) \
   $(sort $(wildcard $(DROP_SRC)/rtl/part/*.sv))
 
-equiv-drop: $(DROP_PARTITION_DIR)/final.v $(DROP_PARTITION_NETLIST)
-	$(MAKE) equiv-placed PLACED_NETLIST=$(DROP_PARTITION_DIR)/final.v PLACED_EQUIV=$(EQUIV_DIR)/tsa_partition_drop \
-	  PARTITION_NETLIST=$(DROP_PARTITION_NETLIST) SYNTH_DIR=$(DROP_SYNTH_DIR) PARTITION_RTL="$(DROP_PARTITION_RTL)"
+equiv-drop: $(DROP_PARTITION_DIR)/final.v $(DROP_PARTITION_NETLIST) $(call stamp,scripts/drop_ports.py)
+	@echo "equiv: 1.3 tsa_partition, log in $(DROP_EQUIV)/equiv.log"
+	@rm -rf $(DROP_EQUIV) && mkdir -p $(DROP_EQUIV)/in
+	@cp -r $(DROP_SYNTH_DIR)/tsa_partition/stages $(DROP_EQUIV)/in/
+	@python3 scripts/drop_ports.py $(DROP_PARTITION_DIR)/final.v $(DROP_EQUIV)/in/tsa_partition.v --port scan_out
+	@$(GATESYN) ref --top tsa_partition $(addprefix --lib ,$(SLOW_LIBS) $(KIT_LIB)/fakeregfile_128x64.lib) \
+		--remove-port scan_out --findings $(DROP_EQUIV)/in/findings.txt -o $(DROP_EQUIV)/in/ref.v $(DROP_PARTITION_RTL)
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/tsa_partition.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: 'tsa_partition'"; \
+	   echo "verilog_design2_top: 'tsa_partition'"; \
+	   echo "liberty_files: [$(EQUIV_LIBS)]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['core_clk', 'ring_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['in/stages']"; \
+	   echo "threads: $(TOOL_THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'equiv.log'"; } > $(DROP_EQUIV)/job.yaml
+	cd $$(realpath $(DROP_EQUIV)) && $(EQCHECK) --config job.yaml
 
 # Netlist simulations of 1.3 with poppy: scan through every chain and BIST on the 1.3 layouts, the three-tile
 # bench of the patched sources on the 1.3 tile's netlist and the four-state reset check on both levels' netlists
@@ -84,3 +108,13 @@ xcheck-drop:
 	  grep -q "BENCH PASS" $(DROP_DIR)/xcheck/xcheck_$$seed.log || { tail -20 $(DROP_DIR)/xcheck/xcheck_$$seed.log; exit 1; }; \
 	  tail -1 $(DROP_DIR)/xcheck/xcheck_$$seed.log; \
 	done
+
+# Time every path through each level's changed nets in every mode at SS and FF
+.PHONY: paths-drop
+paths-drop: $(DROP_PARTITION_DIR)/reports/new_paths.rpt $(DROP_TILE_DIR)/reports/new_paths.rpt
+
+$(DROP_PARTITION_DIR)/reports/new_paths.rpt: $(DROP_PARTITION_DIR)/8_final.odb $(call stamp,flow/drop/paths.tcl)
+	$(call run_layout,flow/drop/paths.tcl,$(DROP_PARTITION_DIR),paths,$(DROP_PARTITION_ENV))
+
+$(DROP_TILE_DIR)/reports/new_paths.rpt: $(DROP_TILE_DIR)/8_final.odb $(call stamp,flow/drop/paths.tcl)
+	$(call run_layout,flow/drop/paths.tcl,$(DROP_TILE_DIR),paths,$(DROP_TILE_ENV))
