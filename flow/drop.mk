@@ -39,8 +39,8 @@ METAL_FIX := python3 scripts/metal_fix.py
 .PHONY: drop drop-partition drop-tile
 
 drop: drop-partition drop-tile
-drop-partition: $(DROP_PARTITION_DIR)/final.gds $(addprefix $(DROP_PARTITION_DIR)/tsa_partition_,SS.lib TT.lib FF.lib)
-drop-tile: $(DROP_TILE_DIR)/final.gds
+drop-partition: $(DROP_PARTITION_DIR)/final.gds $(DROP_PARTITION_DIR)/8_final.odb $(addprefix $(DROP_PARTITION_DIR)/tsa_partition_,SS.lib TT.lib FF.lib)
+drop-tile: $(DROP_TILE_DIR)/final.gds $(DROP_TILE_DIR)/8_final.odb
 
 # Move the pins and cut dead wiring
 $(DROP_PARTITION_DIR)/pruned.def $(DROP_PARTITION_DIR)/plan.tcl $(DROP_PARTITION_DIR)/tsa_partition_spares.csv &: $(SPARE_PARTITION_DIR)/final.def \
@@ -109,3 +109,25 @@ drop-coverage:
 	  SPARE_LEVEL=tsa_tile SPARE_LEFS=$(DROP_PARTITION_DIR)/tsa_partition.lef SPARE_CHANNELS="$(SPARE_TILE_CHANNELS)" \
 	  SPARE_USED=flow/drop/tsa_tile.fix || status=1; \
 	exit $$status
+
+# Pictures of both fixed levels with the used spare cells and the changed nets marked, committed as
+# runs/images/partition_drop.png and runs/images/tile_drop.png
+.PHONY: picture-drop
+picture-drop: $(DROP_PARTITION_DIR)/images/drop.png $(DROP_TILE_DIR)/images/drop.png
+
+$(DROP_PARTITION_DIR)/images/drop.png: $(DROP_PARTITION_DIR)/final.def $(call stamp,flow/drop/picture.tcl)
+	@mkdir -p $(@D)
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_DEF=$(abspath $<) PICTURE_REPORT=$(abspath $(DROP_PARTITION_DIR))/fix.json PICTURE_RESOLUTION=0.1 \
+	  PICTURE_PNG=$(abspath $@) openroad -no_init -exit flow/drop/picture.tcl > $(@D)/picture.log 2>&1
+	@grep '^picture:' $(@D)/picture.log
+	@test -s $@
+
+$(DROP_TILE_DIR)/images/drop.png: $(DROP_TILE_DIR)/final.def $(DROP_PARTITION_DIR)/tsa_partition.lef $(call stamp,flow/drop/picture.tcl)
+	@mkdir -p $(@D)
+	@echo "picture: $@"
+	@$(PICTURE_ENV) PICTURE_LEFS=$(abspath $(DROP_PARTITION_DIR))/tsa_partition.lef PICTURE_DEF=$(abspath $<) \
+	  PICTURE_REPORT=$(abspath $(DROP_TILE_DIR))/fix.json PICTURE_RESOLUTION=0.3 PICTURE_PNG=$(abspath $@) \
+	  openroad -no_init -exit flow/drop/picture.tcl > $(@D)/picture.log 2>&1
+	@grep '^picture:' $(@D)/picture.log
+	@test -s $@

@@ -695,12 +695,14 @@ def splice(arguments):
     report = json.load(open(arguments.report))
     names = {}
     added_layers = set()
+    new_wires = []
     for item in plan:
         net = layout.nets[item["net"]]
         source = scratch.nets.get(item["scratch"] if item["kind"] == "extend" else item["net"])
         if source is None or not source.routing_statements():
             raise FixError(f"net {plain(item['net'])} was not routed in the scratch session")
         new_elements = scratch.elements(source)
+        new_wires.extend(element[3][0] for element in new_elements if element[1] == "wire")
         for element in new_elements:
             for layer in layers_of(element[3]):
                 if layer not in CHANGED_LAYERS:
@@ -745,6 +747,7 @@ def splice(arguments):
             raise FixError(f"net {entry['net']}: the wiring is in more than one piece")
     layout.write(arguments.out)
     report["new_layers"] = sorted(added_layers)
+    report["new_wires"] = [list(rect) for rect in new_wires]
     report["router_faults_at_joins"] = len(read_drc(arguments.drc))
     with open(arguments.report, "w") as file:
         json.dump(report, file, indent=1)
