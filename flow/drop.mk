@@ -97,7 +97,8 @@ checks-drop: $(DROP_TILE_DIR)/power_sources.toml
 	@status=0; \
 	$(MAKE) -k checks checks-bad CHECK_TILE_DIR=$(DROP_TILE_DIR) CHECK_PARTITION_DIR=$(DROP_PARTITION_DIR) \
 	  CHECKS_DIR=$(DROP_DIR)/checks || status=1; \
-	$(MAKE) -k drop-coverage check-spares-bad masks-drop-partition masks-drop-tile masks-bad CHECKS_DIR=$(DROP_DIR)/checks \
+	$(MAKE) -k drop-coverage check-spares-bad metal-fix-bad masks-drop-partition masks-drop-tile masks-bad \
+	  CHECKS_DIR=$(DROP_DIR)/checks \
 	  || status=1; \
 	exit $$status
 
@@ -131,3 +132,28 @@ $(DROP_TILE_DIR)/images/drop.png: $(DROP_TILE_DIR)/final.def $(DROP_PARTITION_DI
 	  openroad -no_init -exit flow/drop/picture.tcl > $(@D)/picture.log 2>&1
 	@grep '^picture:' $(@D)/picture.log
 	@test -s $@
+
+# The fix must refuse a spare that the inventory lacks, a cell that the layout lacks, new wiring on a held
+# layer and a router fault away from the joins, each written from the partition's real files
+METAL_FIX_CASES = $(CHECKS_DIR)/metal_fix_bad
+METAL_FIX_PREPARE = $(METAL_FIX) prepare --start $(SPARE_PARTITION_DIR)/final.def $(addprefix --lef ,$(DROP_LEF)) \
+  --out $(METAL_FIX_CASES)/pruned.def --plan $(METAL_FIX_CASES)/plan.tcl --report $(METAL_FIX_CASES)/fix.json
+METAL_FIX_SPLICE = $(METAL_FIX) splice --pruned $(DROP_PARTITION_DIR)/pruned.def $(addprefix --lef ,$(DROP_LEF)) \
+  --plan $(DROP_PARTITION_DIR)/plan.tcl --report $(METAL_FIX_CASES)/fix.json --out $(METAL_FIX_CASES)/final.def
+
+.PHONY: metal-fix-bad
+metal-fix-bad: $(DROP_PARTITION_DIR)/final.def
+	@mkdir -p $(METAL_FIX_CASES)
+	@python3 tests/cases/metal_fix_bad/write_cases.py $(DROP_PARTITION_DIR) $(SPARE_PARTITION_DIR)/tsa_partition_spares.csv \
+	  flow/drop/tsa_partition.fix $(METAL_FIX_CASES)
+	$(call expect_failure,fix spare,metal_fix_bad_spare,$(METAL_FIX_PREPARE) --fix flow/drop/tsa_partition.fix \
+	  --spares $(METAL_FIX_CASES)/inventory_without_spare.csv,metal_fix: spare_g15_inv0 is not in the spare inventory)
+	$(call expect_failure,fix cell,metal_fix_bad_cell,$(METAL_FIX_PREPARE) --fix $(METAL_FIX_CASES)/absent_cell.fix \
+	  --spares $(SPARE_PARTITION_DIR)/tsa_partition_spares.csv,metal_fix: no cell absent_cell_of_the_case)
+	@cp $(DROP_PARTITION_DIR)/fix.json $(METAL_FIX_CASES)/fix.json
+	$(call expect_failure,fix held layer,metal_fix_bad_layer,$(METAL_FIX_SPLICE) --scratch $(METAL_FIX_CASES)/held_layer.def \
+	  --drc $(DROP_PARTITION_DIR)/reports/scratch_drc.rpt,metal_fix: net .* new wiring on held layer M5)
+	@cp $(DROP_PARTITION_DIR)/fix.json $(METAL_FIX_CASES)/fix.json
+	$(call expect_failure,fix router fault,metal_fix_bad_fault,$(METAL_FIX_SPLICE) --scratch $(DROP_PARTITION_DIR)/scratch.def \
+	  --drc $(METAL_FIX_CASES)/short.rpt,metal_fix: 1 router faults besides the joins)
+	@echo "metal_fix: every bad input is refused"

@@ -783,7 +783,7 @@ def main():
         else:
             splice(arguments)
     except (FixError, KeyError, ValueError, IndexError) as error:
-        sys.exit(f"metal_fix: {error}")
+        sys.exit(f"FAIL metal_fix: {error}")
 
 
 if __name__ == "__main__":
