@@ -49,7 +49,8 @@ $(DROP_PARTITION_DIR)/tsa_partition_%.lib: $(DROP_PARTITION_DIR)/8_final.odb $(c
 
 $(DROP_PARTITION_DIR)/tsa_partition.lef: $(DROP_PARTITION_DIR)/tsa_partition_SS.lib
 
-# Prove the 1.3 partition's routed netlist equal to the patched RTL, with the patched synthesis as hints.
+# Prove the 1.3 partition's routed netlist equal to the patched RTL, with the patched synthesis as hints and
+# both resets named, since the synchronizer's spare flops match no register of that synthesis by name.
 # It has a recipe of its own, since the partition's netlist variables also drive 1.0's layout stages.
 .PHONY: equiv-drop
 DROP_EQUIV := $(EQUIV_DIR)/tsa_partition_drop
@@ -75,6 +76,8 @@ equiv-drop: $(DROP_PARTITION_DIR)/final.v $(DROP_PARTITION_NETLIST) $(call stamp
 	   echo "clock: ['core_clk', 'ring_clk']"; \
 	   echo "control_rule: off"; \
 	   echo "constants: {scan_en: 0}"; \
+	   echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
+	   echo "reset_cycles: 6"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(TOOL_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
