@@ -9,6 +9,8 @@ CHANGED_LAYERS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3"}
 ANCHOR_LAYERS = ("M3", "M2", "M4")
 # Second metal is the most crowded beside the cells, so a join there must be this much nearer (um)
 ANCHOR_M2_PENALTY = 3.0
+# A join keeps clear of the ends of its wire, where the wire's own vias sit (um)
+ANCHOR_INSET_UM = 0.12
 
 
 class FixError(Exception):
@@ -274,7 +276,7 @@ class Layout:
         return others[0]
 
     def elements(self, net):
-        """Each wire, via and patch of a net as (statement, kind, name, rects)"""
+        """Each wire, via and patch of a net as (statement, kind, name, rects, words, points)"""
         result = []
         for number, words in enumerate(net.routing_statements()):
             layer = words[0]
@@ -301,7 +303,8 @@ class Layout:
                     if point is not None and previous_kind == "point":
                         words_out = lead + point_words(point, point_extension, width) + point_words((x, y), extension, width)
                         result.append((number, "wire", layer,
-                                       [segment(layer, point, (x, y), width, point_extension, extension)], words_out))
+                                       [segment(layer, point, (x, y), width, point_extension, extension)], words_out,
+                                       [point, (x, y)]))
                     point = (x, y)
                     point_extension = extension
                     previous_kind = "point"
@@ -310,7 +313,8 @@ class Layout:
                     end = words.index(")", position)
                     a, b, c, d = (int(value) for value in words[position + 2:end])
                     words_out = lead + point_words(point, width // 2, width) + ["RECT", "(", str(a), str(b), str(c), str(d), ")"]
-                    result.append((number, "rect", layer, [(layer, point[0] + a, point[1] + b, point[0] + c, point[1] + d)], words_out))
+                    result.append((number, "rect", layer, [(layer, point[0] + a, point[1] + b, point[0] + c, point[1] + d)],
+                                   words_out, [point]))
                     previous_kind = "rect"
                     position = end + 1
                 elif word in ("MASK", "VIRTUAL"):
@@ -318,7 +322,7 @@ class Layout:
                 else:
                     rects = self.via_rects(word, point[0], point[1])
                     words_out = lead + point_words(point, width // 2, width) + [word]
-                    result.append((number, "via", word, rects, words_out))
+                    result.append((number, "via", word, rects, words_out, [point]))
                     layer = self.other_layer(word, layer)
                     lead = [layer, "TAPER"] if taper else [layer]
                     width = self.width(net, layer, taper)
@@ -571,10 +575,13 @@ def anchor_for(layout, net, elements, new_pins):
     x = sum(point[0] for point in centres) / len(centres)
     y = sum(point[1] for point in centres) / len(centres)
     best = None
+    inset = round(ANCHOR_INSET_UM * layout.scale)
     for element in elements:
         if element[1] != "wire" or element[2] not in ANCHOR_LAYERS:
             continue
         layer, a, b, c, d = element[3][0]
+        if max(c - a, d - b) < 3 * inset:
+            continue
         distance = abs((a + c) / 2 - x) + abs((b + d) / 2 - y)
         if layer == "M2":
             distance += ANCHOR_M2_PENALTY * layout.scale
@@ -582,7 +589,12 @@ def anchor_for(layout, net, elements, new_pins):
             best = (distance, element[3][0])
     if best is None:
         raise FixError(f"net {plain(net.name)}: no wire on {'/'.join(ANCHOR_LAYERS)} to join the new pins to")
-    return best[1], best[0] / layout.scale
+    layer, a, b, c, d = best[1]
+    if c - a > d - b:
+        pin = (layer, a + inset, b, c - inset, d)
+    else:
+        pin = (layer, a, b + inset, c, d - inset)
+    return best[1], pin, best[0] / layout.scale
 
 
 def tcl_word(text):
@@ -629,10 +641,10 @@ def prepare(arguments):
             plan.append({"net": name, "kind": kind, "pins": net.pins})
         else:
             kind = "extend"
-            anchor, distance = anchor_for(layout, net, elements, loose)
+            anchor, pin, distance = anchor_for(layout, net, elements, loose)
             entry["anchor"] = list(anchor)
             entry["anchor_distance_um"] = round(distance, 3)
-            plan.append({"net": name, "kind": kind, "pins": loose, "anchor": list(anchor),
+            plan.append({"net": name, "kind": kind, "pins": loose, "anchor": list(anchor), "pin": list(pin),
                          "scratch": f"fix_route_{len(plan)}"})
         entry["kind"] = kind
         report["nets"].append(entry)
@@ -642,12 +654,14 @@ def prepare(arguments):
     with open(arguments.plan + ".json", "w") as file:
         json.dump(plan, file, indent=1)
     with open(arguments.plan, "w") as file:
-        file.write("# Nets that the scratch session routes: name, kind, scratch name, anchor, pins\n")
+        file.write("# Nets that the scratch session routes: name, kind, scratch name, joined wire, pins, join shape\n")
         file.write("set fix_nets {\n")
         for item in plan:
             pins = " ".join(tcl_word(inst) + " " + pin for inst, pin in item["pins"])
             anchor = " ".join(str(value) for value in item.get("anchor", []))
-            file.write(f"  {{{tcl_word(item['net'])} {item['kind']} {item.get('scratch', '-')} {{{anchor}}} {{{pins}}}}}\n")
+            pin = " ".join(str(value) for value in item.get("pin", []))
+            file.write(f"  {{{tcl_word(item['net'])} {item['kind']} {item.get('scratch', '-')} {{{anchor}}} {{{pins}}}"
+                       f" {{{pin}}}}}\n")
         file.write("}\n")
     if arguments.inventory_out:
         write_inventory(arguments.spares, arguments.inventory_out, fix.used_spares, arguments.release)
@@ -666,6 +680,100 @@ def write_inventory(source, path, used, release):
             if line.strip():
                 name = line.split(",", 1)[0]
                 file.write(line + "," + (release if name in used else "") + "\n")
+
+
+def split_at_joins(layout, net, anchor, new_elements):
+    """Break the joined wire at each point where the new wiring meets its axis, so that both share a point"""
+    layer, x1, y1, x2, y2 = anchor
+    upright = y2 - y1 > x2 - x1
+    axis = (x1 + x2) // 2 if upright else (y1 + y2) // 2
+    joins = set()
+    for element in new_elements:
+        if layer not in layers_of(element[3]):
+            continue
+        for x, y in element[5]:
+            if upright and x == axis and y1 <= y <= y2:
+                joins.add(y)
+            if not upright and y == axis and x1 <= x <= x2:
+                joins.add(x)
+    elements = layout.elements(net)
+    target = next((index for index, element in enumerate(elements)
+                   if element[1] == "wire" and tuple(element[3][0]) == tuple(anchor)), None)
+    if target is None:
+        raise FixError(f"net {plain(net.name)}: its joined wire is gone")
+    start, end = elements[target][5]
+    key = 1 if upright else 0
+    low, high = sorted((start[key], end[key]))
+    cuts = sorted(value for value in joins if low < value < high)
+    if cuts:
+        lead = elements[target][4][:elements[target][4].index("(")]
+        stops = [low] + cuts + [high]
+        pieces = []
+        for first, second in zip(stops, stops[1:]):
+            if upright:
+                pieces.append(lead + ["(", str(axis), str(first), ")", "(", str(axis), str(second), ")"])
+            else:
+                pieces.append(lead + ["(", str(first), str(axis), ")", "(", str(second), str(axis), ")"])
+        statements = net.routing_statements()
+        number = elements[target][0]
+        rebuilt = []
+        for index, element in enumerate(elements):
+            if element[0] != number:
+                continue
+            rebuilt.extend(pieces if index == target else [element[4]])
+        net.routing = statements[:number] + rebuilt + statements[number + 1:]
+    return sorted(joins)
+
+
+def statement_points(words):
+    points = []
+    point = None
+    position = 0
+    while position < len(words):
+        if words[position] == "(":
+            end = words.index(")", position)
+            values = words[position + 1:end]
+            x = point[0] if values[0] == "*" else int(values[0])
+            y = point[1] if values[1] == "*" else int(values[1])
+            point = (x, y)
+            if words[position - 1] != "RECT":
+                points.append(point)
+            position = end + 1
+        else:
+            position += 1
+    return points
+
+
+def reverse_wire(words):
+    """A two-point wire drawn from its other end"""
+    points = statement_points(words)
+    lead = words[:words.index("(")]
+    (x1, y1), (x2, y2) = points
+    return lead + ["(", str(x2), str(y2), ")", "(", str(x1), str(y1), ")"]
+
+
+def ordered(layout, net, statements, name):
+    """Order new paths so that each begins on a point that the net already has, turning plain wires round"""
+    known = {point for words in net.routing_statements() for point in statement_points(words)}
+    pending = list(statements)
+    result = []
+    while pending:
+        progress = False
+        for words in list(pending):
+            points = statement_points(words)
+            plain_wire = len(points) == 2 and not any(word.startswith(("VIA", "via", "RECT")) for word in words)
+            if points and points[0] in known:
+                result.append(words)
+            elif plain_wire and points[-1] in known:
+                result.append(reverse_wire(words))
+            else:
+                continue
+            known.update(points)
+            pending.remove(words)
+            progress = True
+        if not progress:
+            raise FixError(f"net {name}: {len(pending)} new paths begin on no point of the net")
+    return result
 
 
 def read_drc(path):
@@ -708,18 +816,25 @@ def splice(arguments):
                 if layer not in CHANGED_LAYERS:
                     raise FixError(f"net {plain(item['net'])}: new wiring on held layer {layer}")
                 added_layers.add(layer)
-        net.routing = net.routing_statements() + source.routing_statements()
+        if item["kind"] == "extend":
+            joins = split_at_joins(layout, net, item["anchor"], new_elements)
+            if not joins:
+                raise FixError(f"net {plain(item['net'])}: the new wiring meets its joined wire at no point of its axis")
+            net.routing = net.routing_statements() + ordered(layout, net, source.routing_statements(), plain(item["net"]))
+        else:
+            net.routing = source.routing_statements()
         net.changed = True
         names[item.get("scratch", item["net"])] = item["net"]
         names[item["net"]] = item["net"]
         print(f"metal_fix: {item['kind']:6} {plain(item['net'])}: {len(new_elements)} new wires and vias")
 
-    # Judge what the router left: only faults at a join, between a net and its own scratch part, may stand
+    # Judge what the router left: only faults at a join, between a net's wires and its own scratch part, may
+    # stand, since the two are one net once joined. Cut spacing holds within a net too.
     anchors = {item["net"]: item["anchor"] for item in plan if item["kind"] == "extend"}
     faults = []
     for kind, sources, others, box, text in read_drc(arguments.drc):
         real = {names.get(name, name) for name in sources}
-        own = len(real) == 1 and next(iter(real)) in anchors and box is not None
+        own = len(real) == 1 and next(iter(real)) in anchors and box is not None and "Cut" not in kind
         if own:
             layer, x1, y1, x2, y2 = anchors[next(iter(real))]
             margin = 0.1 * layout.scale

@@ -40,7 +40,7 @@ proc drawn_shapes {net} {
 # Give each extended net a scratch twin that holds its new pins and ends on one of its wires
 set routed {}
 foreach item $fix_nets {
-  lassign $item name kind scratch anchor pins
+  lassign $item name kind scratch anchor pins join
   set net [$block findNet $name]
   if {$net == "NULL"} {
     error "fix: no net $name"
@@ -58,10 +58,10 @@ foreach item $fix_nets {
   set terminal [odb::dbBTerm_create $twin ${scratch}_anchor]
   $terminal setIoType INOUT
   set pin_shape [odb::dbBPin_create $terminal]
-  lassign $anchor layer x1 y1 x2 y2
+  lassign $join layer x1 y1 x2 y2
   odb::dbBox_create $pin_shape [$tech findLayer $layer] $x1 $y1 $x2 $y2
   $pin_shape setPlacementStatus FIRM
-  set anchor_of($name) [list $layer $x1 $y1 $x2 $y2]
+  set anchor_of($name) $anchor
   lappend routed $scratch
 }
 puts "fix: [llength $routed] nets to route"
