@@ -971,7 +971,7 @@ Release 1.3 stops every ``DROP_COUNT`` at 255, clears a partition's count at
 the start of its BIST run, shows the store-valid flag in ``DROP_COUNT`` bit 15
 and the metal revision in ``ID`` bits 15:12 (see the interface). It uses 15
 spare cells of groups g15 and g16 in the partition and 3 of groups g13 and
-g26 at the top:
+g15 at the top:
 
 .. list-table:: Spare cells used by release 1.3
    :header-rows: 1
@@ -994,7 +994,7 @@ g26 at the top:
        ``spare_g16_nand21``, ``spare_g16_aoi220``, ``spare_g16_oai220``
    * - top
      - stop the router's count at 255
-     - ``spare_g13_nor20``, ``spare_g13_inv0``, ``spare_g26_nand20``
+     - ``spare_g13_nor20``, ``spare_g15_aoi220``, ``spare_g15_inv0``
 
 The two synchronizer flops had their clock pins on a ``core_clk`` leaf. The
 fix moves them by metal onto ``clknet_leaf_14_ring_clk``, the leaf of the

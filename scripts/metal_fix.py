@@ -9,8 +9,12 @@ CHANGED_LAYERS = {"M1", "M2", "M3", "M4", "V1", "V2", "V3"}
 ANCHOR_LAYERS = ("M3", "M2", "M4")
 # Second metal is the most crowded beside the cells, so a join there must be this much nearer (um)
 ANCHOR_M2_PENALTY = 3.0
-# A join keeps clear of the ends of its wire, where the wire's own vias sit (um)
+# A join keeps clear of the ends of its wire, where the wire's own vias sit, and takes a shorter wire
+# only where no long one is this much nearer (um)
 ANCHOR_INSET_UM = 0.12
+ANCHOR_SHORT_PENALTY = 20.0
+# A router fault this near a cut end of a joined wire belongs to the cut (um)
+JOIN_MARGIN_UM = 0.06
 
 
 class FixError(Exception):
@@ -580,16 +584,17 @@ def anchor_for(layout, net, elements, new_pins):
         if element[1] != "wire" or element[2] not in ANCHOR_LAYERS:
             continue
         layer, a, b, c, d = element[3][0]
-        if max(c - a, d - b) < 3 * inset:
-            continue
         distance = abs((a + c) / 2 - x) + abs((b + d) / 2 - y)
         if layer == "M2":
             distance += ANCHOR_M2_PENALTY * layout.scale
+        if max(c - a, d - b) < 3 * inset:
+            distance += ANCHOR_SHORT_PENALTY * layout.scale
         if best is None or distance < best[0]:
             best = (distance, element[3][0])
     if best is None:
         raise FixError(f"net {plain(net.name)}: no wire on {'/'.join(ANCHOR_LAYERS)} to join the new pins to")
     layer, a, b, c, d = best[1]
+    inset = min(inset, max(0, (max(c - a, d - b) - 2 * min(c - a, d - b)) // 2))
     if c - a > d - b:
         pin = (layer, a + inset, b, c - inset, d)
     else:
@@ -776,6 +781,18 @@ def ordered(layout, net, statements, name):
     return result
 
 
+def near(box, rect, margin):
+    return box[0] <= rect[2] + margin and rect[0] - margin <= box[2] and box[1] <= rect[3] + margin and rect[1] - margin <= box[3]
+
+
+def cut_ends(anchor, pin):
+    """The four edges across a joined wire where the scratch session cut it: its two ends and the join's two ends"""
+    x1, y1, x2, y2 = anchor
+    if y2 - y1 > x2 - x1:
+        return [(x1, y, x2, y) for y in (y1, y2, pin[1], pin[3])]
+    return [(x, y1, x, y2) for x in (x1, x2, pin[0], pin[2])]
+
+
 def read_drc(path):
     violations = []
     try:
@@ -828,18 +845,23 @@ def splice(arguments):
         names[item["net"]] = item["net"]
         print(f"metal_fix: {item['kind']:6} {plain(item['net'])}: {len(new_elements)} new wires and vias")
 
-    # Judge what the router left: only faults at a join, between a net's wires and its own scratch part, may
-    # stand, since the two are one net once joined. Cut spacing holds within a net too.
-    anchors = {item["net"]: item["anchor"] for item in plan if item["kind"] == "extend"}
+    # Judge what the router left. Only faults at a join may stand: between a net's wires and its own scratch part,
+    # which are one net once joined, and at the ends of the cut that the join made in the net's wire, which the
+    # wire closes again. Cut spacing holds within a net too, so it never stands.
+    joins = {item["net"]: (item["anchor"], item.get("pin", item["anchor"])) for item in plan if item["kind"] == "extend"}
+    margin = round(JOIN_MARGIN_UM * layout.scale)
     faults = []
     for kind, sources, others, box, text in read_drc(arguments.drc):
         real = {names.get(name, name) for name in sources}
-        own = len(real) == 1 and next(iter(real)) in anchors and box is not None and "Cut" not in kind
-        if own:
-            layer, x1, y1, x2, y2 = anchors[next(iter(real))]
-            margin = 0.1 * layout.scale
-            own = (box[0] * layout.scale <= x2 + margin and x1 - margin <= box[2] * layout.scale
-                   and box[1] * layout.scale <= y2 + margin and y1 - margin <= box[3] * layout.scale)
+        own = False
+        if box is not None and "Cut" not in kind:
+            box = [round(value * layout.scale) for value in box]
+            for name in real & set(joins):
+                anchor, pin = joins[name]
+                if len(real) == 1 and near(box, anchor[1:], 2 * margin):
+                    own = True
+                if any(near(box, edge, margin) for edge in cut_ends(anchor[1:], pin[1:])):
+                    own = True
         if not own:
             faults.append(text)
     if faults:

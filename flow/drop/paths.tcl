@@ -1,6 +1,5 @@
 # Slack of every path through a fix's changed nets, by mode and corner
 
-package require json
 set_thread_count 4
 set corners {SS FF}
 source $::env(FLOW_DIR)/common/libraries.tcl
@@ -45,14 +44,14 @@ proc slack_through {net scene side} {
   return "-"
 }
 
-# Report each changed net that still drives a load
-set report [json::json2dict [read [open $out/fix.json]]]
+# Report each net that the fix routed, new or changed
+source $out/plan.tcl
 set table [open $out/reports/new_paths.rpt w]
 puts $table [format "%-34s %-12s %10s %10s" net scene setup_ps hold_ps]
-foreach entry [dict get $report nets] {
-  set name [dict get $entry net]
-  if {[dict get $entry kind] eq "cut" || [llength [get_nets $name]] == 0} {
-    continue
+foreach entry $fix_nets {
+  set name [string map {\\ {}} [lindex $entry 0]]
+  if {[llength [get_nets $name]] == 0} {
+    error "paths: no net $name"
   }
   foreach scene_name $timing_scenes {
     set setup [slack_through $name $scene_name max]
@@ -61,4 +60,4 @@ foreach entry [dict get $report nets] {
   }
 }
 close $table
-puts "paths: [llength [dict get $report nets]] changed nets timed in [llength $timing_scenes] scenes, see $out/reports/new_paths.rpt"
+puts "paths: [llength $fix_nets] routed nets timed in [llength $timing_scenes] scenes, see $out/reports/new_paths.rpt"
