@@ -77,27 +77,31 @@ ci-bench:
 ci-flow:
 	$(MAKE) -j 1 place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
 
-# Sign-off from a clean build: both levels of 1.0 to GDS, then three lines side by side. The first runs
+# Sign-off from a clean build: both levels of 1.0 to GDS, then four lines side by side. The first runs
 # the sign-off command on the partition and then on the tile, the project's own checks and netlist
 # simulations. The second builds the 1.1 ECO on 1.0's routed tile, runs the same checks and simulations
 # with the three-tile bench on its netlist, and signs the ECO off once the partition's own sign-off run
 # has ended, since the tile's levels check and its power read that run. The third builds release 1.2's
 # partition on 1.0's routed partition and signs it off, builds 1.2's tile on 1.1's routed tile once the
 # second line has built it, runs the checks and simulations on 1.2's layouts and then signs 1.2's tile
-# off. The bench's run on 1.0's netlist, which must fail, waits for every line, since the first writes
-# that netlist. Each step runs even when an earlier one fails, and the target fails if any did.
-.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2
+# off. The fourth builds release 1.3's partition as soon as 1.2's partition is built and its tile as soon as
+# 1.2's tile is, and runs 1.3's checks, simulations and sign-off ahead of the other lines' re-checks. The
+# bench's run on 1.0's netlist, which must fail, waits for every line, since the first writes that netlist.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3
 
 PARTITION_SIGNED := build/signoff/partition_run_ended
 ECO_BUILT := build/signoff/eco_layout_ended
+SPARE_PARTITION_BUILT := build/signoff/spare_partition_ended
+SPARE_TILE_BUILT := build/signoff/spare_tile_ended
 PARTITION_WAIT_S ?= 14400
 
 signoff:
 	@status=0; \
 	$(MAKE) layout || status=1; \
-	rm -f $(PARTITION_SIGNED) $(ECO_BUILT); \
-	$(MAKE) -j 3 -k signoff-1.0 signoff-1.1 signoff-1.2 || status=1; \
-	$(MAKE) -k ring-sims-eco-bad reports-spare || status=1; \
+	rm -f $(PARTITION_SIGNED) $(ECO_BUILT) $(SPARE_PARTITION_BUILT) $(SPARE_TILE_BUILT); \
+	$(MAKE) -j 4 -k signoff-1.0 signoff-1.1 signoff-1.2 signoff-1.3 || status=1; \
+	$(MAKE) -k ring-sims-eco-bad reports-spare reports-drop || status=1; \
 	exit $$status
 
 # The three lines are parts of make signoff, which clears the marks that the partition's run has ended
@@ -130,16 +134,44 @@ signoff-1.1:
 signoff-1.2:
 	@status=0; \
 	$(MAKE) spare-partition || status=1; \
+	mkdir -p $(dir $(SPARE_PARTITION_BUILT)) && touch $(SPARE_PARTITION_BUILT); \
 	signoff run signoff/tsa_partition_spare.toml -j $(THREADS) || status=1; \
 	waited=0; \
 	while [ ! -e $(ECO_BUILT) ] && [ $$waited -lt $(PARTITION_WAIT_S) ]; do sleep 30; waited=$$((waited + 30)); done; \
 	if [ -e $(ECO_BUILT) ]; then \
-	  $(MAKE) spare-tile picture-spare equiv-spare || status=1; \
+	  $(MAKE) spare-tile || status=1; \
+	  touch $(SPARE_TILE_BUILT); \
+	  $(MAKE) picture-spare equiv-spare || status=1; \
 	  $(MAKE) -k checks-spare netlist-sims-spare || status=1; \
 	  $(MAKE) -k ring-sims-spare xcheck-spare || status=1; \
 	  signoff run signoff/tsa_tile_spare.toml -j $(THREADS) || status=1; \
 	else \
 	  echo "signoff-1.2: the ECO's layout was not built within $(PARTITION_WAIT_S) s, so 1.2's tile is not built"; \
+	  status=1; \
+	fi; \
+	exit $$status
+
+signoff-1.3:
+	@status=0; \
+	waited=0; \
+	while [ ! -e $(SPARE_PARTITION_BUILT) ] && [ $$waited -lt $(PARTITION_WAIT_S) ]; do sleep 30; waited=$$((waited + 30)); done; \
+	if [ -e $(SPARE_PARTITION_BUILT) ]; then \
+	  $(MAKE) drop-src synth-drop drop-partition || status=1; \
+	  signoff run signoff/tsa_partition_drop_eco.toml -j $(THREADS) || status=1; \
+	  $(MAKE) equiv-drop || status=1; \
+	else \
+	  echo "signoff-1.3: 1.2's partition was not built within $(PARTITION_WAIT_S) s, so 1.3 is not built"; \
+	  status=1; \
+	fi; \
+	waited=0; \
+	while [ ! -e $(SPARE_TILE_BUILT) ] && [ $$waited -lt $(PARTITION_WAIT_S) ]; do sleep 30; waited=$$((waited + 30)); done; \
+	if [ -e $(SPARE_TILE_BUILT) ]; then \
+	  $(MAKE) drop-tile picture-drop paths-drop || status=1; \
+	  $(MAKE) -k checks-drop netlist-sims-drop || status=1; \
+	  $(MAKE) -k ring-sims-drop xcheck-drop || status=1; \
+	  signoff run signoff/tsa_tile_drop_eco.toml -j $(THREADS) || status=1; \
+	else \
+	  echo "signoff-1.3: 1.2's tile was not built within $(PARTITION_WAIT_S) s, so 1.3's tile is not built"; \
 	  status=1; \
 	fi; \
 	exit $$status

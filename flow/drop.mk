@@ -157,3 +157,15 @@ metal-fix-bad: $(DROP_PARTITION_DIR)/final.def
 	$(call expect_failure,fix router fault,metal_fix_bad_fault,$(METAL_FIX_SPLICE) --scratch $(DROP_PARTITION_DIR)/scratch.def \
 	  --drc $(METAL_FIX_CASES)/short.rpt,metal_fix: 1 router faults besides the joins)
 	@echo "metal_fix: every bad input is refused"
+
+# The event port's worst paths before and after the tile's fix, and the power of both levels under the
+# specification's macro model, from the finished sign-off runs of 1.2 and 1.3
+.PHONY: reports-drop
+reports-drop:
+	@status=0; \
+	$(MAKE) port-paths PORT_RUN=build/signoff/tsa_tile_spare CHECKS_DIR=$(DROP_DIR)/checks || status=1; \
+	$(MAKE) port-paths PORT_RUN=build/signoff/tsa_tile_drop_eco CHECKS_DIR=$(DROP_DIR)/checks || status=1; \
+	$(MAKE) power-model POWER_TILE_RUN=build/signoff/tsa_tile_drop_eco POWER_TILE_CONFIG=signoff/tsa_tile_drop_eco.toml \
+	  POWER_PARTITION_RUN=build/signoff/tsa_partition_drop_eco POWER_PARTITION_CONFIG=signoff/tsa_partition_drop_eco.toml \
+	  CHECKS_DIR=$(DROP_DIR)/checks/power_1.3 || status=1; \
+	exit $$status
