@@ -1450,3 +1450,159 @@ The utilization of the partition is judged at floorplan, where 1.2 equals
 1.0. Over the routed partition the placed cells and macros fill 56.26% of the
 core without spares and 56.63% with them, and these figures are reported for
 information only.
+
+Release 1.3: a metal-only fix of the drop counts
+------------------------------------------------
+
+Release 1.3 uses the spare cells of release 1.2 for a functional fix that
+needs new metal masks only. Every ``DROP_COUNT`` stops at 255, a partition's
+count is cleared at the start of its BIST run, ``DROP_COUNT`` bit 15 shows
+that a partition's store is valid, and ``ID`` bits 15:12 give the metal
+revision 1. The interface gives the behaviour in its section Drop counts and
+revision. Ports, outline, pins, cells and their places stay 1.2's. The RTL
+change is ``eco/drop_count/01_drop_count_rtl.patch``, applied after 1.1's
+patches to a copy of the sources in ``build/drop/src``, and the fix of each
+level is a scripted stage on 1.2's final, filled database. Releases 1.0, 1.1
+and 1.2 build and sign off as before.
+
+Logic of the fix
+~~~~~~~~~~~~~~~~
+
+Each level's fix is a list of pins moved onto nets, ``flow/drop/tsa_partition.fix``
+and ``flow/drop/tsa_tile.fix``. The numbered nets are those of release 1.2's
+databases. Their functions, which the bench and both equivalence proofs
+confirm, are given here.
+
+.. list-table:: Nets of release 1.2 that the partition's fix uses
+   :header-rows: 1
+
+   * - Net
+     - Function
+   * - ``_08183_``
+     - AND of the binary count's bits 6 to 0
+   * - ``_00394_``
+     - inverse of the count's bit 7 (``drop_binary_q[7]`` QN)
+   * - ``_04193_``
+     - inverse of the drop pulse (``u_ordering.drop_q`` QN)
+   * - ``net671``, ``net677``
+     - the core reset's inactive and active level in the count's enable logic
+   * - ``_20586_``, ``_20587_``
+     - the BIST start and its inverse
+   * - ``net692``
+     - the store-valid flag (``u_ordering.store_valid_q``)
+   * - ``_08151_``
+     - Gray bit 0's next value before its output inverter, high for 0
+   * - ``_04184_``, ``_04183_``
+     - inverse of ``u_ring_node.read_selected_q`` and the ring reset's active level
+   * - ``_06501_``, ``_06500_``
+     - the ring node at byte 2 of a packet, and its inverse
+   * - ``_06509_``, ``_06342_``
+     - the read address is not ``DROP_COUNT``, is not ``ID``
+   * - ``_06397_``, ``_06362_``
+     - ``dout_q[7]`` and ``dout_q[4]``'s next value before their output inverters
+
+.. list-table:: Spare cells of the partition's fix
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Logic
+   * - stop the count at 255
+     - ``spare_g15_inv0``, ``spare_g15_inv1``, ``spare_g15_oai220``
+     - ``drop_increment_n`` = NOT(drop pulse AND NOT all eight bits set)
+       replaces ``_04193_`` at the four pins of the count's enable logic
+   * - clear the count at a BIST start
+     - ``spare_g15_nor20``, ``spare_g15_nand20``, ``spare_g15_nor21``
+     - the reset's two levels at the enable logic gain the BIST start
+       (``drop_clear_n``, ``drop_clear``), and Gray bit 0 takes
+       NOR(``_08151_``, BIST start) at its D pin
+   * - synchronize the store-valid flag
+     - ``spare_g15_flop0``, ``spare_g15_inv2``, ``spare_g15_flop1``
+     - two flops in series, with an inverter between them so that each holds
+       the flag in the RTL's polarity
+   * - ``DROP_COUNT`` bit 15 and ``ID`` bit 12
+     - ``spare_g16_nor20``, ``spare_g16_nand20``, ``spare_g16_oai220``,
+       ``spare_g16_nor21``, ``spare_g16_nand21``, ``spare_g16_aoi220``
+     - ``dout_q[7]`` and ``dout_q[4]`` take their old next value OR'd with
+       (selected, out of ring reset, at byte 2, at ``DROP_COUNT`` and the flag
+       set) and (the same at ``ID``)
+
+The count's saturation gates the increment at its source, the drop pulse,
+with the inverse of an AND of all eight bits. It takes three cells rather than
+the plan's seven, because the count's own carry logic already forms the AND
+of bits 6 to 0. Gray bit 0 is cleared after its gate rather than at the gate's
+reset pin, since that pin and the increment pin next to it left the router a
+single free second-metal track.
+
+The top's fix holds the router's count while it is full. ``spare_g13_nor20``
+forms the full flag from ``_08563_`` (the inverse of the AND of bits 6 to 0)
+and ``_00296_`` (bit 7's QN), and ``spare_g15_aoi220`` with ``spare_g15_inv0``
+ORs it, with the core reset's inactive level ``net6096``, into the count's hold
+term ``net6097`` ahead of its last buffer ``rebuffer6098``. A first try gated the
+hold term at its source, 110 um from the counter, and missed setup by 137.8 ps.
+
+The store-valid flag crosses into ``ring_clk`` through ``spare_g15_flop0`` and
+``spare_g15_flop1``, which release 1.2 hung on a ``core_clk`` leaf. The fix
+moves both clock pins by metal to ``clknet_leaf_14_ring_clk``, the leaf of the
+drop count's synchronizer a few microns away, and each level's sign-off lists
+them under the ``clock_tree`` except. Their crossing entry names
+``u_ordering.store_valid_q`` as the source and ``spare_g15_flop0`` as the first
+stage. Both flops are stitched by metal into the chain between
+``u_part_regs.u_drop_sync.meta_q[7]`` and ``meta_q[0]``, both on the same leaf
+and scan enable (``net111``), so that chain grows by two flops.
+
+Masks and routing
+~~~~~~~~~~~~~~~~~
+
+The fix holds V4 and every layer above it, so it needs at most seven new
+masks, M1 to M4 and V1 to V3. ``scripts/mask_list.py`` lists the layers on
+which each level's GDS differs from 1.2's, and each level's sign-off holds V4
+to M9 in its ``[frozen]`` layers.
+
+The changed nets are routed in a scratch session from the DEF
+(``flow/drop/route.tcl``) in which every other net is made special, with its
+wires and vias as special shapes, so that the router can move none of them.
+``scripts/metal_fix.py`` prepares the session and joins its result to the
+layout:
+
+* It moves the listed pins and cuts every wire and via that touched a moved
+  pin, then the dead ends that this leaves on M1 to M4. Dead ends on V4 and
+  above stay, since they are held.
+* A changed net whose wiring reaches V4 or above keeps its wiring and gains
+  new segments only. In the session its new pins form a twin net that ends on
+  one of its M2 to M4 wires, away from that wire's ends. The join splits the
+  wire there and the new paths begin on it, so that extraction sees one net.
+* A changed net whose wiring lies on M1 to M4 only and that lost pins is
+  routed whole again on M1 to M4. Cutting such a net back left short pieces
+  at the old pin landings, which broke minimum area and end-of-line rules in
+  the first scratch runs. New nets are routed whole.
+* The router's faults may stand only at a join, between a net and its twin or
+  at the ends of the cut that the join made in the net's wire, since the
+  joined layout closes them. Any other fault, and any cut spacing fault,
+  stops the stage, and every changed net must join all its pins in one piece.
+  ``make metal-fix-bad`` shows these checks refusing four bad inputs.
+
+.. list-table:: Changed nets, which bound ``nets_rerouted``
+   :header-rows: 1
+
+   * - Kind
+     - Partition
+     - Top
+   * - new
+     - 15
+     - 3
+   * - extended, with their wiring kept
+     - 18
+     - 4
+   * - routed whole again on M1 to M4
+     - 4
+     - 2
+   * - cut back only
+     - 4
+     - 0
+   * - changed nets, the ``nets_rerouted`` bound
+     - 41
+     - 9
+
+The goals of both sign-offs allow no cell to be added, removed, moved or
+resized, at most these counts of rerouted nets, and the die of release 1.2.

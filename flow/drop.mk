@@ -169,3 +169,15 @@ reports-drop:
 	  POWER_PARTITION_RUN=build/signoff/tsa_partition_drop_eco POWER_PARTITION_CONFIG=signoff/tsa_partition_drop_eco.toml \
 	  CHECKS_DIR=$(DROP_DIR)/checks/power_1.3 || status=1; \
 	exit $$status
+
+# Hand-off views of release 1.3: both levels, their spare inventories with the used cells marked, and the
+# mask list of each level
+.PHONY: handoff-drop
+$(DROP_DIR)/%_masks.rpt: $(DROP_DIR)/%/masks.rpt
+	cp $< $@
+
+handoff-drop: $(DROP_DIR)/tsa_partition_masks.rpt $(DROP_DIR)/tsa_tile_masks.rpt
+	$(MAKE) handoff-views HANDOFF_DIR=$(DROP_DIR)/handoff HANDOFF_TILE_DIR=$(DROP_TILE_DIR) HANDOFF_TILE_CONFIG=tsa_tile_drop_eco \
+	  HANDOFF_PARTITION_DIR=$(DROP_PARTITION_DIR) HANDOFF_PARTITION_CONFIG=tsa_partition_drop_eco \
+	  HANDOFF_EXTRA="$(DROP_PARTITION_DIR)/tsa_partition_spares.csv $(DROP_TILE_DIR)/tsa_tile_spares.csv \
+	  $(DROP_DIR)/tsa_partition_masks.rpt $(DROP_DIR)/tsa_tile_masks.rpt"
