@@ -730,55 +730,93 @@ def split_at_joins(layout, net, anchor, new_elements):
     return sorted(joins)
 
 
-def statement_points(words):
+def redundant_free(scratch, source, anchor):
+    """The scratch part's paths without the wires and patches that lie inside the joined wire, which would
+    close a loop with it once joined"""
+    layer, x1, y1, x2, y2 = anchor
+    inside = set()
+    for element in scratch.elements(source):
+        if element[1] == "via":
+            continue
+        rect = element[3][0]
+        if rect[0] == layer and x1 <= rect[1] and rect[3] <= x2 and y1 <= rect[2] and rect[4] <= y2:
+            inside.add(element[0])
+    drops = {number for number in inside
+             if all(element[0] != number or element[1] != "via" for element in scratch.elements(source))}
+    return [words for number, words in enumerate(source.routing_statements()) if number not in drops]
+
+
+def statement_points(layout, words):
+    """Each point of a path with its layer, in order; a via's point counts on both its layers"""
     points = []
+    layer = words[0]
     point = None
-    position = 0
+    position = 1
     while position < len(words):
-        if words[position] == "(":
+        word = words[position]
+        if word == "(":
             end = words.index(")", position)
             values = words[position + 1:end]
             x = point[0] if values[0] == "*" else int(values[0])
             y = point[1] if values[1] == "*" else int(values[1])
             point = (x, y)
             if words[position - 1] != "RECT":
-                points.append(point)
+                points.append((x, y, layer))
             position = end + 1
+        elif word == "RECT":
+            position = words.index(")", position) + 1
+        elif word in ("TAPER", "MASK") or word.isdigit():
+            position += 1
         else:
+            layer = layout.other_layer(word, layer)
+            points.append((point[0], point[1], layer))
             position += 1
     return points
 
 
-def reverse_wire(words):
-    """A two-point wire drawn from its other end"""
-    points = statement_points(words)
-    lead = words[:words.index("(")]
-    (x1, y1), (x2, y2) = points
-    return lead + ["(", str(x2), str(y2), ")", "(", str(x1), str(y1), ")"]
+def is_via(layout, word):
+    return word in layout.vias or word in layout.library.vias
 
 
 def ordered(layout, net, statements, name):
-    """Order new paths so that each begins on a point that the net already has, turning plain wires round"""
-    known = {point for words in net.routing_statements() for point in statement_points(words)}
+    """Order new paths so that each begins on a point that the net already has on the same layer, turning
+    plain wires round and starting a lone via from its other layer where that is the known one"""
+    known = {point for words in net.routing_statements() for point in statement_points(layout, words)}
     pending = list(statements)
     result = []
     while pending:
         progress = False
         for words in list(pending):
-            points = statement_points(words)
-            plain_wire = len(points) == 2 and not any(word.startswith(("VIA", "via", "RECT")) for word in words)
-            if points and points[0] in known:
-                result.append(words)
+            points = statement_points(layout, words)
+            vias = [word for word in words if is_via(layout, word)]
+            plain_wire = not vias and "RECT" not in words and len(points) == 2
+            lone_via = len(vias) == 1 and words[-1] == vias[0] and len(points) == 2
+            if points[0] in known:
+                placed = words
             elif plain_wire and points[-1] in known:
-                result.append(reverse_wire(words))
+                placed = reverse_wire(words)
+            elif lone_via and points[1] in known:
+                placed = [points[1][2]] + words[1:]
             else:
                 continue
-            known.update(points)
+            result.append(placed)
+            known.update(statement_points(layout, placed))
             pending.remove(words)
             progress = True
         if not progress:
             raise FixError(f"net {name}: {len(pending)} new paths begin on no point of the net")
     return result
+
+
+def reverse_wire(words):
+    """A two-point wire drawn from its other end"""
+    lead = words[:words.index("(")]
+    first = words.index("(")
+    second = words.index("(", first + 1)
+    x1, y1 = words[first + 1], words[first + 2]
+    x2 = x1 if words[second + 1] == "*" else words[second + 1]
+    y2 = y1 if words[second + 2] == "*" else words[second + 2]
+    return lead + ["(", x2, y2, ")", "(", x1, y1, ")"]
 
 
 def near(box, rect, margin):
@@ -837,7 +875,8 @@ def splice(arguments):
             joins = split_at_joins(layout, net, item["anchor"], new_elements)
             if not joins:
                 raise FixError(f"net {plain(item['net'])}: the new wiring meets its joined wire at no point of its axis")
-            net.routing = net.routing_statements() + ordered(layout, net, source.routing_statements(), plain(item["net"]))
+            kept = redundant_free(scratch, source, item["anchor"])
+            net.routing = net.routing_statements() + ordered(layout, net, kept, plain(item["net"]))
         else:
             net.routing = source.routing_statements()
         net.changed = True
