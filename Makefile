@@ -34,6 +34,7 @@ include flow/port_paths.mk
 include flow/drop.mk
 include tools/drop.mk
 include flow/mask_list.mk
+include flow/drop_bench.mk
 
 .PHONY: all model bench bench-partition bench-mutants signoff-early ci signoff
 
@@ -62,17 +63,18 @@ signoff-early: $(PD_PARTITION_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.def \
 	signoff run signoff/tsa_tile.toml -j $(THREADS) --early $(PD_TILE_DIR)/4_placed.def --out build/signoff/early-tile
 
 # Continuous integration in two lines that run side by side: the benches of 1.0 and the ECO with mutants and
-# coverage and the four-state reset check; and the partition's flow through placement with its integrity
+# coverage, the four-state reset check and the bench of 1.3's patched RTL; and the partition's flow through
+# placement with its integrity
 # checks, equivalence of that flow's last netlist, early sign-off of both levels and the floorplan checks.
 # The patched sources are copied first, and every content stamp is written under a name of its own.
 .PHONY: ci-bench ci-flow
 ci:
-	$(MAKE) eco-src
+	$(MAKE) eco-src drop-src
 	$(MAKE) -j 2 ci-bench ci-flow
 	@echo "ci: every step passed"
 
 ci-bench:
-	$(MAKE) -j 1 bench-mutants bench-eco bench-partition xcheck
+	$(MAKE) -j 1 bench-mutants bench-eco bench-partition xcheck bench-drop-ci
 
 ci-flow:
 	$(MAKE) -j 1 place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
