@@ -124,11 +124,13 @@ $(DROP_PARTITION_DIR)/images/drop.png: $(DROP_PARTITION_DIR)/final.def $(call st
 	@grep '^picture:' $(@D)/picture.log
 	@test -s $@
 
-$(DROP_TILE_DIR)/images/drop.png: $(DROP_TILE_DIR)/final.def $(DROP_PARTITION_DIR)/tsa_partition.lef $(call stamp,flow/drop/picture.tcl)
+$(DROP_TILE_DIR)/images/drop.png: $(DROP_TILE_DIR)/final.def $(DROP_PARTITION_DIR)/tsa_partition.lef $(DROP_PARTITION_DIR)/final.def \
+  $(call stamp,flow/drop/picture.tcl)
 	@mkdir -p $(@D)
 	@echo "picture: $@"
 	@$(PICTURE_ENV) PICTURE_LEFS=$(abspath $(DROP_PARTITION_DIR))/tsa_partition.lef PICTURE_DEF=$(abspath $<) \
-	  PICTURE_REPORT=$(abspath $(DROP_TILE_DIR))/fix.json PICTURE_RESOLUTION=0.3 PICTURE_PNG=$(abspath $@) \
+	  PICTURE_REPORT=$(abspath $(DROP_TILE_DIR))/fix.json PICTURE_BLOCK_REPORT=$(abspath $(DROP_PARTITION_DIR))/fix.json \
+	  PICTURE_BLOCK_INVENTORY=$(abspath $(SPARE_PARTITION_DIR))/tsa_partition_spares.csv PICTURE_RESOLUTION=0.3 PICTURE_PNG=$(abspath $@) \
 	  openroad -no_init -exit flow/drop/picture.tcl > $(@D)/picture.log 2>&1
 	@grep '^picture:' $(@D)/picture.log
 	@test -s $@

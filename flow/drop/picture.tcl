@@ -19,8 +19,20 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set report [json::json2dict [read [open $::env(PICTURE_REPORT)]]]
 
+# Take a point of a block's own coordinates to the level's, through the copy's orientation
+proc place_point {point box orient width height} {
+  lassign $point x y
+  switch $orient {
+    R0 { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}]] }
+    MX { return [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $height - $y}]] }
+    MY { return [list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $y}]] }
+    R180 { return [list [expr {[$box xMin] + $width - $x}] [expr {[$box yMin] + $height - $y}]] }
+  }
+  error "picture: orientation $orient is not handled"
+}
+
 # Mark each used spare cell with a square on the top metal
-set half [expr {round(1.5 * $dbu)}]
+set half [expr {round(2.0 * $dbu)}]
 set spare_layer [$tech findLayer M9]
 foreach name [dict get $report spares] {
   set inst [$block findInst $name]
@@ -34,13 +46,46 @@ foreach name [dict get $report spares] {
 }
 
 # Trace the fix's new wires on the layer below, widened so that they show at this scale
-set widen [expr {round(0.3 * $dbu)}]
+set widen [expr {round(0.5 * $dbu)}]
 set net_layer [$tech findLayer M8]
 foreach rect [dict get $report new_wires] {
   lassign $rect layer x1 y1 x2 y2
   odb::dbObstruction_create $block $net_layer [expr {$x1 - $widen}] [expr {$y1 - $widen}] [expr {$x2 + $widen}] [expr {$y2 + $widen}]
 }
-puts "picture: [llength [dict get $report spares]] spare cells and [llength [dict get $report new_wires]] new wires marked"
+# Mark the partition's fix in each copy, through the copy's placement
+set marked_copies 0
+if {[info exists ::env(PICTURE_BLOCK_REPORT)]} {
+  set block_report [json::json2dict [read [open $::env(PICTURE_BLOCK_REPORT)]]]
+  set inventory [open $::env(PICTURE_BLOCK_INVENTORY)]
+  gets $inventory
+  while {[gets $inventory line] >= 0} {
+    lassign [split $line ,] name group cell kind x y
+    set spare_at($name) [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  close $inventory
+  foreach copy [$block getInsts] {
+    if {[[$copy getMaster] getName] ne "tsa_partition"} {
+      continue
+    }
+    set box [$copy getBBox]
+    set orient [$copy getOrient]
+    set width [[$copy getMaster] getWidth]
+    set height [[$copy getMaster] getHeight]
+    foreach name [dict get $block_report spares] {
+      lassign [place_point $spare_at($name) $box $orient $width $height] x y
+      odb::dbObstruction_create $block $spare_layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+    }
+    foreach rect [dict get $block_report new_wires] {
+      lassign $rect layer x1 y1 x2 y2
+      lassign [place_point [list $x1 $y1] $box $orient $width $height] ax ay
+      lassign [place_point [list $x2 $y2] $box $orient $width $height] bx by
+      odb::dbObstruction_create $block $net_layer [expr {min($ax, $bx) - $widen}] [expr {min($ay, $by) - $widen}] \
+        [expr {max($ax, $bx) + $widen}] [expr {max($ay, $by) + $widen}]
+    }
+    incr marked_copies
+  }
+}
+puts "picture: [llength [dict get $report spares]] spare cells and [llength [dict get $report new_wires]] new wires marked, and the partition's fix in $marked_copies copies"
 
 # Draw the cells without their wires, so that the marks stand out
 save_image -resolution $::env(PICTURE_RESOLUTION) \
