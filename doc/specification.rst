@@ -1606,3 +1606,194 @@ layout:
 
 The goals of both sign-offs allow no cell to be added, removed, moved or
 resized, at most these counts of rerouted nets, and the die of release 1.2.
+
+Expected slack of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make paths-drop`` times every path through each net that the fix routes,
+in each mode at SS and FF, with the router's timer and the parasitics of the
+finishing session. The worst setup of the partition's fix is +125.4 ps, on
+the BIST start's path into the clear, and of the top's +137.7 ps, on the
+hold term's path through the new gate. The rest of the partition's new paths
+are in the ring domain and keep microseconds of setup. Sign-off judges the
+same paths with its own extraction and passes every one.
+
+.. list-table:: Worst slack through each routed net, over the four modes (ps)
+   :header-rows: 1
+
+   * - Level
+     - Net
+     - Setup at SS
+     - Hold at FF
+   * - partition
+     - ``_00378_``
+     - +4824.3 (capture)
+     - +23.0 (bist)
+   * - partition
+     - ``_00394_``
+     - +493.2 (func)
+     - +31.2 (bist)
+   * - partition
+     - ``_04183_``
+     - +462.9 (func)
+     - +42.6 (bist)
+   * - partition
+     - ``_04184_``
+     - +4518.9 (capture)
+     - +28.4 (bist)
+   * - partition
+     - ``_04193_``
+     - +474.7 (func)
+     - +18.1 (bist)
+   * - partition
+     - ``_06342_``
+     - +4463.2 (capture)
+     - +66.0 (bist)
+   * - partition
+     - ``_06362_``
+     - +4335.3 (capture)
+     - +44.7 (bist)
+   * - partition
+     - ``_06397_``
+     - +4358.2 (capture)
+     - +52.0 (bist)
+   * - partition
+     - ``_06500_``
+     - +4503.2 (capture)
+     - +58.8 (bist)
+   * - partition
+     - ``_06501_``
+     - +4519.8 (capture)
+     - +95.3 (bist)
+   * - partition
+     - ``_06509_``
+     - +4416.2 (capture)
+     - +80.4 (bist)
+   * - partition
+     - ``_08151_``
+     - +307.5 (func)
+     - +55.7 (bist)
+   * - partition
+     - ``_08183_``
+     - +247.5 (func)
+     - +78.9 (bist)
+   * - partition
+     - ``_20586_``
+     - +125.4 (func)
+     - +62.4 (bist)
+   * - partition
+     - ``_20587_``
+     - +125.4 (func)
+     - +66.7 (capture)
+   * - partition
+     - ``net111``
+     - +2003.7 (capture)
+     - +82.4 (capture)
+   * - partition
+     - ``net671``
+     - +253.3 (func)
+     - +56.1 (bist)
+   * - partition
+     - ``net677``
+     - +295.8 (func)
+     - +64.0 (bist)
+   * - partition
+     - ``net692``
+     - +708.4 (func)
+     - -1.0 (capture)
+   * - partition
+     - ``drop_low_bits_full_n``
+     - +247.5 (func)
+     - +80.0 (bist)
+   * - partition
+     - ``drop_pulse``
+     - +474.7 (func)
+     - +59.5 (bist)
+   * - partition
+     - ``drop_increment_n``
+     - +247.5 (func)
+     - +59.5 (bist)
+   * - partition
+     - ``drop_clear_n``
+     - +200.4 (func)
+     - +94.0 (bist)
+   * - partition
+     - ``drop_clear``
+     - +263.5 (func)
+     - +84.1 (bist)
+   * - partition
+     - ``drop_gray_0_d``
+     - +307.5 (func)
+     - +55.7 (bist)
+   * - partition
+     - ``store_valid_meta_n``
+     - +4829.8 (capture)
+     - +23.9 (bist)
+   * - partition
+     - ``store_valid_meta``
+     - +4829.8 (capture)
+     - +31.6 (func)
+   * - partition
+     - ``store_valid_sync_n``
+     - +4811.7 (capture)
+     - +24.0 (bist)
+   * - partition
+     - ``ring_read_active``
+     - +4705.8 (capture)
+     - +53.3 (bist)
+   * - partition
+     - ``ring_read_high_n``
+     - +4540.5 (capture)
+     - +53.9 (bist)
+   * - partition
+     - ``ring_dout_4_d``
+     - +4335.3 (capture)
+     - +44.7 (bist)
+   * - partition
+     - ``drop_read_high``
+     - +4563.5 (capture)
+     - +80.6 (bist)
+   * - partition
+     - ``drop_read_n``
+     - +4563.5 (capture)
+     - +53.3 (bist)
+   * - partition
+     - ``ring_dout_7_d``
+     - +4358.2 (capture)
+     - +24.8 (bist)
+   * - top
+     - ``_00296_``
+     - +393.2 (func)
+     - +33.1 (bist)
+   * - top
+     - ``_08563_``
+     - +146.3 (func)
+     - +68.9 (bist)
+   * - top
+     - ``net6096``
+     - +154.7 (func)
+     - +126.9 (bist)
+   * - top
+     - ``net6097``
+     - +137.7 (func)
+     - +105.9 (bist)
+   * - top
+     - ``router_drop_full``
+     - +146.3 (func)
+     - +76.3 (bist)
+   * - top
+     - ``router_drop_hold_n``
+     - +137.7 (func)
+     - +76.3 (bist)
+   * - top
+     - ``router_drop_hold``
+     - +137.7 (func)
+     - +76.3 (bist)
+
+The router's timer reads -1.0 ps of hold at FF in capture mode on ``net692``,
+from ``u_ordering.store_valid_q`` to the synchronizer's first flop, which
+runs on ``ring_clk`` and in capture mode takes the same test clock as
+``core_clk``. Sign-off and the finishing session, each with its own
+extraction per corner, find no hold below +9.7 ps on that level, so the
+figure rests on the router's single extraction read at both corners. It is
+listed among the open items; a hold fix there would take one spare buffer.
