@@ -19,6 +19,26 @@ tsa_partition,setup_slack_ns,0.034293
 tsa_partition,synth_cells,20301
 tsa_partition,timed_endpoints,38763
 tsa_partition,wire_length_um,160833
+tsa_partition_drop_eco,bench_busy_from_ns,1847
+tsa_partition_drop_eco,bench_busy_to_ns,4707
+tsa_partition_drop_eco,bench_frame_cycles,1046
+tsa_partition_drop_eco,bench_lanes,8
+tsa_partition_drop_eco,bench_sweep_end_ns,3270
+tsa_partition_drop_eco,bench_sweep_event_rate,1
+tsa_partition_drop_eco,bench_sweep_start_ns,2805
+tsa_partition_drop_eco,cell_area_um2,3756.26
+tsa_partition_drop_eco,core_area_um2,10708.5
+tsa_partition_drop_eco,die_area_um2,11172.2
+tsa_partition_drop_eco,excepted_endpoints,6302
+tsa_partition_drop_eco,exceptions,9
+tsa_partition_drop_eco,hold_slack_ns,0.009709
+tsa_partition_drop_eco,max_delays_ns,0.909
+tsa_partition_drop_eco,period_ns,0.909
+tsa_partition_drop_eco,power_mw,66.6223
+tsa_partition_drop_eco,setup_slack_ns,0.034286
+tsa_partition_drop_eco,synth_cells,20420
+tsa_partition_drop_eco,timed_endpoints,38779
+tsa_partition_drop_eco,wire_length_um,161437
 tsa_partition_spare,bench_busy_from_ns,1847
 tsa_partition_spare,bench_busy_to_ns,4707
 tsa_partition_spare,bench_frame_cycles,1046
