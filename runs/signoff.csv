@@ -80,6 +80,27 @@ tsa_tile,setup_slack_ns,0
 tsa_tile,synth_cells,20515
 tsa_tile,timed_endpoints,50227
 tsa_tile,wire_length_um,316590
+tsa_tile_drop_eco,bench_busy_from_ns,1847
+tsa_tile_drop_eco,bench_busy_to_ns,4707
+tsa_tile_drop_eco,bench_frame_cycles,1046
+tsa_tile_drop_eco,bench_lanes,8
+tsa_tile_drop_eco,bench_sweep_end_ns,3270
+tsa_tile_drop_eco,bench_sweep_event_rate,1
+tsa_tile_drop_eco,bench_sweep_start_ns,2805
+tsa_tile_drop_eco,cell_area_um2,4724.09
+tsa_tile_drop_eco,core_area_um2,65486.8
+tsa_tile_drop_eco,die_area_um2,66644.4
+tsa_tile_drop_eco,excepted_endpoints,6501
+tsa_tile_drop_eco,exceptions,19
+tsa_tile_drop_eco,frame_overhead_cycles,22
+tsa_tile_drop_eco,hold_slack_ns,0.002998
+tsa_tile_drop_eco,max_delays_ns,15.909
+tsa_tile_drop_eco,period_ns,0.909
+tsa_tile_drop_eco,power_mw,287.591
+tsa_tile_drop_eco,setup_slack_ns,0
+tsa_tile_drop_eco,synth_cells,20642
+tsa_tile_drop_eco,timed_endpoints,50499
+tsa_tile_drop_eco,wire_length_um,322143
 tsa_tile_ring_eco,bench_busy_from_ns,1847
 tsa_tile_ring_eco,bench_busy_to_ns,4707
 tsa_tile_ring_eco,bench_frame_cycles,1046
