@@ -49,18 +49,19 @@ $(DROP_PARTITION_DIR)/tsa_partition_%.lib: $(DROP_PARTITION_DIR)/8_final.odb $(c
 
 $(DROP_PARTITION_DIR)/tsa_partition.lef: $(DROP_PARTITION_DIR)/tsa_partition_SS.lib
 
-# Prove the 1.3 partition's routed netlist equal to the patched RTL, with the patched synthesis as hints and
-# both resets named, since the synchronizer's spare flops match no register of that synthesis by name.
+# Prove the 1.3 partition's routed netlist equal to the patched RTL. The hints are 1.0's synthesis, from which
+# the routed netlist comes, and both resets are named, since the synchronizer's spare flops match no register
+# by name and a register that the reset leaves unset is chosen after it.
 # It has a recipe of its own, since the partition's netlist variables also drive 1.0's layout stages.
 .PHONY: equiv-drop
 DROP_EQUIV := $(EQUIV_DIR)/tsa_partition_drop
 DROP_PARTITION_RTL = $(DROP_SRC)/rtl/common/tsa_pkg.sv $(filter-out %/tsa_pkg.sv,$(sort $(wildcard $(DROP_SRC)/rtl/common/*.sv))) \
   $(sort $(wildcard $(DROP_SRC)/rtl/part/*.sv))
 
-equiv-drop: $(DROP_PARTITION_DIR)/final.v $(DROP_PARTITION_NETLIST) $(call stamp,scripts/drop_ports.py)
+equiv-drop: $(DROP_PARTITION_DIR)/final.v $(PARTITION_NETLIST) $(call stamp,scripts/drop_ports.py)
 	@echo "equiv: 1.3 tsa_partition, log in $(DROP_EQUIV)/equiv.log"
 	@rm -rf $(DROP_EQUIV) && mkdir -p $(DROP_EQUIV)/in
-	@cp -r $(DROP_SYNTH_DIR)/tsa_partition/stages $(DROP_EQUIV)/in/
+	@cp -r $(SYNTH_DIR)/tsa_partition/stages $(DROP_EQUIV)/in/
 	@python3 scripts/drop_ports.py $(DROP_PARTITION_DIR)/final.v $(DROP_EQUIV)/in/tsa_partition.v --port scan_out
 	@$(GATESYN) ref --top tsa_partition $(addprefix --lib ,$(SLOW_LIBS) $(KIT_LIB)/fakeregfile_128x64.lib) \
 		--remove-port scan_out --findings $(DROP_EQUIV)/in/findings.txt -o $(DROP_EQUIV)/in/ref.v $(DROP_PARTITION_RTL)
@@ -78,6 +79,7 @@ equiv-drop: $(DROP_PARTITION_DIR)/final.v $(DROP_PARTITION_NETLIST) $(call stamp
 	   echo "constants: {scan_en: 0}"; \
 	   echo "reset: {core_rst_n: 0, ring_rst_n: 0}"; \
 	   echo "reset_cycles: 6"; \
+	   echo "unset_registers: chosen_after_reset"; \
 	   echo "hints: ['in/stages']"; \
 	   echo "threads: $(TOOL_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
