@@ -360,3 +360,86 @@ specification's counts follow.
        routed figures with and without spares are reported for information.
      - the floorplan check in CI; the 1.2 run record
      - closed: 56.26% and 56.63% of the partition's routed core (run R021)
+
+Release 1.3: a metal-only fix of the drop counts
+------------------------------------------------
+
+The plan for release 1.3 was reviewed against the requirements, the plan and
+the design as built, for faults in ordinary operation, at resets, limits and
+mode changes, and against the budgets and the fix's metal-only form. Each
+finding below changed the plan as stated. The saturation's cost, a read of a
+count at 254 with two drops in one ring sample, the synchronizer's delay of 3
+``ring_clk`` cycles, the chain lengths with two flops stitched in and the
+seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 25 16 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - M1
+     - 1.2's stages routed "only the spares' nets" with the router's
+       incremental detailed route, which still moved 43 and 36 neighbouring
+       nets, one a gated clock leaf, and moved the event port's hold from
+       +3.0 to +2.9 ps. The same step on 1.3 would move neighbours on V4 to
+       M6, which the held layers fail, and could move the wires beside
+       ``slot_data_q`` at +2.9 ps of hold. A goal that lets nets be rerouted
+       within a bound contradicts "every other net held".
+     - high
+     - The changed nets are routed in a scratch session from 1.2's final
+       DEF with every unchanged net made special, keep their existing wiring,
+       gain new segments on M1 to M4 and V1 to V3 only, and are spliced back.
+       ``nets_rerouted`` is at most the listed changed nets.
+     - both levels' sign-off (frozen with layers, goals, slack); the event
+       port's paths before and after
+     - closed on the development build: both levels pass frozen with V4 to M9 held and their goals with 41 and 9 rerouted nets, their GDS differ from 1.2 on M1 to M4 and V1 to V3 only, and the event port kept its data paths (run R023)
+   * - M2
+     - A clean ``make signoff`` of seven configurations takes about 5 to 5.5
+       hours on top of a development build, which leaves no time in one
+       session to write the fix or repeat a failed run.
+     - medium
+     - The fix is developed on an existing 1.2 build. The 1.3 stages depend
+       only on 1.2's final databases, and 1.3's checks and sign-off run as
+       soon as their inputs exist, ahead of the re-checks of 1.0 to 1.2.
+     - the clean run's record, with its start and end times
+     - open: the clean run of release 1.3 has not been made; ``make signoff`` starts 1.3's line as soon as 1.2's layouts exist
+   * - M3
+     - After a core reset each partition passes 255 drops in about 1 us. A
+       later BIST run of one partition makes it drop events until the next
+       marker, and ``DROP_COUNT`` reads 255 before and after, so those drops
+       are never seen.
+     - medium
+     - A partition's count is also cleared at the start of its BIST run, so
+       each period without a valid store is counted from 0.
+     - testbench: a BIST run that clears the count, with drops after it
+       counted from 0
+     - closed: the bench's ``drops`` test clears one partition's count with a BIST run and counts the drops after it from 0 (run R023)
+   * - M4
+     - The 1.2 tile's configuration runs 1.0's testbench unchanged on the
+       patched RTL. Its stall test drops 450 reserved words and checks the
+       top's ``DROP_COUNT`` against 194, which reads 255 on 1.3.
+     - medium
+     - 1.0's testbench runs on 1.3 with the patched reference model.
+     - the 1.3 tile's sign-off (bench)
+     - closed: the 1.3 tile's sign-off runs 1.0's bench with the patched reference model, whose stall test now reads 255 (run R023)
+   * - M5
+     - A count of 254 is 0x81 in Gray code. A core reset clears bits 7 and 0
+       in one cycle, so a ring read sampling at that edge can return 254,
+       255, 1 or 0. The bench's check "count before or 0" passed only because
+       the simulation changes every bit at once.
+     - low
+     - The interface states that a read sampling a count while it is cleared
+       may return any value, and that a read 3 ``ring_clk`` cycles or more
+       after the clear returns 0. The bench checks that rule across a core
+       reset and a BIST start.
+     - testbench: reads across a core reset and a BIST start
+     - closed: the ``drops`` and ``resets`` tests hold every read across a core reset and a BIST start to the stated rule (run R023)
+
+The plan's first reason also gave a read's length on one tile as 44
+``ring_clk`` cycles. It is 15, and the reason now rests on the rate at which a
+host would have to poll.
