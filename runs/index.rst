@@ -253,3 +253,17 @@ over the four modes. Area is standard-cell area.
      - 0
      - as R021
      - `R022 <R022_release_1_2.rst>`_
+   * - R023
+     - both
+     - release 1.3's metal-only fix on release 1.2's development build: 15
+       spare cells in the partition and 3 in the top, 41 and 9 changed nets
+       routed on M1 to M4 with every other net held, both configurations
+       SIGNOFF PASS (partition 29, tile 30 checks), masks M1 to M4 and V1 to
+       V3 only, every check and simulation on 1.3's layouts
+     - +34.3 (partition); 0 at latches, +8.0 on flops (tile), sign-off
+     - 0
+     - +9.7 (partition), +3.0 (tile), sign-off
+     - 0
+     - 0
+     - 3,756.3 partition, 4,724.1 top
+     - `R023 <R023_drop_count_fix.rst>`_
