@@ -6,253 +6,147 @@ and on each window-swap marker sends a time-surface frame of 8-bit decay values
 in raster order on a 128-bit valid/ready port. It is built for ASAP7 at
 1.1 GHz as two levels: the top, `tsa_tile`, and four copies of the hardened
 partition `tsa_partition`, with 34 SRAM macros and about 104,600 cells at
-synthesis (about 126,000 placed). Both levels pass sign-off (SIGNOFF PASS) in all four modes, with nothing pending.
-Release 1.0 is commit `2a9eb19`: one `make signoff` from a clean checkout
-of it and the release runs of both levels pass (run R014).
-Release 1.1 adds tile selection on the configuration ring (`TILE` and
-`SELECT` at node 4, so that a chip can reach one tile of its 40) as a
-functional ECO on 1.0's routed tile; 1.0's RTL and scripts stay as they are.
-Release 1.1 is commit `65639ca`: one `make signoff` from a clean checkout
-of it builds and signs off 1.0 and the ECO (SIGNOFF PASS for the partition,
-the tile and `signoff/tsa_tile_ring_eco.toml`), and the release run of the
-ECO's configuration passes on that build (run R020).
-Release 1.2 places spare cells on both levels (20 groups of 16 cells in the
-partition, 29 in the top), so that a later logic fix can be made in metal
-alone, as scripted stages on 1.0's routed partition and 1.1's routed tile.
-Release 1.2 is commit `e0bf78c`: one `make signoff` from a clean checkout
-builds and signs off 1.0, 1.1 and 1.2 (SIGNOFF PASS for all five
-configurations), and the release runs of both 1.2 configurations pass on
-that build (run R022; the stages were first built in R021).
+synthesis (about 126,000 placed). Every release passes the `signoff`
+command (SIGNOFF PASS) in all four modes, with nothing pending.
 
-![Routed tile, partitions drawn as their abstracts (make picture-tile-routed)](runs/images/tile_routed.png)
-
-## Targets and results
-
-Figures come from run R014, one `make signoff` from a clean checkout of
-commit `2a9eb19` (release 1.0), which rebuilt both levels and gave every
-figure of run R012 again (R012: the partition's layout built from commit
-`8d4cd4f`, its sign-off run at `25e316c`, the tile's layout at `25e316c` and
-its sign-off run at `437c964`). "Sign-off"
-figures are the `signoff` command's own, after its extraction, at SS and FF
-with 5% OCV; "project check" figures come from `make checks` and
-`make netlist-sims` on the same layouts. Figures that rest on the macros'
-typical-only views (power, IR drop, paths at macro pins) are estimates.
-
-| Target | Limit | Partition | Tile | Source |
+| Release | Change | Commit | Run | Release note |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (29 checks, also with --release) | PASS (30 checks, also with --release) | sign-off, R014 |
-| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps | 0 ps at the scan_in latches, which borrow time; +7.0 ps on flop paths (event port) | sign-off, R014 |
-| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +3.1 ps | sign-off, R014 |
-| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.664% (partitions' current included) | sign-off, R014 |
-| Shift IR at 1.25 times the load | 0.5% / 2.5% | 0.100% | 0.334% (top's grid, partitions' shift load included) | project check, R014 |
-| Power at the workload (estimate) | | 66.57 mW at sign-off, the IR load; 18.18 mW under the specification's macro model | 287.3 mW at sign-off (21.0 mW top, 4 x 66.57 mW partitions), the IR load; 87.50 mW under the specification's macro model | sign-off, R014; `make power-model`, R021 |
-| Die area | goal 11,200 / 67,000 um2 | 11,172 um2 (132.6 x 84.2 um) | 66,644 um2 (344.7 x 193.3 um) | sign-off, R014 |
-| Partition utilization, aspect | 53%, 1.5 to 2 | 52.6% at floorplan, 56.3% routed, 1.57 | | R014 |
-| Cells at synthesis (own) | 44,000 / 24,000 | 20,301 | 20,515 | sign-off, R014 |
-| Decay lanes | 2 to 8, nearest 22,000 cells | 8 | | R001 |
-| Frame overhead over 4096 / L + 512 | at most 32 cycles | 22 (1,046 cycles a frame) | 22 | bench, R014 |
-| Events accepted per cycle in the IR window | 1.0 | 1.000 | 1.000 | bench (`FIGURE sweep_event_rate`), R014 |
-| Hold buffers | under 8% / 10% of cell area | 3.16% | 5.75% | project check, R014 |
-| SLVT share | at most 32% of cells | 1.15% | 0.05% | project check, R014 |
-| Chain lengths | within 10% | 40 chains of 574 to 575 flops, 0.2% | | project check, R014 |
-| Stagger of shift edges, SS | at least 400 ps; 4D + T/2 under 7.5 ns | | 888.9 ps (974.7 without OCV); 7.39 ns | project check, R014 |
-| Stagger of shift edges, FF | at least 400 ps | | 426.9 ps (472.3 without OCV) | project check, R014 |
-| Flat timing across both levels, four modes, SS and FF | 0 or more between registers | | pass: no path between registers below zero; worst hold +5.0 ps (capture FF) | project check, R014 |
-| Netlist scan shift, 40 chains, scan_in 0.1 and 2.4 ns after the edge | pass at SS and FF | | pass (4 runs) | netlist simulation, R014 |
-| Netlist BIST on all 34 macros | pass | | pass | netlist simulation, R014 |
-| Coverage, lines and branches | 90% | 100%, 100% | 100%, 100% | sign-off, R014 |
-| Mutants, all and control | 85%, 70% | 90%, 100% | 96.7%, 100% | sign-off, R014 |
+| 1.0 | the tile | `2a9eb19` | R014 | doc/release-1.0.rst |
+| 1.1 | tile selection on the configuration ring, as a functional ECO on 1.0's routed tile | `65639ca` | R020 | doc/release-1.1.rst |
+| 1.2 | spare cells on both levels for metal-only fixes | `e0bf78c` | R022 | doc/release-1.2.rst |
+| 1.3 | drop counts that stop at 255, the store-valid flag and the metal revision, as a metal-only fix on 1.2's spare cells | not yet released | R023 | doc/release-1.3.rst |
 
-## Release 1.1 targets and results
+Release 1.3 changes only M1 to M4 and V1 to V3 of both levels. Both its
+configurations give SIGNOFF PASS on a development build (run R023), but the
+one `make signoff` from a clean checkout that makes it a release has not run
+yet, so 1.2 is the current release.
 
-Figures come from run R020, one `make signoff` from a clean checkout of
-commit `65639ca` (release 1.1) that built release 1.0 and the ECO and signed
-both off, and from the release run of the ECO's configuration on that build.
-They equal those of runs R016 (the ECO on 1.0's build) and R019 (a clean
-build of `648d1b8`). The targets of the ECO itself are the goals of its
-sign-off configuration; the rest are the tile's limits, as for 1.0.
+![The 1.3 tile, with the fix's spare cells (squares) and new wires marked in the top and in each partition copy (make picture-drop)](runs/images/tile_drop.png)
 
-| Target | Limit | Tile 1.1 (ECO) | Source |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (31 checks) inside `make signoff`, and PASS with --release | sign-off, R020 (R016, R018, R019) |
-| Cells that the ECO adds and removes | goal 400 and 100, from the patch | 313 added (34 registers, 235 gates, 44 buffers), 98 removed, none moved or resized | sign-off (frozen, goals), R020 |
-| Partitions, macros, pins, outline, grid, unchanged cells | kept from 1.0's routed tile | kept: frozen ports, pins, pin order, outline and placement pass, and the grid is 1.0's, untouched by the stage | sign-off, R020 |
-| Die area | goal equal to 1.0's | 66,644.36 um2, equal | sign-off, R020 |
-| Setup at 909 ps, every mode, SS | 0 or more | 0 ps at the scan_in latches (borrowing); +7.4 ps on flop paths (event port, +7.0 at 1.0) | sign-off, R020 |
-| Hold, every mode, SS, TT and FF | 0 or more | +3.0 ps (event port, +3.1 at 1.0) | sign-off, R020 |
-| Static IR drop at the workload | 2.0% | 1.664%, as at 1.0 | sign-off, R020 |
-| Power at the workload (estimate) | | 287.3 mW at sign-off, the IR load; 87.51 mW under the specification's macro model | sign-off, R020; `make power-model` on R020's runs, R021 |
-| Hold buffers, SLVT | under 10%, at most 32% | 5.71%, 0.05% | project check, R020 |
-| Chain lengths | within 10% | 574 to 587 flops, 2.3% | project check, R020 |
-| Stagger, SS and FF | at least 400 ps | 889.2 ps, 427.1 ps | project check, R020 |
-| Shift IR at 1.25 times the load | 2.5% | 0.334% | project check, R020 |
-| Flat timing, four modes, SS and FF | 0 or more between registers | pass; worst hold +4.7 ps (capture FF) | project check, R020 |
-| Netlist scan and BIST | pass | 40 chains at SS and FF with scan_in 0.1 and 2.4 ns after the edge; 34 of 34 macros | netlist simulation, R020 |
-| Three-tile bench, patched RTL | pass | the runs pass in the sign-off's coverage and mutants checks | sign-off, R020 |
-| Three-tile bench, ECO's routed netlist | pass | 9 tests pass; fails on 1.0's netlist | netlist simulation, R020 |
-| 1.0's bench on the patched RTL and the ECO's netlists | pass | 1.0's 11 runs and the select test on the RTL; 24 of 24 on the synthesized and routed netlists | sign-off (bench, gatesim), R020 |
-| Coverage, lines and branches | 90% | 100%, 100% (the design's bench alone) | sign-off, R020 release run |
-| Mutants, all and control | 85%, 70% | 90%, 90% (the design's bench alone, release run); 93.3%, 90% with the extra benches | sign-off, R020 |
-| Hand-off views within 8 ps of flat timing, SS | 8 ps | +7.21 ps functional, +4.24 ps shift, +2.71 ps capture | make handoff, R020 (R016, R019) |
+## Release 1.3 targets and results
 
-Sign-off's power counts each stand-in macro's own Liberty power, which
-charges the macros' clock pins in every cycle (about 200 mW over the tile),
-on top of the specification's figures for the macros. The IR drop is judged
-at sign-off's figure as a conservative load. The tile's power estimate is
-the figure under the specification's macro model, which `make power-model`
-computes from sign-off's own power table (doc/integration.rst, section
-Power).
+Figures come from run R023, on the development build of release 1.2, with
+the layout scripts and sign-off configurations of commit `f957372`. The targets of the fix are the goals of its two sign-off
+configurations, `signoff/tsa_partition_drop_eco.toml` and
+`signoff/tsa_tile_drop_eco.toml`, derived in the specification's section
+Release 1.3; the rest are the levels' limits. Power, IR drop and timing at a
+macro pin are estimates.
 
-## Release 1.2 targets and results
-
-Figures come from run R022, one `make signoff` from a clean checkout of
-release 1.2 (commit `e0bf78c`) with the release runs of both 1.2
-configurations on that build, and equal those of run R021, in which both
-stages first ran on release 1.1's build. The targets of the
-stages are the goals of the two sign-off configurations,
-`signoff/tsa_partition_spare.toml` and `signoff/tsa_tile_spare.toml`,
-derived in the specification's section Release 1.2: spare cells.
-
-| Target | Limit | Partition 1.2 | Tile 1.2 | Source |
+| Target | Limit | Partition 1.3 | Tile 1.3 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (30 checks), also with --release | PASS (31 checks), also with --release | sign-off, R022 (R021) |
-| Spare groups, cells, area | about 1% of the cell area, every register within 20 um | 20 groups, 320 cells, 39.1 um2 (1.05%) | 29 groups, 464 cells, 56.7 um2 (1.21%) | stage report, R021 |
-| Cells added, removed, moved | goal: planned to planned + 20, 0, 0 | 320, 0, 0 | 464, 0, 0 | sign-off (frozen, goals), R021 |
-| Nets rerouted | goal: three per changed net | 84 (at most 123) | 93 (at most 171) | sign-off, R021 |
-| Ports, pins, pin order, outline, placement, clock tree | kept from the release's routed database | kept; 40 and 58 spare flops are the clock tree's only added sinks | | sign-off (frozen), R021 |
-| Die area | goal equal to the release's | 11,172.25 um2, equal | 66,644.36 um2, equal | sign-off, R021 |
-| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps | 0 ps at the scan_in latches, +7.5 ps on flops (1.1: +7.4) | sign-off, R021 |
-| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps | +2.9 ps (1.1: +3.0) | sign-off, R021 |
-| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.666% | sign-off, R021 |
-| Power at the workload (estimate) | | 66.62 mW at sign-off; 18.23 mW under the macro model | 287.60 mW at sign-off; 87.80 mW under the macro model | sign-off, `make power-model`, R021 |
-| Spare coverage | every register within 20 um, groups whole within 5 um, inputs tied, outputs free | pass: worst register 19.11 um, worst spread 2.09 um | pass: worst register 19.40 um, worst spread 1.88 um; 45 registers in the channels listed, not judged | project check, R021 |
-| Hold buffers, SLVT | under 8% / 10%, at most 32% | 3.13%, 1.14% | 5.64%, 0.05% | project check, R021 |
-| Chain lengths | within 10% | 574 to 587 flops, 2.3%, spare flops off the chains | | project check, R021 |
-| Stagger, SS and FF; shift IR at 1.25 times | 400 ps; 0.5% / 2.5% | 0.100% | 889.2 ps, 427.1 ps; 0.334% | project check, R021 |
-| Flat timing, four modes, SS and FF | 0 or more between registers | | pass; worst hold +4.7 ps (capture FF) | project check, R021 |
-| Equivalence with the RTL | proved | 1.0's RTL, by the equivalence checker and by sign-off's rtl and equiv | 1.1's patched RTL, by sign-off's rtl and equiv | R021 |
-| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R021 |
-| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 100% (release run) | 100%; 90%, 90% (release run; 93.3%, 90% with the extra benches) | sign-off, R022 (R021) |
-| Hand-off views within 8 ps of flat timing, SS | 8 ps | +6.91 ps | +7.21 ps functional, +4.16 ps shift, +2.64 ps capture; 46 files with both spare inventories | make handoff, R021 |
-
-![The 1.2 tile before fill, each of the top's spare groups marked (make picture-spare)](runs/images/tile_spare.png)
+| Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | sign-off, R023 |
+| Cells added, removed, moved, resized | goal 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off (frozen, goals), R023 |
+| Nets rerouted | goal: at most the listed changed nets | 41 of at most 41 | 9 of at most 9 | sign-off (goals), R023 |
+| Layers held | V4 to M9, base layers, clock tree but the two moved clock pins | held | held | sign-off (frozen), R023 |
+| Masks that differ from 1.2 | M1 to M4 and V1 to V3 | M1, M2, M3, M4, V1, V2, V3 | M1, M2, M3, M4, V1, V2, V3 | `make masks-drop-partition masks-drop-tile`, R023 |
+| Die area | goal equal to 1.2's | 11,172.25 um2, equal | 66,644.36 um2, equal | sign-off, R023 |
+| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps (1.2: +34.3) | 0 ps at the scan_in latches, which borrow time; +8.0 ps on flop paths, the event port (1.2: +7.5) | sign-off, R023 |
+| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps (1.2: +9.7) | +3.0 ps, the event port (1.2: +2.9) | sign-off, R023 |
+| Worst setup of a new path, SS | 0 or more | +125.4 ps (the BIST start into the clear) | +137.7 ps (the hold term through the new gate) | `make paths-drop`, R023 |
+| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.666% | sign-off, R023 |
+| Power at the workload (estimate) | | 66.62 mW at sign-off; 18.23 mW under the specification's macro model | 287.59 mW at sign-off; 87.79 mW under the specification's macro model | sign-off, R023 |
+| Equivalence with the patched RTL | proved | sign-off's rtl and equiv | sign-off's rtl and equiv | sign-off, R023 |
+| Hold buffers, SLVT | under 8% / 10%, at most 32% | 3.13%, 1.14% | 5.64%, 0.05% | project check, R023 |
+| Chain lengths | within 10% | 574 to 587 flops, 2.3%, with the two flops in the partition's third segment (426 to 428) | | project check, R023 |
+| Stagger, SS and FF; shift IR at 1.25 times | 400 ps; 0.5% / 2.5% | 0.100% | 889.1 ps, 427.0 ps; 0.335% | project check, R023 |
+| Flat timing, four modes, SS and FF | 0 or more between registers | | pass; worst hold +1.9 ps (capture FF; 1.2: +4.7) | project check, R023 |
+| Spare coverage | every register within 20 um, groups whole, unused spares tied and free | pass, 15 spares used | pass, 3 spares used | project check, R023 |
+| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R023 |
+| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 90% | 100%; 93.3%, 85% (the design's bench alone: 93.3%, 80%) | sign-off, R023 |
 
 ## Status
 
 Closed, with the runs that show it (runs/index.rst):
 
-* Release 1.0 is commit `2a9eb19`. One `make signoff` from a clean checkout
-  of it rebuilt both levels from synthesis to GDS, gave SIGNOFF PASS at both
-  levels and passed every project check and netlist simulation; both
-  levels then passed `signoff run ... --release` on that build, and
-  `make handoff` built every view there (R014). doc/release-1.0.rst is its
-  release note.
-* Both levels pass the `signoff` command's whole run: `tsa_partition` and
-  `tsa_tile` each give SIGNOFF PASS in all four modes (func, bist, shift,
-  capture) at SS, TT and FF (R012, and again in R014).
-* The project's checks pass on the layouts that sign-off passed: hold-buffer
-  and SLVT shares, chain lengths, shift IR at 1.25 times the load, the stagger
-  at SS and FF, and flat timing across both levels in all four modes; each
-  check refuses its bad input (`make checks checks-bad`, R012 and R014).
-* The netlist simulations pass: all 40 chains shift and capture with the
-  layout's SS and FF delays, with `scan_in` changing 0.1 ns and 2.4 ns after
-  the `scan_clk` edge, the R7 cases are detected, and BIST passes on all 34
-  macros (`make netlist-sims`, R012 and R014). The scan_in_early_change row is closed
-  by design: the scan_in latches on their own buffer and the hold repair of
-  the `scan_in` paths.
-* The hand-off views of both levels (`make handoff`): GDS, LEF, Liberty at
-  SS, TT and FF, netlists, SPEF, each mode's SDC and the sign-off
-  configurations; each level's SS model is within 8 ps of flat timing on
-  every arc (+6.91 ps partition, +7.22 ps tile; R012 and R014). The integration notes are in
-  doc/integration.rst.
-* The ordering models (`make model`) pass, and find every seeded fault.
-* signoff/pending is empty.
-* Release 1.1's ECO on 1.0's routed tile (R016, commit `28eb90a`):
-  `signoff/tsa_tile_ring_eco.toml` gives SIGNOFF PASS on 1.0's build with
-  its frozen table and goals, the project's checks and netlist simulations
-  pass on the ECO's layout (`make checks-eco netlist-sims-eco`), the
-  three-tile bench passes on the patched RTL and on the ECO's netlist
-  (`make ring-sims-eco`), and `make handoff` writes 1.1's views with the
-  tile's shift and capture models (R015 on 1.0's tile, R016 on 1.1's).
-* One `make signoff` from a clean checkout of `648d1b8` built 1.0 and the
-  ECO (R019): 1.0 gave R014's figures and SIGNOFF PASS at both levels, and
-  every project check, netlist simulation and three-tile bench run passed on
-  both releases. The ECO's configuration gave SIGNOFF PASS on that build,
-  and with `--release`, each run after the partition's own run; the run
-  inside `make signoff` had started before it and failed levels and record.
-* Release 1.1 (R020): one `make signoff` from a clean checkout of `65639ca`
-  passed in one piece in 2 hours 49 minutes: SIGNOFF PASS for the partition
-  (29 checks), the tile (30) and the ECO (31, record 23 of 23), every
-  project check and its bad input, the netlist scan and BIST runs and the
-  four-state reset check on both releases, and the three-tile bench on the
-  ECO's netlist (9 of 9, and it fails on 1.0's). The ECO's release run on
-  that build gave SIGNOFF PASS (31 checks). doc/release-1.1.rst is its
-  release note.
-* Release 1.2's stages on release 1.1's build (R021): both levels'
-  configurations give SIGNOFF PASS with their frozen tables and goals (the
-  partition also under `--release`), the spare coverage check passes on both
-  levels and refuses its bad input, every project check and netlist
-  simulation passes on 1.2's layouts, the three-tile bench passes on the 1.2
-  tile's netlist, and the equivalence checker proves the 1.2 partition's
-  netlist equal to 1.0's RTL. The event port's worst paths moved by 0.1 ps.
-* Release 1.2 (R022): one `make signoff` from a clean checkout built 1.0,
-  1.1 and 1.2 and gave SIGNOFF PASS for `tsa_partition`, `tsa_tile`,
-  `tsa_tile_ring_eco`, `tsa_partition_spare` and `tsa_tile_spare`, with
-  every project check, netlist simulation and three-tile bench run passing
-  on the releases that it applies to and the spare coverage check on 1.2;
-  the release runs of both 1.2 configurations passed on that build. The
-  clone was made at `8d551fa` and fast-forwarded to `e0bf78c`, which only
-  adds the 1.2 tile's recorded figures, before any 1.2 tile step ran.
-  doc/release-1.2.rst is its release note.
+* Release 1.0 is commit `2a9eb19` (R014), release 1.1 is `65639ca` (R020)
+  and release 1.2 is `e0bf78c` (R022). For each, one `make signoff` from a
+  clean checkout built every release up to it and gave SIGNOFF PASS for all
+  its configurations with every project check and netlist simulation, and
+  the release runs passed on that build. The release notes give each one's
+  figures, and signoff/pending is empty.
+* Release 1.3's behaviour is specified in the interface (section Drop counts
+  and revision), the specification (section Release 1.3) and the
+  integration guide, whose method for metal-only fixes now starts from the
+  final, filled database, holds every layer above the fix's and routes with
+  every unchanged net held.
+* Release 1.3's fix on the development build (R023):
+  `signoff/tsa_partition_drop_eco.toml` gives SIGNOFF PASS (29 checks) and
+  `signoff/tsa_tile_drop_eco.toml` gives SIGNOFF PASS (30 checks, levels
+  and goals among them), each with V4 to M9 held, no cell added, removed,
+  moved or resized, and no more rerouted nets than the listed changed nets
+  (41 and 9). The event port's paths kept their data path and hold buffers;
+  setup moved from +7.5 to +8.0 ps and hold from +2.9 to +3.0 ps because the
+  input delay's reference register changed (`make reports-drop`). Sign-off's `rtl` and `equiv`
+  checks prove both levels' routed netlists equal to the patched RTL.
+* Both levels' GDS differ from 1.2's on exactly M1, M2, M3, M4, V1, V2 and
+  V3, the seven masks of the plan (`make masks-drop-partition
+  masks-drop-tile`, R023).
+* On 1.3's layouts the project's checks pass with their bad inputs refused,
+  the chains grow by the two stitched flops (574 to 587 flops, 2.3%), the
+  spare coverage check lists the 15 and 3 spares used, and the fix's own
+  checks refuse four bad inputs (`make checks-drop`, R023).
+* The netlist simulations pass on 1.3: all 40 chains shift at SS and FF
+  with `scan_in` changing 0.1 and 2.4 ns after the edge, BIST passes on 34
+  of 34 macros with every partition reading revision 1 in `ID` (0x1800),
+  the three-tile bench of the patched sources passes 9 of 9 on the 1.3
+  tile's netlist, and the four-state reset check passes with three seeds
+  (`make netlist-sims-drop ring-sims-drop xcheck-drop`, R023).
+* The bench of the patched RTL passes its new `drops` test and the changed
+  `resets` test, which hold the counts, bit 15, the revision and every read
+  across a clear to the interface, and 1.0's bench passes on 1.3 with the
+  patched reference model. Mutants and coverage pass the release bars on
+  both levels (R023).
 
 Open, and weaknesses found on the way:
 
-* The event port's inputs pass the tile's sign-off with little margin at
-  both corners: setup at SS by +7.4 ps (`evt_data[20]` to
-  `u_router.slot_data_q[1][20]`) and hold at FF by +3.0 ps (`evt_data[13]`
-  to `u_router.slot_data_q[0][13]`) on 1.1, +7.5 and +2.9 ps on 1.2. At SS
-  the setup path loses 67 ps to the clock difference between the input
-  delay's reference register, timed late, and the capture register, timed
-  early; 52 ps of that comes from the two 5% derates on about 0.52 ns of
-  insertion, and the timer gives no reconvergence credit against a
-  reference pin, so the 43 ps that arise on the two registers' shared trunk
-  stay in. At FF the hold path needs 65 ps of data delay against a 50 ps
-  clock difference, and three hold buffers give 34 ps of its 68 ps; the same
-  three take 85 ps at SS, and the setup path's own three take 109 ps there
-  against 44 ps at FF. The capture register's mean arrival is 2 to 7 ps
-  after the reference at both corners, so the derates' early and late
-  spread, not the tree's own skew, sets the difference, which puts the
-  capture register early on the reference at SS setup and late on it at FF
-  hold. Flat timing, which also counts the partitions' registers in its
-  mean, reads these paths at -13.2 ps on 1.0 (-14.4 ps on 1.1 in R020,
-  -13.1 ps on 1.2 in R021). A shorter clock insertion to the top's registers
-  would narrow that spread at both corners, and so would port registers
-  whose skew to the reference tracks across corners, so that hold at FF no
-  longer rests on buffers that slow down two and a half times at SS. No fix
-  is made here.
-* The tile's hold-buffer share is 5.75% (limit 10%; 5.71% after the ECO), up from 3.15% in R009:
-  the hold repair after global routing inserts most of them once setup
-  repair has sped paths up.
-* The tile's clock tree step levels each partition's two clock pins with one
-  buffer size and stops after four steps; three partitions stay 11.9 to
-  12.7 ps apart, inside the 15 ps that the partition's layout allows.
-* The equivalence checker gave no answer on the ECO's whole tile
-  (`make equiv-eco`, R016, and three more jobs in R019, described in
-  tools/README.rst); the sign-off
-  command's `rtl` and `equiv` checks prove the ECO's netlist.
-* 45 registers of the top lie in the channels, where no spare group may
-  go: the 40 lockup latches at the partitions' scan outputs and five flops
-  of the frame assembly that the placer put in the spine. The coverage rule
-  lists them and does not judge them, so a fix there reaches its nearest
-  group over a longer route (R021).
-* The ECO's new cells sit up to 43.5 um from their connections, because the
-  rows beside the ring logic are 80% full; 44 buffers keep their slew within
-  limits (R016).
-* The RTL changed twice after its freeze at `f1b0b9e`: `8d24c38` (stagger
-  step of thirteen cells, from the stagger report) and `25e316c` (the
-  partitions' `scan_in` gated from the tile's `scan_in` bits, from the
-  failing shift-mode ring test on the partition's netlist).
-
+* Release 1.3 is not made: one `make signoff` from a clean checkout, which
+  builds 1.0 to 1.3 and signs off all seven configurations, and the release
+  runs of both 1.3 configurations have not run. `make handoff` has not
+  written 1.3's views, and the SS models of 1.3 have not been compared with
+  flat timing. Until then 1.2 is the current release.
+* The equivalence checker gives no answer on the 1.3 partition's routed
+  netlist (`make equiv-drop`), which the plan asks for besides sign-off's
+  proof. Three jobs, with the patched synthesis as hints, with both resets
+  named, and with 1.0's synthesis as hints and unset registers chosen after
+  reset, each ended INCONCLUSIVE with 64 registers of the patched RTL paired
+  with none (R023). Sign-off's `rtl` and `equiv` checks prove the netlist.
+* The plan keeps every changed net's wiring and adds segments. Nets whose
+  wiring lies on M1 to M4 only and that lost pins (4 in the partition, 2 at
+  the top) are routed whole again on M1 to M4 instead, because cutting them
+  back left pieces below minimum area. `net671` and `net6097` keep two dead
+  ends each on held layers, where a moved pin's branch came down from M5.
+* The router's own timing reads -1.0 ps of hold at FF in capture on the
+  store-valid flag's crossing into the synchronizer (`net692`); sign-off and
+  the finishing session, each with per-corner extraction, read no hold below
+  +9.7 ps on the partition.
+* Flat timing's worst hold fell from +4.7 ps on 1.2 to +1.9 ps on 1.3, in
+  capture at FF on `drop_gray_q[7]` to `u_drop_sync.meta_q[7]`, whose ring
+  clock leaf took the two synchronizer flops (R023).
+* The patched bench list takes the `drops` test in place of
+  `random +seed=4`, since sign-off runs at most 12 bench runs; seed 4 still
+  runs on 1.3 in 1.0's bench, inside the coverage and mutants checks. The
+  bench's rule checks take each node's sample cycle from the ring's
+  structure, which the specification does not state.
+* Mutant survivors on 1.3, all in logic unchanged since 1.0: five at the
+  tile (`write_idle`, the cancel term, three in the settings-load crossing)
+  and five in the partition (`tref_q`'s reset value, the marker's deferral
+  term, two settings-load mutants and `bist_wait_q`), none seen at a port.
+* The event port's inputs pass the tile's sign-off with little margin:
+  setup +8.0 ps at SS and hold +3.0 ps at FF on 1.3 (+7.5 and +2.9
+  ps on 1.2). The clock difference between the input delay's reference
+  register and the capture register sets it, through the 5% derates on about
+  0.52 ns of insertion (doc/integration.rst and R021). Flat timing, which
+  also counts the partitions' registers in its mean, reads -12.4 ps at 54
+  port paths on 1.3. No fix is made here.
+* The tile's hold-buffer share is 5.64% (limit 10%), and three partitions'
+  two clock pins stay 11.9 to 12.7 ps apart, inside the 15 ps that the
+  partition's layout allows.
+* The equivalence checker gives no answer on the whole tile of 1.1 and
+  later; sign-off's `rtl` and `equiv` checks prove those netlists.
+* 45 registers of the top lie in the channels, where no spare group may go,
+  and 1.1's ECO cells sit up to 43.5 um from their connections.
+* The ordering models (`make model`) have not run since release 1.0's
+  checkout.
 
 ## Building and testing
 
@@ -260,34 +154,31 @@ The test command, which CI runs through `bash .ci/run`, is
 
     make ci
 
-It runs, in two lines side by side, the benches of 1.0 and of the patched
-RTL with mutants and coverage and the four-state reset check; and the
-partition's flow with its integrity checks, equivalence of the placed
-partition, sign-off's early checks on both placed levels and the floorplan and
-scan checks. Other targets: `make model` (the ordering models, outside CI),
-`make bench`, `make bench-eco`, `make synth-partition synth-tile`,
-`make layout` (both levels of 1.0 to GDS and the partition's views),
-`make eco` (release 1.1: the patches of `eco/` applied to a copy of the
-sources in `build/eco/src`, the patched top synthesized and its changed cones
-copied into 1.0's routed tile, placed, routed, filled and merged in
-`build/eco/tsa_tile`), `make handoff` (the hand-off views of 1.0 in
-`build/handoff/` and of 1.1 in `build/eco/handoff/`, described in the
-integration notes), `make checks` and `make checks-eco` (the project's own
-target checks), `make netlist-sims`, `make netlist-sims-eco` and
-`make ring-sims-eco`, `make spare` (release 1.2: the spare groups placed
-and their nets routed on 1.0's routed partition and 1.1's routed tile, with
-the 1.2 partition's views, in `build/spare/`), `make checks-spare`,
-`make netlist-sims-spare`, `make ring-sims-spare`, `make xcheck-spare` and
-`make equiv-spare` (the same checks, simulations and proof on 1.2),
-`make reports-spare` (the event port's paths before and after the tile's
-stage, and the power of 1.1 and 1.2 under the specification's macro model),
-`make picture-spare`, and `make signoff`, which rebuilds everything, 1.0,
-1.1 and 1.2, and runs the sign-off command on `tsa_partition`, `tsa_tile`,
-`tsa_tile_ring_eco`, `tsa_partition_spare` and `tsa_tile_spare` with the
-project's checks. `make handoff` also writes 1.2's views in
-`build/spare/handoff/`. `make picture-tile-routed` draws the picture above. Only the
-sign-off command's SIGNOFF PASS counts as signed off; the project's own checks
-come on top of it and stand in for nothing it checks.
+It runs, in two lines side by side, the benches of 1.0 and of 1.1's patched
+RTL with mutants and coverage, the four-state reset check and the bench of
+1.3's patched RTL; and the partition's flow with its integrity checks,
+equivalence of the placed partition, sign-off's early checks on both placed
+levels and the floorplan and scan checks.
+
+`make signoff` rebuilds everything from a clean checkout and signs off all
+seven configurations: `tsa_partition` and `tsa_tile` (1.0),
+`tsa_tile_ring_eco` (1.1), `tsa_partition_spare` and `tsa_tile_spare` (1.2),
+and `tsa_partition_drop_eco` and `tsa_tile_drop_eco` (1.3), each with the
+project's checks and netlist simulations. `make handoff` writes the views of
+every release (1.0 in `build/handoff/`, 1.1 in `build/eco/handoff/`, 1.2 in
+`build/spare/handoff/`, 1.3 in `build/drop/handoff/`).
+
+Targets by release:
+
+| Release | Build | Checks and simulations | Other |
+|---|---|---|---|
+| 1.0 | `make layout` | `make checks netlist-sims xcheck` | `make bench`, `make bench-mutants`, `make model` (outside CI), `make picture-tile-routed` |
+| 1.1 | `make eco` (patches of `eco/` in `build/eco/src`) | `make checks-eco netlist-sims-eco ring-sims-eco` | `make bench-eco`, `make equiv-eco` |
+| 1.2 | `make spare` | `make checks-spare netlist-sims-spare ring-sims-spare xcheck-spare` | `make equiv-spare`, `make reports-spare`, `make picture-spare` |
+| 1.3 | `make drop` (patches of `eco/drop_count/` in `build/drop/src`) | `make checks-drop netlist-sims-drop ring-sims-drop xcheck-drop metal-fix-bad` | `make bench-drop`, `make equiv-drop`, `make paths-drop`, `make reports-drop`, `make picture-drop` |
+
+Only the sign-off command's SIGNOFF PASS counts as signed off; the project's
+own checks come on top of it and stand in for nothing it checks.
 
 The project needs the installed sign-off command `signoff`, Verilator,
 OpenROAD, KLayout with its Python module, Python 3, GNU make, the ASAP7
@@ -300,16 +191,16 @@ layout, simulation and equivalence tools described in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog: `common/` (package and cell wrappers), `part/` (the partition), `top/` (the tile) |
+| `rtl/` | SystemVerilog of release 1.0: `common/` (package and cell wrappers), `part/` (the partition), `top/` (the tile) |
+| `eco/` | patches of the RTL and benches: release 1.1's, and release 1.3's in `eco/drop_count/` |
 | `models/` | behavioural models of the two memory macros |
 | `tb/` | testbench, reference model, four-state check, netlist scan and BIST benches |
 | `tests/cases/` | test inputs and bad inputs written for this project |
 | `model/` | Murphi models of the ordering protocol |
 | `constraints/` | SDC of both levels, all four modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, the 1.1 ECO stage (`flow/eco/`), the 1.2 spare stage (`flow/spare/`), and the project's checks |
-| `scripts/` | the project's own checks and netlist tools |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, the 1.1 ECO stage (`flow/eco/`), the 1.2 spare stage (`flow/spare/`), the 1.3 fix (`flow/drop/`), and the project's checks |
+| `scripts/` | the project's own checks and netlist tools, the spare placement and the metal-only fix |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `doc/` | specification, interface, integration notes and design review |
+| `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | table of runs, their records and pictures |
-| `eco/` | release 1.1: the patches of the RTL and benches, and the ECO's changed points |
 | `tools/` | everything that names the team's tools |
