@@ -29,7 +29,8 @@ build of release 1.2 and gave SIGNOFF PASS for
 simulation passing on 1.3's layouts. One
 ``make signoff`` from a clean checkout, which builds releases 1.0 to 1.3 and
 signs off all seven configurations, and the release runs of both 1.3
-configurations have not run; they name the release commit.
+configurations have not run; they name the release commit. ``make handoff``
+wrote 1.3's views in R023, with every SS model within 8 ps of flat timing.
 
 Contents
 --------
@@ -147,3 +148,7 @@ at a macro pin, are estimates.
      - 90%; 85%, 70%
      - 100%; 90%, 90%
      - 100%; 93.3%, 85% (the design's bench alone: 93.3%, 80%)
+   * - hand-off views against flat timing, SS
+     - within 8 ps
+     - +6.42 ps
+     - +7.21 ps functional, +4.19 ps shift, +2.68 ps capture

@@ -605,13 +605,25 @@ pins and their wire, so its clock arrives a little later. Flat timing
 reads -12.4 ps at 54 event-port paths (1.2: -13.1 ps at 56), which it
 shows and does not judge.
 
+Hand-off
+--------
+
+``make handoff`` wrote 1.3's views into ``build/drop/handoff``: 49 files,
+with both levels' views as for 1.2, the spare inventories with a
+``used_by`` column that names release 1.3 at each cell the fix uses, and both
+mask lists. ::
+
+    PASS model arcs tsa_partition SS: 564 arcs within 8 ps      largest difference +6.42 ps (1.2: +6.91)
+    PASS model arcs tsa_tile SS: 1060 arcs within 8 ps          largest difference +7.21 ps (1.2: +7.21)
+    PASS model arcs tsa_tile_shift SS: 880 arcs within 8 ps     largest difference +4.19 ps (1.2: +4.16)
+    PASS model arcs tsa_tile_capture SS: 1060 arcs within 8 ps  largest difference +2.68 ps (1.2: +2.64)
+    handoff: the bad shift view is refused
+
 Not run or open
 ---------------
 
 * One ``make signoff`` from a clean checkout of release 1.3 and the release
   runs of both 1.3 configurations; release 1.3 has no commit yet.
-* ``make handoff`` for 1.3's views, and the comparison of their SS models
-  with flat timing.
 * The equivalence checker on the 1.3 partition: three jobs (the patched
   synthesis as hints; the same with both resets named; 1.0's synthesis as
   hints, resets named and unset registers chosen after reset) each ended

@@ -52,6 +52,7 @@ macro pin are estimates.
 | Flat timing, four modes, SS and FF | 0 or more between registers | | pass; worst hold +1.9 ps (capture FF; 1.2: +4.7) | project check, R023 |
 | Spare coverage | every register within 20 um, groups whole, unused spares tied and free | pass, 15 spares used | pass, 3 spares used | project check, R023 |
 | Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R023 |
+| Hand-off views within 8 ps of flat timing, SS | 8 ps | +6.42 ps | +7.21 ps functional, +4.19 ps shift, +2.68 ps capture; 49 files with the marked spare inventories and the mask lists | `make handoff`, R023 |
 | Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 90% | 100%; 93.3%, 85% (the design's bench alone: 93.3%, 80%) | sign-off, R023 |
 
 ## Status
@@ -91,6 +92,11 @@ Closed, with the runs that show it (runs/index.rst):
   the three-tile bench of the patched sources passes 9 of 9 on the 1.3
   tile's netlist, and the four-state reset check passes with three seeds
   (`make netlist-sims-drop ring-sims-drop xcheck-drop`, R023).
+* `make handoff` writes 1.3's 49 files in `build/drop/handoff/`, with both
+  spare inventories marked by the cells that the fix uses and both mask
+  lists. Each SS model is within 8 ps of flat timing: +6.42 ps partition,
+  +7.21 ps tile functional, +4.19 ps shift, +2.68 ps capture, and the bad
+  shift view is refused (R023).
 * The bench of the patched RTL passes its new `drops` test and the changed
   `resets` test, which hold the counts, bit 15, the revision and every read
   across a clear to the interface, and 1.0's bench passes on 1.3 with the
@@ -101,9 +107,8 @@ Open, and weaknesses found on the way:
 
 * Release 1.3 is not made: one `make signoff` from a clean checkout, which
   builds 1.0 to 1.3 and signs off all seven configurations, and the release
-  runs of both 1.3 configurations have not run. `make handoff` has not
-  written 1.3's views, and the SS models of 1.3 have not been compared with
-  flat timing. Until then 1.2 is the current release.
+  runs of both 1.3 configurations have not run. Until then 1.2 is the
+  current release.
 * The equivalence checker gives no answer on the 1.3 partition's routed
   netlist (`make equiv-drop`), which the plan asks for besides sign-off's
   proof. Three jobs, with the patched synthesis as hints, with both resets
