@@ -84,7 +84,8 @@
       "+test=stalls +seed=2",
       "+test=ring +scan_clk",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=select",
+      "+test=drops"
     ]
   },
   "spec": "doc/specification.rst",

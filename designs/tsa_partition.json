@@ -85,7 +85,8 @@
       "+test=stalls +seed=2",
       "+test=ring +scan_clk",
       "+test=random +seed=3",
-      "+test=random +seed=4"
+      "+test=random +seed=4",
+      "+test=drops"
     ],
     "instance": "dut.u_part_nw"
   },

@@ -11,6 +11,10 @@ package tsa_ref_model;
   localparam int NEWER_AGE = 61440;
   localparam longint NEVER = 64'h3fff_ffff_ffff_ffff;
 
+  // Drop counts stop at 255, and ID bits 15:12 give the metal revision
+  localparam int DROP_COUNT_MAX = 255;
+  localparam bit [3:0] METAL_REVISION = 4'd1;
+
   // Value sets kept per slot
   localparam int STORED = 0;
   localparam int PENDING = 1;
@@ -217,9 +221,20 @@ package tsa_ref_model;
       hold_count = 0;
     endfunction
 
+    // The start of a BIST run also restarts the partition's drop count
     function void store_lost(int p);
       finish_sweep(p);
       valid[p] = 0;
+      drop_count[p] = 0;
+    endfunction
+
+    // DROP_COUNT as a partition and the top return it once the store and the count have settled
+    function bit [15:0] drop_register(int p);
+      return {valid[p], 7'd0, 8'(drop_count[p])};
+    endfunction
+
+    function bit [15:0] reserved_register();
+      return {8'd0, 8'(reserved_count)};
     endfunction
 
     // Per-cycle port state
@@ -375,7 +390,7 @@ package tsa_ref_model;
       case (data[31:30])
         2'd0: event_in(accepted, int'(data[29:23]), int'(data[22:17]), data[16], data[15:0]);
         2'd1: marker_in(accepted, data[15:0]);
-        default: reserved_count++;
+        default: if (reserved_count < DROP_COUNT_MAX) reserved_count++;
       endcase
     endfunction
 
@@ -395,7 +410,7 @@ package tsa_ref_model;
       late = latest_classification(accepted);
 
       if (!valid[p]) begin
-        drop_count[p]++;
+        if (drop_count[p] < DROP_COUNT_MAX) drop_count[p]++;
         return;
       end
 
@@ -534,6 +549,321 @@ package tsa_ref_model;
 
     function bit frames_pending();
       return frames.size() > 0;
+    endfunction
+
+  endclass
+
+  // Configuration ring of a chain of tiles
+  localparam int RING_TILE_CYCLES = 11;
+  localparam bit [7:0] RING_REG_TILE = 8'h1C;
+  localparam bit [7:0] RING_REG_SELECT = 8'h1D;
+
+  // BIST state of one node, as its BIST_STATUS shows it
+  localparam int BIST_IDLE = 0;
+  localparam int BIST_RUNNING = 1;
+  localparam int BIST_DONE = 2;
+
+  // One byte on the ring: its value, the bits that the prediction fixes, and the packet and byte it was sent as
+  typedef struct packed {
+    bit [7:0] value;
+    bit [7:0] care;
+    bit [31:0] packet;
+    bit [1:0] position;
+  } ring_byte_t;
+
+  function automatic ring_byte_t ring_idle();
+    ring_byte_t b;
+    b.value = 8'h00;
+    b.care = 8'hff;
+    b.packet = 0;
+    b.position = 0;
+    return b;
+  endfunction
+
+  class tsa_ring_tile;
+    int lanes;
+
+    // Selection registers of the top
+    bit [7:0] number;
+    bit numbered;
+    bit select_all;
+    bit [7:0] select;
+
+    // Registers of the partitions and BIST of every node
+    settings_t settings [PARTITIONS];
+    int bist [PARTITIONS + 1];
+
+    // Framing at the tile's input
+    int position;
+    bit [7:0] header;
+    bit [7:0] address;
+    bit [7:0] high;
+    bit acting;
+    bit replacing;
+    bit [15:0] reply;
+    bit [15:0] reply_care;
+
+    // Bytes inside the tile, the next to leave first
+    ring_byte_t line [$];
+    int low_edges;
+    int high_edges;
+
+    // Bytes whose predicted value is open but decide what the tile does
+    int ambiguous;
+    string ambiguous_text;
+
+    function new(int lanes_in);
+      ring_byte_t unknown;
+      lanes = lanes_in;
+      ambiguous = 0;
+      ambiguous_text = "";
+      for (int n = 0; n <= PARTITIONS; n++) bist[n] = BIST_IDLE;
+      registers_reset();
+
+      // the state before the first reset is open
+      unknown = ring_idle();
+      unknown.care = 8'h00;
+      line.delete();
+      repeat (RING_TILE_CYCLES) line.push_back(unknown);
+      low_edges = 0;
+      high_edges = 3;
+    endfunction
+
+    function void registers_reset();
+      number = 8'd0;
+      numbered = 0;
+      select_all = 1;
+      select = 8'd0;
+      for (int p = 0; p < PARTITIONS; p++) settings[p] = default_settings();
+      position = 0;
+      acting = 0;
+      replacing = 0;
+    endfunction
+
+    function void core_reset();
+      for (int n = 0; n <= PARTITIONS; n++) bist[n] = BIST_IDLE;
+    endfunction
+
+    function bit selected();
+      return select_all || select == number;
+    endfunction
+
+    // Runs requested before the longest run and the status crossing have passed are done
+    function void bist_settle();
+      for (int n = 0; n <= PARTITIONS; n++) if (bist[n] == BIST_RUNNING) bist[n] = BIST_DONE;
+    endfunction
+
+    function void bist_status(int n, output bit [15:0] value, output bit [15:0] care);
+      bit [15:0] fields;
+      fields = (n == PARTITIONS) ? 16'hc003 : 16'hc0ff;
+      value = (bist[n] == BIST_DONE) ? 16'h8000 : 16'h0000;
+      care = (bist[n] == BIST_RUNNING) ? (fields & 16'h3fff) : fields;
+    endfunction
+
+    // Read value of a partition register, with the bits that the interface fixes
+    function void partition_read(int p, bit [7:0] a, output bit [15:0] value, output bit [15:0] care);
+      value = 16'h0000;
+      care = 16'hffff;
+      if (a < 8'h10) begin
+        value = {settings[p].base[a], settings[p].slope[a]};
+      end else if (a == 8'h10) begin
+        value = settings[p].tau;
+      end else if (a == 8'h11) begin
+        value = settings[p].retire_age;
+      end else if (a == 8'h12) begin
+        value = settings[p].rewrite_age;
+      end else if (a == 8'h18) begin
+        care = 16'h0000;
+      end else if (a == 8'h19) begin
+        bist_status(p, value, care);
+      end else if (a == 8'h1A) begin
+        // no event reaches the chain's tiles, so no store is valid and nothing is dropped
+        care = 16'h80ff;
+      end else if (a == 8'h1B) begin
+        value = {METAL_REVISION, 4'(lanes), 6'h00, 2'(p)};
+        care = (lanes > 0) ? 16'hff03 : 16'hf003;
+      end
+    endfunction
+
+    function void top_read(bit [7:0] a, output bit [15:0] value, output bit [15:0] care);
+      value = 16'h0000;
+      care = 16'hffff;
+      case (a)
+        8'h18: care = 16'h0000;
+        8'h19: bist_status(PARTITIONS, value, care);
+        8'h1A: care = 16'h00ff;
+        RING_REG_TILE: value = {numbered, 7'h00, number};
+        RING_REG_SELECT: value = {select_all, 7'h00, select};
+        default: value = 16'h0000;
+      endcase
+    endfunction
+
+    function void partition_write(int p, bit [7:0] a, bit [15:0] data);
+      if (a < 8'h10) begin
+        settings[p].base[a] = data[15:8];
+        settings[p].slope[a] = data[7:0];
+      end else if (a == 8'h10) begin
+        settings[p].tau = data;
+      end else if (a == 8'h11) begin
+        settings[p].retire_age = data;
+      end else if (a == 8'h12) begin
+        settings[p].rewrite_age = data;
+      end else if (a == 8'h18 && data[0]) begin
+        bist[p] = BIST_RUNNING;
+      end
+    endfunction
+
+    function void flag(ring_byte_t b, string what);
+      ambiguous++;
+      if (ambiguous_text == "") ambiguous_text = $sformatf("%s from byte %0d of packet %0d", what, b.position, b.packet);
+    endfunction
+
+    // One byte through the head, the nodes and the tail
+    function ring_byte_t process(ring_byte_t b);
+      ring_byte_t out;
+      bit [2:0] node;
+      out = b;
+      case (position)
+        0: begin
+          if (b.care[7] == 0) flag(b, "open byte taken for a header");
+          if (b.value[7]) begin
+            if (b.care[6:3] != 4'hf) flag(b, "header with open bits");
+            header = b.value;
+            node = b.value[6:4];
+            // a node-4 write goes to its register whatever the selection, and the register decides
+            if (node < 3'd4 || node == 3'd7) acting = selected();
+            else if (node == 3'd4) acting = b.value[3] || selected();
+            else acting = 0;
+            replacing = 0;
+            // a header for node 5, or for a partition of a tile that is not selected, leaves with bits 2:0 clear
+            if (node == 3'd5 || ((node < 3'd4 || node == 3'd7) && !selected())) out.value[2:0] = 3'b000;
+            position = 1;
+          end
+        end
+        1: begin
+          if (acting && b.care != 8'hff) flag(b, "open address byte");
+          address = b.value;
+          node = header[6:4];
+          if (!header[3]) begin
+            if (node == 3'd4 && acting) begin
+              top_read(address, reply, reply_care);
+              replacing = 1;
+            end else if (node < 3'd4 && acting) begin
+              partition_read(int'(node), address, reply, reply_care);
+              replacing = 1;
+            end
+          end
+          position = 2;
+        end
+        2: begin
+          high = b.value;
+          if (replacing) begin
+            out.value = reply[15:8];
+            out.care = reply_care[15:8];
+          end else if (acting && header[3] && b.care != 8'hff) begin
+            flag(b, "open data byte of a write");
+          end
+          position = 3;
+        end
+        default: begin
+          position = 0;
+          node = header[6:4];
+          if (replacing) begin
+            out.value = reply[7:0];
+            out.care = reply_care[7:0];
+          end else if (acting && header[3]) begin
+            if (b.care != 8'hff) flag(b, "open data byte of a write");
+            if (node == 3'd4) begin
+              if (address == RING_REG_TILE) begin
+                number = b.value;
+                numbered = 1;
+                out.value = b.value + 8'd1;
+              end else if (address == RING_REG_SELECT) begin
+                select_all = high[7];
+                select = b.value;
+              end else if (address == 8'h18 && b.value[0] && selected()) begin
+                bist[PARTITIONS] = BIST_RUNNING;
+              end
+            end else begin
+              for (int p = 0; p < PARTITIONS; p++) if (node == 3'd7 || int'(node) == p) partition_write(p, address, {high, b.value});
+            end
+          end
+        end
+      endcase
+      return out;
+    endfunction
+
+    // One rising edge of ring_clk: the byte that leaves, given the byte at ring_din and the level of ring_rst_n
+    function ring_byte_t step(ring_byte_t b, bit reset_low);
+      ring_byte_t out;
+      if (reset_low) begin
+        low_edges++;
+        high_edges = 0;
+        // bytes that leave before the synchronized reset acts are open unless they are idle
+        if (low_edges == 1) begin
+          for (int i = 0; i < RING_TILE_CYCLES; i++) begin
+            if (i >= 3) line[i] = ring_idle();
+            else if (line[i].value != 8'h00 || line[i].care != 8'hff) line[i].care = 8'h00;
+          end
+        end
+      end else begin
+        low_edges = 0;
+        if (high_edges < 3) high_edges++;
+      end
+      out = line.pop_front();
+      if (reset_low || high_edges < 3) begin
+        registers_reset();
+        line.push_back(ring_idle());
+      end else begin
+        line.push_back(process(b));
+      end
+      return out;
+    endfunction
+
+    // Whether the next bytes to leave are all idle, so that a reset of this tile alone loses nothing
+    function bit quiet(int edges);
+      for (int i = 0; i < edges && i < RING_TILE_CYCLES; i++) if (line[i].value != 8'h00 || line[i].care != 8'hff) return 0;
+      return 1;
+    endfunction
+
+  endclass
+
+  class tsa_ring_chain;
+    tsa_ring_tile tiles [];
+    ring_byte_t out [];
+
+    function new(int count, int lanes);
+      tiles = new[count];
+      out = new[count];
+      foreach (tiles[k]) begin
+        tiles[k] = new(lanes);
+        out[k] = ring_idle();
+      end
+    endfunction
+
+    // One rising edge: out[k] is the byte on ring_dout of tile k before it
+    function void step(ring_byte_t din, bit [31:0] reset_low);
+      ring_byte_t b;
+      b = din;
+      foreach (tiles[k]) begin
+        out[k] = tiles[k].step(b, reset_low[k]);
+        b = out[k];
+      end
+    endfunction
+
+    function void core_reset();
+      foreach (tiles[k]) tiles[k].core_reset();
+    endfunction
+
+    function void bist_settle();
+      foreach (tiles[k]) tiles[k].bist_settle();
+    endfunction
+
+    function int ambiguous();
+      int n;
+      n = 0;
+      foreach (tiles[k]) n += tiles[k].ambiguous;
+      return n;
     endfunction
 
   endclass

@@ -47,6 +47,9 @@ package tsa_pkg;
   localparam logic [7:0] REG_DROP_COUNT = 8'h1A;
   localparam logic [7:0] REG_ID = 8'h1B;
 
+  // Metal revision in ID bits 15:12: 0 in releases 1.0 to 1.2, 1 from release 1.3
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+
   // Setting defaults after a ring reset
   localparam logic [15:0] DEFAULT_TAU = 16'd1024;
   localparam logic [15:0] DEFAULT_RETIRE_AGE = 16'd49152;

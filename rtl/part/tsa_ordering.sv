@@ -25,7 +25,8 @@ module tsa_ordering #(
   input  logic                  bist_request,
   output logic                  bist_start,
   input  logic                  bist_running,
-  output logic                  drop_pulse
+  output logic                  drop_pulse,
+  output logic                  store_valid
 );
 
   // Decode the head
@@ -174,6 +175,7 @@ module tsa_ordering #(
   end
 
   assign drop_pulse = drop_q;
+  assign store_valid = store_valid_q;
 
   // Check ordering invariants
   always_ff @(posedge clk) begin

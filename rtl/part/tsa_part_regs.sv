@@ -17,6 +17,7 @@ module tsa_part_regs (
   output logic [15:0]  rewrite_age,
   output logic [255:0] table_flat,
   input  logic         drop_pulse,
+  input  logic         store_valid,
   output logic         bist_request,
   input  logic         bist_start,
   input  logic         bist_running,
@@ -190,18 +191,21 @@ module tsa_part_regs (
 
   assign bist_request = bist_request_q;
 
-  // Count dropped events in Gray code so the ring can sample each bit alone
+  // Count dropped events in Gray code so the ring can sample each bit alone.
+  // Release 1.3: the count stops at 255, and the start of a BIST run clears it.
   logic [7:0] drop_binary_q;
   logic [7:0] drop_gray_q;
   logic [7:0] drop_next;
+  logic       drop_full;
 
   assign drop_next = drop_binary_q + 8'd1;
+  assign drop_full = &drop_binary_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_rst_n || bist_start) begin
       drop_binary_q <= 8'd0;
       drop_gray_q <= 8'd0;
-    end else if (drop_pulse) begin
+    end else if (drop_pulse && !drop_full) begin
       drop_binary_q <= drop_next;
       drop_gray_q <= drop_next ^ (drop_next >> 1);
     end
@@ -222,6 +226,16 @@ module tsa_part_regs (
   for (genvar i = 0; i < 8; i++) begin : g_drop_binary
     assign drop_count[i] = ^drop_gray_sync[7:i];
   end
+
+  // Release 1.3: bring the store-valid flag into the ring domain for DROP_COUNT bit 15
+  logic store_valid_sync;
+
+  tsa_sync2 u_valid_sync (
+    .clk(ring_clk),
+    .rst_n(1'b1),
+    .d(store_valid),
+    .q(store_valid_sync)
+  );
 
   // Bring BIST status into the ring domain
   logic bist_done_sync;
@@ -273,9 +287,9 @@ module tsa_part_regs (
     end else if (read_address == tsa_pkg::REG_BIST_STATUS) begin
       read_data = {bist_done_sync && bist_done_seen_q && !bist_pending_q, bist_running_sync, 6'd0, bist_pending_q ? 8'd0 : bist_fail_q};
     end else if (read_address == tsa_pkg::REG_DROP_COUNT) begin
-      read_data = {8'd0, drop_count};
+      read_data = {store_valid_sync, 7'd0, drop_count};
     end else if (read_address == tsa_pkg::REG_ID) begin
-      read_data = {4'd0, lanes, 6'd0, part_id};
+      read_data = {tsa_pkg::METAL_REVISION, lanes, 6'd0, part_id};
     end
   end
 

@@ -81,6 +81,7 @@ module tsa_partition #(
   logic                  bist_done;
   logic [7:0]            bist_fail;
   logic                  drop_pulse;
+  logic                  store_valid;
 
   tsa_ordering #(
     .SLOTS(SLOTS)
@@ -108,7 +109,8 @@ module tsa_partition #(
     .bist_request(bist_request),
     .bist_start(bist_start),
     .bist_running(bist_running),
-    .drop_pulse(drop_pulse)
+    .drop_pulse(drop_pulse),
+    .store_valid(store_valid)
   );
 
   // Store timestamps
@@ -293,6 +295,7 @@ module tsa_partition #(
     .table_flat(table_flat),
     .bist_request(bist_request),
     .drop_pulse(drop_pulse),
+    .store_valid(store_valid),
     .bist_start(bist_start),
     .bist_running(bist_running),
     .bist_done(bist_done),

@@ -186,7 +186,7 @@ module tsa_evt_router (
   assign frame_busy = busy_q;
   assign frame_start = frame_start_q;
 
-  // Count dropped reserved words in Gray code for the ring side
+  // Count dropped reserved words in Gray code for the ring side, stopping at 255 (release 1.3)
   logic [7:0] drop_count_q;
   logic [7:0] drop_count_next;
   logic [7:0] drop_gray_q;
@@ -197,7 +197,7 @@ module tsa_evt_router (
     if (!rst_n) begin
       drop_count_q <= 8'd0;
       drop_gray_q <= 8'd0;
-    end else if (drop) begin
+    end else if (drop && !(&drop_count_q)) begin
       drop_count_q <= drop_count_next;
       drop_gray_q <= drop_count_next ^ (drop_count_next >> 1);
     end

@@ -22,13 +22,20 @@ module tsa_top_regs (
   logic [7:0] ring_in_q;
   logic [7:0] ring_tail_q;
 
+  // Tile selection registers and the byte that the tail restores
+  localparam logic [7:0] REG_TILE = 8'h1C;
+  localparam logic [7:0] REG_SELECT = 8'h1D;
+  localparam logic [2:0] RING_NODE_NONE = 3'd5;
+
+  logic [7:0] tail_byte;
+
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       ring_in_q <= 8'd0;
       ring_tail_q <= 8'd0;
     end else begin
       ring_in_q <= ring_din;
-      ring_tail_q <= ring_return;
+      ring_tail_q <= tail_byte;
     end
   end
 
@@ -41,13 +48,15 @@ module tsa_top_regs (
   logic [7:0]  read_address;
   logic [15:0] read_data;
 
+  logic [7:0]  node_out;
+
   tsa_ring_node u_node (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
     .node(tsa_pkg::RING_NODE_TOP),
     .accept_broadcast(1'b0),
     .din(ring_in_q),
-    .dout(ring_head),
+    .dout(node_out),
     .write_strobe(write_strobe),
     .write_address(write_address),
     .write_data(write_data),
@@ -83,13 +92,115 @@ module tsa_top_regs (
     assign drop_count[index] = ^drop_ring[7:index];
   end
 
+  // Number the tile and select it
+  logic [7:0] tile_q;
+  logic       numbered_q;
+  logic       select_all_q;
+  logic [7:0] select_q;
+  logic       selected;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      tile_q <= 8'd0;
+      numbered_q <= 1'b0;
+      select_all_q <= 1'b1;
+      select_q <= 8'd0;
+    end else if (write_strobe && write_address == REG_TILE) begin
+      tile_q <= write_data[7:0];
+      numbered_q <= 1'b1;
+    end else if (write_strobe && write_address == REG_SELECT) begin
+      select_all_q <= write_data[15];
+      select_q <= write_data[7:0];
+    end
+  end
+
+  assign selected = select_all_q || select_q == tile_q;
+
   // Select read data
   always_comb begin
     case (read_address)
       tsa_pkg::REG_BIST_STATUS: read_data = {status_ring[3:2], 12'd0, status_ring[1:0]};
       tsa_pkg::REG_DROP_COUNT: read_data = {8'd0, drop_count};
+      REG_TILE: read_data = {numbered_q, 7'd0, tile_q};
+      REG_SELECT: read_data = {select_all_q, 7'd0, select_q};
       default: read_data = 16'd0;
     endcase
+  end
+
+  // Frame the bytes that leave node 4, from the copy that node 4 was given
+  logic [7:0] pass_q;
+  logic [1:0] head_position_q;
+  logic       head_header;
+  logic [2:0] head_node;
+  logic       partition_node;
+
+  assign head_header = head_position_q == 2'd0 && pass_q[7];
+  assign head_node = pass_q[6:4];
+  assign partition_node = head_node <= 3'd3 || head_node == tsa_pkg::RING_NODE_ALL;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      pass_q <= 8'd0;
+      head_position_q <= 2'd0;
+    end else begin
+      pass_q <= ring_in_q;
+      if (head_header || head_position_q != 2'd0) begin
+        head_position_q <= head_position_q + 2'd1;
+      end
+    end
+  end
+
+  // Mark the packets that node 4 must pass unchanged or renumber
+  logic top_read_passed_q;
+  logic top_write_q;
+  logic enumerate_q;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      top_read_passed_q <= 1'b0;
+      top_write_q <= 1'b0;
+      enumerate_q <= 1'b0;
+    end else if (head_header) begin
+      top_read_passed_q <= head_node == tsa_pkg::RING_NODE_TOP && !pass_q[3] && !selected;
+      top_write_q <= head_node == tsa_pkg::RING_NODE_TOP && pass_q[3];
+      enumerate_q <= 1'b0;
+    end else if (head_position_q == 2'd1) begin
+      enumerate_q <= top_write_q && pass_q == REG_TILE;
+    end
+  end
+
+  // Rename headers for the partitions in a tile that is not selected, and every header for node 5,
+  // keeping the node in bits 2:0 so that the tail can restore it
+  always_comb begin
+    ring_head = node_out;
+    if (head_header && (head_node == RING_NODE_NONE || (partition_node && !selected))) begin
+      ring_head = {1'b1, RING_NODE_NONE, pass_q[3], head_node};
+    end else if (top_read_passed_q && head_position_q[1]) begin
+      ring_head = pass_q;
+    end else if (enumerate_q && head_position_q == 2'd3) begin
+      ring_head = pass_q + 8'd1;
+    end
+  end
+
+  // Frame the returning bytes and restore renamed headers
+  logic [1:0] tail_position_q;
+  logic       tail_header;
+
+  assign tail_header = tail_position_q == 2'd0 && ring_return[7];
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      tail_position_q <= 2'd0;
+    end else if (tail_header || tail_position_q != 2'd0) begin
+      tail_position_q <= tail_position_q + 2'd1;
+    end
+  end
+
+  always_comb begin
+    tail_byte = ring_return;
+    if (tail_header && ring_return[6:4] == RING_NODE_NONE) begin
+      tail_byte = {1'b1, ring_return[2:0], ring_return[3], 3'd0};
+    end
   end
 
   // Request a BIST run with a four-phase handshake, so a ring reset alone never starts one
@@ -111,7 +222,7 @@ module tsa_top_regs (
       request_q <= 1'b0;
     end else if (acknowledge_ring) begin
       request_q <= 1'b0;
-    end else if (write_strobe && write_address == tsa_pkg::REG_BIST_CTRL && write_data[0]) begin
+    end else if (write_strobe && selected && write_address == tsa_pkg::REG_BIST_CTRL && write_data[0]) begin
       request_q <= 1'b1;
     end
   end
