@@ -257,13 +257,13 @@ On a ring of several tiles, assert ``ring_rst_n`` in every tile together
    * - ``ring_rst_n``
      - 4 ``ring_clk`` cycles (40 ns), with ``ring_clk`` running
      - Returns every setting to its default and loses any packet in flight.
-       ``ring_dout`` is 0 during the reset. Events and frames run on, and the
-       core-side copies of the settings follow within 8 ``core_clk`` and 3
-       ``ring_clk`` cycles.
+       Events and frames run on.
 
 No port accepts a transfer while the logic behind it is in reset. The section
-Resets of the interface gives the cycles in which ``evt_ready`` falls and
-rises around a core reset, and the first ring packet that is taken after a
+Resets of the interface gives the cycles in which ``evt_ready`` and
+``frm_valid`` fall and ``evt_ready`` rises around a core reset, the cycles in
+which ``ring_dout`` is 0 and the core-side copies of the settings reach their
+defaults around a ring reset, and the first ring packet that is taken after a
 ring reset.
 
 Bring a tile up as follows:

@@ -116,7 +116,9 @@ A marker carries the new reference time ``Tref`` in bits 15:0. Its other bits
 are ignored. Reserved words are accepted and dropped, and the top's
 ``DROP_COUNT`` register counts them.
 
-The port accepts one word per cycle while ``evt_ready`` is high.
+The port accepts one word per cycle while ``evt_ready`` is high. Only a word
+present at a rising edge of ``core_clk`` with ``evt_ready`` high is taken, so
+the source may lower ``evt_valid`` or change ``evt_data`` before that.
 ``evt_ready`` comes straight from a register. Words to one partition keep
 their order, and a marker is ordered against every word.
 
@@ -197,7 +199,8 @@ nothing waiting ahead of it, an event accepted in cycle A is classified in
 cycle A + 3. The sweep of a marker accepted in cycle M reads word ``w`` in
 cycle ``M + 4 + floor(4w / L)`` while ``frm_ready`` is high and nothing
 stalls. An event classified in the same cycle as its word's read may appear
-or not, and the order is free.
+or not, and the order is free. A newer event never appears in the frame of
+the ``Tref`` that it is newer than.
 
 Full deferral buffer
 ~~~~~~~~~~~~~~~~~~~~
@@ -225,7 +228,8 @@ timestamps are never retired.
 
 Frame time: with ``frm_ready`` high, the last beat of a frame is sent at most
 ``4096 / L + 512 + 32`` cycles after the marker is accepted, provided the
-previous frame has ended and no event is deferred when the marker arrives.
+previous frame has ended, no event is deferred when the marker arrives, and
+no BIST run is requested or running.
 
 Priming
 ~~~~~~~
@@ -268,11 +272,36 @@ with bit 7 low outside a packet is idle. A packet is four bytes.
 
 Nodes 0 to 3 are the partitions u_part_nw, u_part_ne, u_part_sw and u_part_se,
 node 4 is the top and node 7 writes every partition. Every byte is forwarded.
+A byte passes the nodes in the order of the table below. It reaches each node
+the given number of ``ring_clk`` cycles after the cycle in which it is at
+``ring_din``, and is taken at the rising edge that ends that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Node
+     - 4
+     - 2
+     - 0
+     - 1
+     - 3
+     - ``ring_dout``
+   * - Cycles after ``ring_din``
+     - 1
+     - 3
+     - 5
+     - 7
+     - 9
+     - 11
+
+A node samples a read's data in the cycle in which byte 2 reaches it.
 The node addressed by a read replaces bytes 2 and 3 with the register's value,
 so the packet returns on ``ring_dout`` with the data. A write takes effect in
 the ring domain when byte 3 reaches its node, and in the core domain at most
 8 ``core_clk`` cycles plus 3 ``ring_clk`` cycles later. Reads of unused
-addresses return 0, and writes to them are ignored. A read sent to node 7
+addresses return 0, and writes to them are ignored. ``BIST_CTRL`` reads 0,
+writes to the read-only registers are ignored, and bits that the tables do
+not name read 0. A read sent to node 7
 returns its bytes unchanged. On a ring of several tiles of release 1.1, a
 tile acts on a packet only as given in Tiles on one ring.
 
@@ -366,10 +395,11 @@ The default table has ``base`` = 255, 155, 94, 57, 35, 21, 13, 8, 5, 3, 2, 1,
      - read, write
      - 0x8000
      - release 1.1 only. Bit 15 selects every tile, and with bit 15 clear
-       bits 7:0 name the one selected tile
+       bits 7:0 name the one selected tile. Only bits 7:0 name the tile.
 
-Settings that change while a sweep runs take effect at some pixel of that
-frame, and the order is free. Write them between frames.
+Each setting changes at one word of a partition's sweep: words read before
+it use the old value and the rest the new. Settings written together may
+change at different words. Write them between frames.
 
 Tiles on one ring
 ~~~~~~~~~~~~~~~~~
@@ -555,15 +585,19 @@ held low for at least 4 cycles of its own clock while that clock runs.
        frame assembly, both BIST engines and ``BIST_STATUS``, and both
        ``DROP_COUNT`` registers. The stores become not valid. Words in flight
        and the frame in progress are lost. Settings keep their values.
-       ``evt_ready`` and ``frm_valid`` are low from the third cycle after
-       ``core_rst_n`` falls, and ``evt_ready`` rises within 8 cycles after it
-       rises.
+       ``evt_ready`` and ``frm_valid`` are low from the third rising edge of
+       ``core_clk`` after ``core_rst_n`` falls, or the fourth when the first
+       edge still samples it high, and ``evt_ready`` rises within 8 cycles
+       after it rises.
    * - ring
      - Returns every setting to its default, in the ring and the core domain,
        returns ``TILE`` and ``SELECT`` to their reset values (release 1.1),
-       and loses any packet in flight. ``ring_dout`` is 0 while the ring is
-       in reset. The event path and frames run on, with settings changing as
-       for a write.
+       and loses any packet in flight. ``ring_dout`` is 0 from the third
+       rising edge of ``ring_clk`` after ``ring_rst_n`` falls (the fourth
+       when the first edge still samples it high) until the ring leaves
+       reset. The event path and frames run on, with settings changing as
+       for a write. The core-domain copies are at their defaults at most 4
+       ``ring_clk`` plus 4 ``core_clk`` cycles after ``ring_rst_n`` falls.
 
 The first word after ``evt_ready`` rises is handled normally, and so is a
 ring packet whose header reaches ``ring_din`` at the third rising edge of

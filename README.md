@@ -129,9 +129,7 @@ Open, and weaknesses found on the way:
   clock leaf took the two synchronizer flops (R023).
 * The patched bench list takes the `drops` test in place of
   `random +seed=4`, since sign-off runs at most 12 bench runs; seed 4 still
-  runs on 1.3 in 1.0's bench, inside the coverage and mutants checks. The
-  bench's rule checks take each node's sample cycle from the ring's
-  structure, which the specification does not state.
+  runs on 1.3 in 1.0's bench, inside the coverage and mutants checks.
 * Mutant survivors on 1.3, all in logic unchanged since 1.0: five at the
   tile (`write_idle`, the cancel term, three in the settings-load crossing)
   and five in the partition (`tref_q`'s reset value, the marker's deferral
