@@ -24,3 +24,30 @@ xcheck: design.json tb/tsa_xcheck_tb.sv
 	done
 
 include tools/scan.mk
+
+# Three-tile ring bench on a routed tile netlist, without delays, one poppy run per test.
+# The netlists and cell models come from that layout's netlist simulations, in RING_SCAN_DIR.
+RING_SCAN_DIR ?= $(SPARE_SCAN_DIR)
+RING_DIR ?= $(SPARE_DIR)/ring_sims
+RING_TESTS := enumerate alone broadcast bist_one reselect node5 ring_reset lone_reset random
+RING_RUNS := $(RING_TESTS:%=ring-sim-%)
+
+.PHONY: ring-sims $(RING_RUNS)
+
+ring-sims: $(RING_RUNS)
+	@echo "ring-sims: $(words $(RING_RUNS)) tests pass on the netlist in $(RING_SCAN_DIR)"
+
+$(RING_RUNS): ring-sim-%: design.json tb/tsa_ring_tb.sv tb/tsa_ref_model.sv
+	@mkdir -p $(RING_DIR)
+	@test -s $(RING_SCAN_DIR)/tile/tsa_tile.v -a -s $(RING_SCAN_DIR)/bist.f \
+	  || { echo "$@: run the netlist simulations of that layout first"; exit 1; }
+	@{ grep '^-v' $(RING_SCAN_DIR)/bist.f; ls models/*.sv; echo $(RING_SCAN_DIR)/partition/tsa_partition.v; \
+	   echo $(RING_SCAN_DIR)/tile/tsa_tile.v; echo +incdir+tests/cases; echo rtl/common/tsa_pkg.sv; \
+	   echo tb/tsa_ref_model.sv; echo tb/tsa_ring_tb.sv; } > $(RING_DIR)/$*.f
+	@echo "$@: log in $(RING_DIR)/$*.log"
+	@$(POPPY) sim -f $(RING_DIR)/$*.f --top tsa_ring_tb --seed $(SCAN_SEED) --threads 4 -nospecify \
+	  +test=$* $(if $(filter random,$*),+seed=3) > $(RING_DIR)/$*.log 2>&1; status=$$?; \
+	  grep -E '^tsa_ring_tb: ' $(RING_DIR)/$*.log | tail -2; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(RING_DIR)/$*.log \
+	  || { echo "$@: FAIL"; grep -m5 -i 'error\|fail' $(RING_DIR)/$*.log; exit 1; }
+	@echo "$@: PASS"
