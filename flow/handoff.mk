@@ -44,9 +44,8 @@ HANDOFF_FILES := $(HANDOFF_VIEWS) $(HANDOFF_SIGNOFF) $(HANDOFF_ARCS) $(HANDOFF_T
 
 .PHONY: handoff handoff-views handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
 
-# Release 1.0's views in build/handoff, release 1.1's in build/eco/handoff (flow/eco.mk), release 1.2's in
-# build/spare/handoff (flow/spare.mk) and release 1.3's in build/drop/handoff (flow/drop.mk)
-handoff: handoff-views handoff-eco handoff-spare handoff-drop
+# The release's views, from the final layouts with spares, in build/spare/handoff (flow/spare.mk)
+handoff: handoff-spare
 
 handoff-views: $(HANDOFF_DIR)/MANIFEST handoff-arcs handoff-arcs-bad handoff-arcs-bad-shift
 

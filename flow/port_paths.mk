@@ -2,7 +2,7 @@
 
 # The script reads a finished run of the tile and never starts one. Each run
 # gets a log of its own, so two runs' tables can be read side by side.
-PORT_RUN ?= build/signoff/tsa_tile_ring_eco
+PORT_RUN ?= build/signoff/tsa_tile
 
 .PHONY: port-paths port-paths-bad
 port-paths:

@@ -2,9 +2,9 @@
 
 # The script reads finished sign-off runs and never starts one. The tile counts
 # each partition copy with the partition's own run.
-POWER_TILE_RUN ?= build/signoff/tsa_tile_ring_eco
+POWER_TILE_RUN ?= build/signoff/tsa_tile
 POWER_PARTITION_RUN ?= build/signoff/tsa_partition
-POWER_TILE_CONFIG ?= signoff/tsa_tile_ring_eco.toml
+POWER_TILE_CONFIG ?= signoff/tsa_tile.toml
 POWER_PARTITION_CONFIG ?= signoff/tsa_partition.toml
 
 .PHONY: power-model power-model-bad

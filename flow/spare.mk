@@ -1,7 +1,7 @@
-# Release 1.2: spare groups on both levels, as stages on the released routed databases
+# Spare groups on both levels, as stages on the routed databases
 
-# The partition's stage starts from 1.0's routed partition and the tile's from 1.1's routed tile,
-# both before fill. rtl/, constraints/ and the stages of 1.0 and 1.1 stay as they are.
+# Each level's stage starts from its routed layout before fill, with every cell locked, and the tile's
+# takes the spare partition's views.
 SPARE_DIR := build/spare
 SPARE_PARTITION_DIR := $(SPARE_DIR)/tsa_partition
 SPARE_TILE_DIR := $(SPARE_DIR)/tsa_tile
@@ -40,11 +40,11 @@ $(SPARE_PARTITION_DIR)/edits.tcl $(SPARE_PARTITION_DIR)/tsa_partition_spares.csv
   $(call stamp,scripts/spare_place.py) $(call stamp,flow/spare.mk)
 	$(call spare_groups,$(SPARE_PARTITION_DIR),tsa_partition,$(<:.odb=.def),$(SPARE_PARTITION_FOCUS))
 
-$(SPARE_TILE_DIR)/edits.tcl $(SPARE_TILE_DIR)/tsa_tile_spares.csv &: $(ECO_TILE_DIR)/7_route.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
+$(SPARE_TILE_DIR)/edits.tcl $(SPARE_TILE_DIR)/tsa_tile_spares.csv &: $(PD_TILE_DIR)/7_route.odb $(PD_PARTITION_DIR)/tsa_partition.lef \
   $(call stamp,scripts/spare_place.py) $(call stamp,flow/spare.mk)
 	$(call spare_groups,$(SPARE_TILE_DIR),tsa_tile,$(<:.odb=.def),--lef $(PD_PARTITION_DIR)/tsa_partition.lef $(SPARE_TILE_CHANNELS) $(SPARE_TILE_LEAVES) $(SPARE_TILE_FOCUS))
 
-# Merge the GDS of each level; the tile takes the 1.2 partition's
+# Merge the GDS of each level; the tile takes the spare partition's
 $(SPARE_PARTITION_DIR)/final.gds: $(SPARE_PARTITION_DIR)/final.def $(call stamp,flow/common/merge_gds.py)
 	@echo "gds: $@"
 	@$(GDS_MERGE) --def $< --top tsa_partition --out $@ > $(SPARE_PARTITION_DIR)/gds.log 2>&1 \
@@ -64,7 +64,7 @@ spare: spare-partition spare-tile
 spare-partition: $(SPARE_PARTITION_DIR)/final.gds $(addprefix $(SPARE_PARTITION_DIR)/tsa_partition_,SS.lib TT.lib FF.lib)
 spare-tile: $(SPARE_TILE_DIR)/final.gds
 
-# Project checks on 1.2's layouts, with the grid and feed points of 1.0
+# Project checks on the final layouts, with the grid and feed points of the layouts without spares
 .PHONY: checks-spare spare-coverage spare-coverage-partition spare-coverage-tile
 
 $(SPARE_TILE_DIR)/power_sources.toml: $(PD_TILE_DIR)/power_sources.toml
@@ -88,7 +88,7 @@ spare-coverage-tile:
 	$(MAKE) check-spares SPARE_DEF=$(SPARE_TILE_DIR)/final.def SPARE_INVENTORY=$(SPARE_TILE_DIR)/tsa_tile_spares.csv \
 	  SPARE_LEVEL=tsa_tile SPARE_LEFS=$(SPARE_PARTITION_DIR)/tsa_partition.lef SPARE_CHANNELS="$(SPARE_TILE_CHANNELS)"
 
-# Hand-off views of release 1.2: both levels with their spare inventories
+# Hand-off views of the release: both final levels with their spare inventories
 .PHONY: handoff-spare
 handoff-spare:
 	$(MAKE) handoff-views HANDOFF_DIR=$(SPARE_DIR)/handoff HANDOFF_TILE_DIR=$(SPARE_TILE_DIR) HANDOFF_TILE_CONFIG=tsa_tile_spare \
@@ -118,16 +118,16 @@ $(SPARE_TILE_DIR)/images/spares.png: $(SPARE_TILE_DIR)/7_route.def $(SPARE_TILE_
 	@test -s $@
 
 # The event port's worst paths before and after the tile's stage, and the power of both levels under the
-# specification's macro model, from the finished sign-off runs of 1.1 and 1.2
+# specification's macro model, from the finished sign-off runs without and with spares
 .PHONY: reports-spare
 reports-spare:
 	@status=0; \
-	$(MAKE) port-paths PORT_RUN=build/signoff/tsa_tile_ring_eco CHECKS_DIR=$(SPARE_DIR)/checks || status=1; \
+	$(MAKE) port-paths PORT_RUN=build/signoff/tsa_tile CHECKS_DIR=$(SPARE_DIR)/checks || status=1; \
 	$(MAKE) port-paths PORT_RUN=build/signoff/tsa_tile_spare CHECKS_DIR=$(SPARE_DIR)/checks || status=1; \
-	$(MAKE) power-model POWER_TILE_RUN=build/signoff/tsa_tile_ring_eco POWER_PARTITION_RUN=build/signoff/tsa_partition \
-	  CHECKS_DIR=$(SPARE_DIR)/checks/power_1.1 || status=1; \
+	$(MAKE) power-model POWER_TILE_RUN=build/signoff/tsa_tile POWER_PARTITION_RUN=build/signoff/tsa_partition \
+	  CHECKS_DIR=$(SPARE_DIR)/checks/power_base || status=1; \
 	$(MAKE) power-model POWER_TILE_RUN=build/signoff/tsa_tile_spare POWER_TILE_CONFIG=signoff/tsa_tile_spare.toml \
 	  POWER_PARTITION_RUN=build/signoff/tsa_partition_spare POWER_PARTITION_CONFIG=signoff/tsa_partition_spare.toml \
-	  CHECKS_DIR=$(SPARE_DIR)/checks/power_1.2 || status=1; \
+	  CHECKS_DIR=$(SPARE_DIR)/checks/power_final || status=1; \
 	$(MAKE) port-paths-bad power-model-bad CHECKS_DIR=$(SPARE_DIR)/checks || status=1; \
 	exit $$status

@@ -1,4 +1,4 @@
-# tsa_partition_spare: release 1.2, the partition of 1.0 with its spare groups
+# tsa_partition_spare: the final partition, with its spare groups
 
 include = "signoff/tsa_partition.limits.toml"
 design = "designs/tsa_partition.json"
@@ -8,7 +8,7 @@ synth = "build/synth/tsa_partition/tsa_partition.v"
 def = "build/spare/tsa_partition/final.def"
 gds = "build/spare/tsa_partition/final.gds"
 
-# The stage starts from 1.0's routed partition and adds only the spare groups
+# The stage starts from the routed partition and adds only the spare groups
 [frozen]
 start = "build/pd/tsa_partition/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -16,7 +16,7 @@ except = ["spare_g*_flop*"]
 reason = "The spare flops hang on the nearest ungated leaf of the core_clk or ring_clk tree, so each is an added sink of the clock tree; a tied clock pin would leave an unclocked register. No start cell is moved in the partition."
 
 # Targets of the stage, derived in the specification: the planned groups of 16 cells and at most 20 repair cells,
-# nothing removed or moved, the rerouted nets within their bound and the die of 1.0 to the square nanometre
+# nothing removed or moved, the rerouted nets within their bound and the die of the layout without spares to the square nanometre
 [[goal]]
 figure = "cells_added"
 min = 320

@@ -239,6 +239,19 @@ inc = ["tests/cases"]
 defines = ["FAKEREGFILE_STUCK_BIT=5", "FAKERAM_STUCK_BIT=9"]
 plusargs = ["+test=bistfail +bist_rise_reads"]
 
+# Three tiles on one ring, each byte checked against the reference model's chain of tiles
+[[extra_bench]]
+top = "tsa_ring_tb"
+files = ["tb/tsa_ref_model.sv", "tb/tsa_ring_tb.sv"]
+plusargs = ["+test=enumerate", "+test=alone", "+test=broadcast", "+test=bist_one", "+test=reselect", "+test=node5", "+test=ring_reset", "+test=lone_reset", "+test=random +seed=1", "+test=random +seed=2"]
+
+# Runs of the tile's bench beyond the design's list, which holds at most 12
+[[extra_bench]]
+top = "tsa_tb"
+files = ["tb/tsa_ref_model.sv", "tb/tsa_tb.sv"]
+inc = ["tests/cases"]
+plusargs = ["+test=random +seed=4"]
+
 # Scan latches, added when the chains are stitched
 [[allow]]
 what = "latch"

@@ -1,25 +1,25 @@
-# tsa_tile_spare: release 1.2, the tile of 1.1 with its spare groups and the 1.2 partition
+# tsa_tile_spare: the final tile, with its spare groups and the spare partition
 
 include = "signoff/tsa_tile.limits.toml"
-design = "build/eco/src/design.json"
+design = "design.json"
 
 [vars]
 partition = "build/spare/tsa_partition"
 
 [files]
-synth = "build/eco/synth/tsa_tile/tsa_tile.v"
+synth = "build/synth/tsa_tile/tsa_tile.v"
 def = "build/spare/tsa_tile/final.def"
 gds = "build/spare/tsa_tile/final.gds"
 
-# The stage starts from 1.1's routed tile and adds only the top's spare groups
+# The stage starts from the routed tile and adds only the top's spare groups
 [frozen]
-start = "build/eco/tsa_tile/7_route.def"
+start = "build/pd/tsa_tile/7_route.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_g*_flop*"]
 reason = "The spare flops hang on the nearest ungated leaf of the core_clk or ring_clk tree, so each is an added sink of the clock tree; a tied clock pin would leave an unclocked register. No start cell is moved in the top."
 
 # Targets of the stage, derived in the specification: the planned groups of 16 cells and at most 20 repair cells,
-# nothing removed or moved, the rerouted nets within their bound and the die of 1.0 and 1.1 to the square nanometre
+# nothing removed or moved, the rerouted nets within their bound and the die of the layout without spares to the square nanometre
 [[goal]]
 figure = "cells_added"
 min = 464
@@ -265,10 +265,23 @@ reason = "In shift and capture the limits time scan_in and scan_out from the sca
 # BIST against macro models that read one bit of word 0 as 0, so every engine must report every macro
 [[extra_bench]]
 top = "tsa_tb"
-files = ["build/eco/src/tb/tsa_ref_model.sv", "build/eco/src/tb/tsa_tb.sv"]
-inc = ["build/eco/src/tests/cases"]
+files = ["tb/tsa_ref_model.sv", "tb/tsa_tb.sv"]
+inc = ["tests/cases"]
 defines = ["FAKEREGFILE_STUCK_BIT=5", "FAKERAM_STUCK_BIT=9"]
 plusargs = ["+test=bistfail +bist_rise_reads"]
+
+# Three tiles on one ring, each byte checked against the reference model's chain of tiles
+[[extra_bench]]
+top = "tsa_ring_tb"
+files = ["tb/tsa_ref_model.sv", "tb/tsa_ring_tb.sv"]
+plusargs = ["+test=enumerate", "+test=alone", "+test=broadcast", "+test=bist_one", "+test=reselect", "+test=node5", "+test=ring_reset", "+test=lone_reset", "+test=random +seed=1", "+test=random +seed=2"]
+
+# Runs of the tile's bench beyond the design's list, which holds at most 12
+[[extra_bench]]
+top = "tsa_tb"
+files = ["tb/tsa_ref_model.sv", "tb/tsa_tb.sv"]
+inc = ["tests/cases"]
+plusargs = ["+test=random +seed=4"]
 
 # Scan latches, added when the chains are stitched
 [[allow]]
@@ -300,47 +313,3 @@ scheme = "synchroniser"
 from = ["u_regs.status_core_q*", "u_regs.request_seen_q*", "u_router.drop_gray_q*"]
 reason = "BIST status, the request acknowledge and the Gray drop count enter ring_clk through two-flop synchronizers"
 
-
-# Release 1.1: the three-tile ring bench, and mutants drawn where the ECO changed the RTL
-
-# Three tiles on one ring, each byte checked against the reference model's chain of tiles
-[[extra_bench]]
-top = "tsa_ring_tb"
-files = ["build/eco/src/tb/tsa_ref_model.sv", "build/eco/src/tb/tsa_ring_tb.sv"]
-plusargs = ["+test=enumerate", "+test=alone", "+test=broadcast", "+test=bist_one", "+test=reselect", "+test=node5", "+test=ring_reset", "+test=lone_reset", "+test=random +seed=1", "+test=random +seed=2"]
-
-# Release 1.0's bench, unchanged, on the patched RTL
-[[extra_bench]]
-top = "tsa_tb"
-files = ["tb/tsa_ref_model.sv", "tb/tsa_tb.sv"]
-inc = ["tests/cases"]
-plusargs = ["+test=workload", "+test=ordering +scan_clk", "+test=decay", "+test=resets", "+test=prime", "+test=bist", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=ring +scan_clk", "+test=random +seed=3", "+test=random +seed=4"]
-
-# Mutants in tsa_top_regs and the top's own logic, with the modules below simulated as written
-[[mutants.keep]]
-module = "tsa_evt_router"
-reason = "unchanged since release 1.0, whose sign-off judged its mutants"
-
-[[mutants.keep]]
-module = "tsa_frame_assembly"
-reason = "unchanged since release 1.0, whose sign-off judged its mutants"
-
-[[mutants.keep]]
-module = "tsa_partition"
-reason = "unchanged since release 1.0, whose sign-off judged its mutants"
-
-[[mutants.keep]]
-module = "tsa_reset_sync"
-reason = "unchanged since release 1.0, whose sign-off judged its mutants"
-
-[[mutants.keep]]
-module = "tsa_ring_node"
-reason = "unchanged since release 1.0, whose sign-off judged its mutants"
-
-[[mutants.keep]]
-module = "tsa_sync2"
-reason = "unchanged since release 1.0, whose sign-off judged its mutants"
-
-[[mutants.keep]]
-module = "tsa_test_clocks"
-reason = "unchanged since release 1.0, whose sign-off judged its mutants"
