@@ -861,12 +861,13 @@ Budgets and checks
      - testbench assertion
    * - ordering rules
      - ``make model`` and ``+test=ordering``
-   * - release 1.2: every register within 20 um of a spare group, groups
-       whole within 5 um, spare inputs tied, spare outputs free
-     - spare coverage script on both routed levels
-   * - release 1.2: cells added, removed and moved, nets rerouted, die area
-     - goals of the 1.2 sign-off configurations, derived in the section
-       Release 1.2: spare cells
+   * - every register within 20 um of a spare group, groups whole within
+       5 um, spare inputs tied, spare outputs free
+     - spare coverage script on both final levels
+   * - cells added, removed and moved, nets rerouted, die area of the spare
+       stages
+     - goals of the spare configurations, derived in the section Spare
+       groups
 
 Mutants
 -------
@@ -1117,13 +1118,12 @@ Two changes followed, each for the reason its commit names:
   tile's ``scan_in`` bits in place of a tie to 0, from the failing shift-mode
   ring test on the partition's netlist under the tile's RTL.
 
-Release 1.1: tile selection on the ring
----------------------------------------
+Tile selection
+--------------
 
-Release 1.1 lets the chip reach one tile on a ring of several tiles. It adds
-the registers ``TILE`` and ``SELECT`` to node 4, as given in the section Tiles
-on one ring of the interface, and is made as a functional ECO on the routed
-tile of release 1.0.
+Tile selection lets the chip reach one tile on a ring of several tiles. It
+adds the registers ``TILE`` and ``SELECT`` to node 4, as given in the section
+Tiles on one ring of the interface.
 
 The change lies in ``tsa_top_regs``, the ring head, node 4 and tail in the
 south strip. Node 4 holds the tile's number and selection, takes ``TILE`` and
@@ -1143,140 +1143,25 @@ bits 2:0. Both rewrites sit between existing registers, so the latency stays
 pins of ``u_part_sw``, which adds a few gates to the path from the top's
 registers to the partition's input register, in a 10 ns period.
 
-The partitions are unchanged, and their netlist, layout, GDS, LEF and
-Liberty views stay those of release 1.0. The new registers are scan flops on
-the ``ring_clk`` tree of group G2. Each is stitched into a chain just ahead
-of one of the 36 scan flops of the ring input register and node 4, which lie
-on several chains, so the chains stay well within 10% of each other.
-
-The RTL and scripts of release 1.0 stay as they are, and make still builds
-1.0's database. The RTL and bench changes are patches in ``eco/``, which
-``make eco-src`` applies in order to a copy of the sources under
-``build/eco/src``. A scripted stage on 1.0's routed tile synthesizes the
-patched top, copies the fan-in cones of the new and changed registers into
-the routed database, removes the cells that drive nothing, places the new
-cells with every unchanged cell locked and routes incrementally. Its sign-off
-configuration, ``signoff/tsa_tile_ring_eco.toml``, includes the tile's
-limits. Its ``[frozen]`` table starts from 1.0's routed tile and keeps the
-partitions, macros, pins, outline, power grid and every unchanged cell. Its
-own goals are a bounded count of changed cells, the same die and pins, and
-the same four modes met at both corners.
-
-Run R016 built the ECO on release 1.0's routed tile and signed it off: it
-added 313 cells (34 registers, 235 gates and 44 buffers for slew) and removed
-98, moved or resized none, kept the die and pins, and met every mode at every
-corner with the event port's margins within half a picosecond of 1.0's.
-Runs R019 and R020 built release 1.0 and the ECO again from clean checkouts
-and gave the same figures; R020, one ``make signoff`` of commit ``65639ca``
-that passed in one piece, is release 1.1.
-
-Bound on changed cells
-~~~~~~~~~~~~~~~~~~~~~~
-
-The bound is derived from the patch ``eco/01_ring_select_rtl.patch``, not
-measured. The patch adds 33 flops: ``tile_q`` (8), ``numbered_q``,
-``select_all_q``, ``select_q`` (8), ``pass_q`` (8), ``head_position_q`` (2),
-``top_read_passed_q``, ``top_write_q``, ``enumerate_q`` and
-``tail_position_q`` (2). Synthesis of the patched top adds a 34th, bit 7 of
-node 4's ``data_high_q``, which 1.0's synthesis left out because nothing read
-it and which now feeds the all bit of ``SELECT``. The patch changes the
-fan-in of 25 existing flops:
-``ring_tail_q`` (8), the BIST request register ``request_q``, and node 4's
-``dout_q`` (8) and ``read_low_q`` (8), whose read data gains the two new
-registers. The ``ring_din`` pins of ``u_part_sw`` are now driven through the
-head's multiplexer. Each item below is counted in cells of about one simple
-gate, rounded up.
-
-.. list-table:: Cells added and removed by the ECO (bound)
-   :header-rows: 1
-   :widths: 60 20 20
-
-   * - Item
-     - Added
-     - Removed
-   * - new scan flops
-     - 34
-     -
-   * - synchronous reset and load of the new flops, two gates a flop
-     - 66
-     -
-   * - decode of the ``TILE`` and ``SELECT`` writes, of the header's node
-       and of the ``TILE`` address, and the head and tail byte counters
-     - 40
-     -
-   * - selection, an 8-bit equality compare and the all bit
-     - 12
-     -
-   * - head multiplexer, 8 bits from four sources, and the 8-bit increment
-     - 42
-     -
-   * - tail multiplexer for the restored header
-     - 8
-     -
-   * - ``TILE`` and ``SELECT`` in node 4's read multiplexer, 18 bits
-     - 20
-     -
-   * - ``selected`` in the BIST request
-     - 2
-     -
-   * - fan-in cones of the 25 changed flops, rebuilt whole, three gates a
-       flop
-     - 75
-     - 75
-   * - hold buffers, one for each new or changed flop
-     - 58
-     - 25
-   * - clock, reset, scan-enable and load buffers for 33 more sinks and the
-       wider fanout of the ring input register and ``selected``
-     - 20
-     -
-   * - total
-     - 377
-     - 100
-
-The hold buffers are allowed at one for each of the 58 new or changed flops,
-about twice the share of 1.0's top, which has 2,884 hold buffers for about
-5,900 registers (run R014). Those on the changed paths may be removed with
-their cones. The ECO's goals are therefore at most 400 cells added and at
-most 100 cells removed, with no unchanged cell moved or resized. A count
-above the bound means that the stage has rebuilt more than the patch
-changes.
-
-Verification of release 1.1
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Three benches check the patched RTL. The three-tile bench ``tsa_ring_tb``
-(``eco/02``) puts three tiles on one ring and compares every byte on each
-tile's ``ring_dout`` with a model of a chain of tiles, in the nine tests that
-the design review names. The tile bench of the patched copy (``eco/03``)
-adds one run, ``+test=select``, which checks everything that a single tile
-shows of ``TILE`` and ``SELECT``, because at a release only the design's own
-bench counts for coverage and mutants. 1.0's bench runs unchanged, from the
-repository's ``tb/``, as an extra bench on the patched RTL.
-
-Mutants are drawn in every module except seven that are unchanged since
-release 1.0 and whose mutants 1.0's sign-off judged through the same bench;
-the configuration lists them under ``[[mutants.keep]]``. Four survivors lie
-in logic of release 1.0 that no bench can reach through the ports: the
-``scan_en`` gate on a partition's ``scan_in`` (the RTL partition never reads
-it), two mutants of the BIST request pulse, whose longer pulse only stretches
-a clear that the next start repeats, and one that moves by one cycle the
-start of a BIST run requested in the very cycle in which a run or frame ends.
-
-Release 1.2: spare cells
-------------------------
-
-Release 1.2 prepares the tile for metal-only fixes. It places groups of
-unused cells on both levels, near the logic that a late fix is most likely to
-touch, so that such a fix costs metal masks only. Function, ports, outline,
-pins and every cell of release 1.1 stay as they are. The groups are added by
-scripted stages on the released routed databases, as release 1.1 was, and 1.0
-and 1.1 still build and sign off unchanged. Run R021 built and signed off both
-stages on release 1.1's build, and run R022, one ``make signoff`` of commit
-``e0bf78c`` from a clean checkout, is release 1.2.
+The registers are scan flops on the ``ring_clk`` tree of group G2, and the
+layout stitches them into the chains with every other flop. The three-tile
+bench ``tsa_ring_tb`` puts three tiles on one ring and compares every byte on
+each tile's ``ring_dout`` with the reference model's chain of tiles, and the
+tile bench's ``+test=select`` checks everything that a single tile shows of
+``TILE`` and ``SELECT``.
 
 Spare groups
-~~~~~~~~~~~~
+------------
+
+Groups of unused cells sit on both levels, near the logic that a late fix is
+most likely to touch, so that such a fix costs metal masks only. A stage on
+each level's routed layout places them before fill (``flow/spare/``), with
+every cell of the layout locked, and routes only their nets. The tile's stage
+takes the spare partition's views, and the same placement serves all four
+partition instances.
+
+Cells of a group
+~~~~~~~~~~~~~~~~
 
 Every group holds the same 16 cells. The design's synthesis and placement bar
 the kit's ``xp`` sizes, so the group takes the smallest sizes that the design
@@ -1402,9 +1287,8 @@ within 5 um of the group's centre, which is the mean of its cells' centres.
 Where a group finds no such site, the stage may move unchanged logic cells by
 at most 2 um along their row to open one. Registers, clock cells and cells on
 a clock net never move. Each moved cell would be listed in the placement
-report and under the placement ``except`` of the level's sign-off. In release
-1.2 every group found free sites within 5 um, the nine in the south strip
-included, so no cell moved.
+report and under the placement ``except`` of the level's sign-off. Every
+group finds free sites within 5 um, so no cell moves.
 
 Bounds of the stages
 ~~~~~~~~~~~~~~~~~~~~
@@ -1415,7 +1299,7 @@ spare flop. Every other net keeps its wires, but the router may shift
 neighbouring wires to clear a spacing fault next to a new wire. The goals of
 each level's sign-off are derived from the placement report, not measured.
 
-.. list-table:: Goals of the 1.2 stages
+.. list-table:: Goals of the spare stages
    :header-rows: 1
 
    * - Figure
@@ -1434,7 +1318,7 @@ each level's sign-off are derived from the placement report, not measured.
    * - ``cells_moved``
      - 0
      - 0
-     - the moves that the placement report lists, none in 1.2
+     - the moves that the placement report lists, none
    * - ``nets_rerouted``
      - at most 123
      - at most 171
@@ -1444,356 +1328,38 @@ each level's sign-off are derived from the placement report, not measured.
    * - ``die_area_um2``
      - 11,172.24576
      - 66,644.36352
-     - the release's die, to the square nanometre
+     - the die of the layout without spares, to the square nanometre
 
-The utilization of the partition is judged at floorplan, where 1.2 equals
-1.0. Over the routed partition the placed cells and macros fill 56.26% of the
+The utilization of the partition is judged at floorplan, before the spares.
+Over the routed partition the placed cells and macros fill 56.26% of the
 core without spares and 56.63% with them, and these figures are reported for
 information only.
 
-Release 1.3: a metal-only fix of the drop counts
-------------------------------------------------
+Drop counts and revision
+------------------------
 
-Release 1.3 uses the spare cells of release 1.2 for a functional fix that
-needs new metal masks only. Every ``DROP_COUNT`` stops at 255, a partition's
-count is cleared at the start of its BIST run, ``DROP_COUNT`` bit 15 shows
-that a partition's store is valid, and ``ID`` bits 15:12 give the metal
-revision 1. The interface gives the behaviour in its section Drop counts and
-revision. Ports, outline, pins, cells and their places stay 1.2's. The RTL
-change is ``eco/drop_count/01_drop_count_rtl.patch``, applied after 1.1's
-patches to a copy of the sources in ``build/drop/src``, and the fix of each
-level is a scripted stage on 1.2's final, filled database. Releases 1.0, 1.1
-and 1.2 build and sign off as before.
+The interface gives the behaviour in its section Drop counts and revision.
+Each partition counts dropped events in ``tsa_part_regs``: a binary count
+with its Gray copy, held at 255 by an AND of all eight bits on the increment,
+and cleared by a core reset and by the BIST start that the ordering unit
+gives the engine. The top's router holds its count of reserved words at 255
+the same way. The Gray copy crosses into ``ring_clk`` through
+``u_drop_sync``. The store-valid flag of the ordering unit crosses through
+``u_valid_sync`` to ``DROP_COUNT`` bit 15 and ``ID`` bits 15:12 read the
+constant ``tsa_pkg::METAL_REVISION``, 1.
 
-Logic of the fix
-~~~~~~~~~~~~~~~~
+Releases
+--------
 
-Each level's fix is a list of pins moved onto nets, ``flow/drop/tsa_partition.fix``
-and ``flow/drop/tsa_tile.fix``. The numbered nets are those of release 1.2's
-databases. Their functions, which the bench and both equivalence proofs
-confirm, are given here.
-
-.. list-table:: Nets of release 1.2 that the partition's fix uses
-   :header-rows: 1
-
-   * - Net
-     - Function
-   * - ``_08183_``
-     - AND of the binary count's bits 6 to 0
-   * - ``_00394_``
-     - inverse of the count's bit 7 (``drop_binary_q[7]`` QN)
-   * - ``_04193_``
-     - inverse of the drop pulse (``u_ordering.drop_q`` QN)
-   * - ``net671``, ``net677``
-     - the core reset's inactive and active level in the count's enable logic
-   * - ``_20586_``, ``_20587_``
-     - the BIST start and its inverse
-   * - ``net692``
-     - the store-valid flag (``u_ordering.store_valid_q``)
-   * - ``_08151_``
-     - Gray bit 0's next value before its output inverter, high for 0
-   * - ``_04184_``, ``_04183_``
-     - inverse of ``u_ring_node.read_selected_q`` and the ring reset's active level
-   * - ``_06501_``, ``_06500_``
-     - the ring node at byte 2 of a packet, and its inverse
-   * - ``_06509_``, ``_06342_``
-     - the read address is not ``DROP_COUNT``, is not ``ID``
-   * - ``_06397_``, ``_06362_``
-     - ``dout_q[7]`` and ``dout_q[4]``'s next value before their output inverters
-
-.. list-table:: Spare cells of the partition's fix
-   :header-rows: 1
-
-   * - Function
-     - Cells
-     - Logic
-   * - stop the count at 255
-     - ``spare_g15_inv0``, ``spare_g15_inv1``, ``spare_g15_oai220``
-     - ``drop_increment_n`` = NOT(drop pulse AND NOT all eight bits set)
-       replaces ``_04193_`` at the four pins of the count's enable logic
-   * - clear the count at a BIST start
-     - ``spare_g15_nor20``, ``spare_g15_nand20``, ``spare_g15_nor21``
-     - the reset's two levels at the enable logic gain the BIST start
-       (``drop_clear_n``, ``drop_clear``), and Gray bit 0 takes
-       NOR(``_08151_``, BIST start) at its D pin
-   * - synchronize the store-valid flag
-     - ``spare_g15_flop0``, ``spare_g15_inv2``, ``spare_g15_flop1``
-     - two flops in series, with an inverter between them so that each holds
-       the flag in the RTL's polarity
-   * - ``DROP_COUNT`` bit 15 and ``ID`` bit 12
-     - ``spare_g16_nor20``, ``spare_g16_nand20``, ``spare_g16_oai220``,
-       ``spare_g16_nor21``, ``spare_g16_nand21``, ``spare_g16_aoi220``
-     - ``dout_q[7]`` and ``dout_q[4]`` take their old next value OR'd with
-       (selected, out of ring reset, at byte 2, at ``DROP_COUNT`` and the flag
-       set) and (the same at ``ID``)
-
-The count's saturation gates the increment at its source, the drop pulse,
-with the inverse of an AND of all eight bits. It takes three cells rather than
-the plan's seven, because the count's own carry logic already forms the AND
-of bits 6 to 0. Gray bit 0 is cleared after its gate rather than at the gate's
-reset pin, since that pin and the increment pin next to it left the router a
-single free second-metal track.
-
-The top's fix holds the router's count while it is full. ``spare_g13_nor20``
-forms the full flag from ``_08563_`` (the inverse of the AND of bits 6 to 0)
-and ``_00296_`` (bit 7's QN), and ``spare_g15_aoi220`` with ``spare_g15_inv0``
-ORs it, with the core reset's inactive level ``net6096``, into the count's hold
-term ``net6097`` ahead of its last buffer ``rebuffer6098``. A first try gated the
-hold term at its source, 110 um from the counter, and missed setup by 137.8 ps.
-
-The store-valid flag crosses into ``ring_clk`` through ``spare_g15_flop0`` and
-``spare_g15_flop1``, which release 1.2 hung on a ``core_clk`` leaf. The fix
-moves both clock pins by metal to ``clknet_leaf_14_ring_clk``, the leaf of the
-drop count's synchronizer a few microns away, and each level's sign-off lists
-them under the ``clock_tree`` except. Their crossing entry names
-``u_ordering.store_valid_q`` as the source and ``spare_g15_flop0`` as the first
-stage. Both flops are stitched by metal into the chain between
-``u_part_regs.u_drop_sync.meta_q[7]`` and ``meta_q[0]``, both on the same leaf
-and scan enable (``net111``), so that chain grows by two flops.
-
-Masks and routing
-~~~~~~~~~~~~~~~~~
-
-The fix holds V4 and every layer above it, so it needs at most seven new
-masks, M1 to M4 and V1 to V3. ``scripts/mask_list.py`` lists the layers on
-which each level's GDS differs from 1.2's, and each level's sign-off holds V4
-to M9 in its ``[frozen]`` layers.
-
-The changed nets are routed in a scratch session from the DEF
-(``flow/drop/route.tcl``) in which every other net is made special, with its
-wires and vias as special shapes, so that the router can move none of them.
-``scripts/metal_fix.py`` prepares the session and joins its result to the
-layout:
-
-* It moves the listed pins and cuts every wire and via that touched a moved
-  pin, then the dead ends that this leaves on M1 to M4. Dead ends on V4 and
-  above stay, since they are held.
-* A changed net whose wiring reaches V4 or above keeps its wiring and gains
-  new segments only. In the session its new pins form a twin net that ends on
-  one of its M2 to M4 wires, away from that wire's ends. The join splits the
-  wire there and the new paths begin on it, so that extraction sees one net.
-* A changed net whose wiring lies on M1 to M4 only and that lost pins is
-  routed whole again on M1 to M4. Cutting such a net back left short pieces
-  at the old pin landings, which broke minimum area and end-of-line rules in
-  the first scratch runs. New nets are routed whole.
-* The router's faults may stand only at a join, between a net and its twin or
-  at the ends of the cut that the join made in the net's wire, since the
-  joined layout closes them. Any other fault, and any cut spacing fault,
-  stops the stage, and every changed net must join all its pins in one piece.
-  ``make metal-fix-bad`` shows these checks refusing four bad inputs.
-
-.. list-table:: Changed nets, which bound ``nets_rerouted``
-   :header-rows: 1
-
-   * - Kind
-     - Partition
-     - Top
-   * - new
-     - 15
-     - 3
-   * - extended, with their wiring kept
-     - 18
-     - 4
-   * - routed whole again on M1 to M4
-     - 4
-     - 2
-   * - cut back only
-     - 4
-     - 0
-   * - changed nets, the ``nets_rerouted`` bound
-     - 41
-     - 9
-
-The goals of both sign-offs allow no cell to be added, removed, moved or
-resized, at most these counts of rerouted nets, and the die of release 1.2.
-
-Expected slack of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-``make paths-drop`` times every path through each net that the fix routes,
-in each mode at SS and FF, with the router's timer and the parasitics of the
-finishing session. The worst setup of the partition's fix is +125.4 ps, on
-the BIST start's path into the clear, and of the top's +137.7 ps, on the
-hold term's path through the new gate. The rest of the partition's new paths
-are in the ring domain and keep microseconds of setup. Sign-off judges the
-same paths with its own extraction and passes every one.
-
-.. list-table:: Worst slack through each routed net, over the four modes (ps)
-   :header-rows: 1
-
-   * - Level
-     - Net
-     - Setup at SS
-     - Hold at FF
-   * - partition
-     - ``_00378_``
-     - +4824.3 (capture)
-     - +23.0 (bist)
-   * - partition
-     - ``_00394_``
-     - +493.2 (func)
-     - +31.2 (bist)
-   * - partition
-     - ``_04183_``
-     - +462.9 (func)
-     - +42.6 (bist)
-   * - partition
-     - ``_04184_``
-     - +4518.9 (capture)
-     - +28.4 (bist)
-   * - partition
-     - ``_04193_``
-     - +474.7 (func)
-     - +18.1 (bist)
-   * - partition
-     - ``_06342_``
-     - +4463.2 (capture)
-     - +66.0 (bist)
-   * - partition
-     - ``_06362_``
-     - +4335.3 (capture)
-     - +44.7 (bist)
-   * - partition
-     - ``_06397_``
-     - +4358.2 (capture)
-     - +52.0 (bist)
-   * - partition
-     - ``_06500_``
-     - +4503.2 (capture)
-     - +58.8 (bist)
-   * - partition
-     - ``_06501_``
-     - +4519.8 (capture)
-     - +95.3 (bist)
-   * - partition
-     - ``_06509_``
-     - +4416.2 (capture)
-     - +80.4 (bist)
-   * - partition
-     - ``_08151_``
-     - +307.5 (func)
-     - +55.7 (bist)
-   * - partition
-     - ``_08183_``
-     - +247.5 (func)
-     - +78.9 (bist)
-   * - partition
-     - ``_20586_``
-     - +125.4 (func)
-     - +62.4 (bist)
-   * - partition
-     - ``_20587_``
-     - +125.4 (func)
-     - +66.7 (capture)
-   * - partition
-     - ``net111``
-     - +2003.7 (capture)
-     - +82.4 (capture)
-   * - partition
-     - ``net671``
-     - +253.3 (func)
-     - +56.1 (bist)
-   * - partition
-     - ``net677``
-     - +295.8 (func)
-     - +64.0 (bist)
-   * - partition
-     - ``net692``
-     - +708.4 (func)
-     - -1.0 (capture)
-   * - partition
-     - ``drop_low_bits_full_n``
-     - +247.5 (func)
-     - +80.0 (bist)
-   * - partition
-     - ``drop_pulse``
-     - +474.7 (func)
-     - +59.5 (bist)
-   * - partition
-     - ``drop_increment_n``
-     - +247.5 (func)
-     - +59.5 (bist)
-   * - partition
-     - ``drop_clear_n``
-     - +200.4 (func)
-     - +94.0 (bist)
-   * - partition
-     - ``drop_clear``
-     - +263.5 (func)
-     - +84.1 (bist)
-   * - partition
-     - ``drop_gray_0_d``
-     - +307.5 (func)
-     - +55.7 (bist)
-   * - partition
-     - ``store_valid_meta_n``
-     - +4829.8 (capture)
-     - +23.9 (bist)
-   * - partition
-     - ``store_valid_meta``
-     - +4829.8 (capture)
-     - +31.6 (func)
-   * - partition
-     - ``store_valid_sync_n``
-     - +4811.7 (capture)
-     - +24.0 (bist)
-   * - partition
-     - ``ring_read_active``
-     - +4705.8 (capture)
-     - +53.3 (bist)
-   * - partition
-     - ``ring_read_high_n``
-     - +4540.5 (capture)
-     - +53.9 (bist)
-   * - partition
-     - ``ring_dout_4_d``
-     - +4335.3 (capture)
-     - +44.7 (bist)
-   * - partition
-     - ``drop_read_high``
-     - +4563.5 (capture)
-     - +80.6 (bist)
-   * - partition
-     - ``drop_read_n``
-     - +4563.5 (capture)
-     - +53.3 (bist)
-   * - partition
-     - ``ring_dout_7_d``
-     - +4358.2 (capture)
-     - +24.8 (bist)
-   * - top
-     - ``_00296_``
-     - +393.2 (func)
-     - +33.1 (bist)
-   * - top
-     - ``_08563_``
-     - +146.3 (func)
-     - +68.9 (bist)
-   * - top
-     - ``net6096``
-     - +154.7 (func)
-     - +126.9 (bist)
-   * - top
-     - ``net6097``
-     - +137.7 (func)
-     - +105.9 (bist)
-   * - top
-     - ``router_drop_full``
-     - +146.3 (func)
-     - +76.3 (bist)
-   * - top
-     - ``router_drop_hold_n``
-     - +137.7 (func)
-     - +76.3 (bist)
-   * - top
-     - ``router_drop_hold``
-     - +137.7 (func)
-     - +76.3 (bist)
-
-The router's timer reads -1.0 ps of hold at FF in capture mode on ``net692``,
-from ``u_ordering.store_valid_q`` to the synchronizer's first flop, which
-runs on ``ring_clk`` and in capture mode takes the same test clock as
-``core_clk``. Sign-off and the finishing session, each with its own
-extraction per corner, find no hold below +9.7 ps on that level, so the
-figure rests on the router's single extraction read at both corners. It is
-listed among the open items; a hold fix there would take one spare buffer.
+Release 1.0 was laid out from the sources of its commit. Release 1.1 added
+tile selection as a functional ECO on 1.0's routed tile, and release 1.2
+added the spare groups by the stages above on the released databases. The
+drop counts were first built as a metal-only fix on 1.2's spare cells (run
+R023) and were not released in that form. Release 1.3 is a new layout of
+both levels from sources that carry tile selection, the drop counts and the
+mends named in the section RTL freeze, with the spare groups added by the
+same stages. The patches of ``eco/``, the ECO stage (``flow/eco/``), the
+metal-fix stage (``flow/drop/``, ``scripts/metal_fix.py``,
+``scripts/mask_list.py``) and their sign-off configurations stay in the
+tree and run at commit ``cda0e69``, where ``make signoff`` builds them. The
+release notes describe each release.
