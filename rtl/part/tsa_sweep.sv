@@ -89,6 +89,25 @@ module tsa_sweep #(
 
   assign read_count = read_count_q;
 
+  // Take REWRITE_AGE once per sweep, one cycle after the start, and keep the lower of it and the previous sweep's
+  logic        latch_q;
+  logic [15:0] rewrite_now_q;
+  logic [15:0] rewrite_low_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latch_q <= 1'b0;
+      rewrite_now_q <= tsa_pkg::DEFAULT_REWRITE_AGE;
+      rewrite_low_q <= tsa_pkg::DEFAULT_REWRITE_AGE;
+    end else begin
+      latch_q <= start;
+      if (latch_q) begin
+        rewrite_now_q <= rewrite_age;
+        rewrite_low_q <= rewrite_age < rewrite_now_q ? rewrite_age : rewrite_now_q;
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       read_launch[s] = launch && reads_now;
@@ -174,13 +193,26 @@ module tsa_sweep #(
     end
   end
 
-  // Decide retire writes
+  // Mark lanes at or above either sweep's REWRITE_AGE as expired
+  logic [SLOTS-1:0][3:0] expired;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        expired[s][k] = age_q[s][k] >= rewrite_low_q && age_q[s][k][15:12] != 4'hF;
+      end
+    end
+  end
+
+  // Decide retire writes. An expired lane below this sweep's REWRITE_AGE is raised to it, so that it stays expired.
   logic [SLOTS-1:0][3:0] retire_mask;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < 4; k++) begin
-        retire_mask[s][k] = priming_q || (age_q[s][k] >= retire_age && age_q[s][k][15:12] != 4'hF);
+        retire_mask[s][k] = priming_q
+                         || (age_q[s][k] >= retire_age && age_q[s][k][15:12] != 4'hF)
+                         || (expired[s][k] && age_q[s][k] < rewrite_now_q);
       end
       retire_mask[s] = retire_mask[s] & ~written_4_q[s] & ~fresh_hit[4][s];
     end
@@ -208,7 +240,7 @@ module tsa_sweep #(
         retire_lanes_q[s] <= retire_mask[s];
       end
     end
-    retire_ts_q <= tref - rewrite_age;
+    retire_ts_q <= tref - rewrite_now_q;
   end
 
   assign retire_valid = retire_valid_q;
@@ -220,14 +252,17 @@ module tsa_sweep #(
 
   // Feed the decay lanes
   logic [15:0]      lane_age [LANES];
+  logic [LANES-1:0] lane_zero;
   logic [LANES-1:0] lane_out_valid;
 
   // Split each word in two halves at two lanes
   for (genvar k = 0; k < LANES; k++) begin : g_age
     if (LANES == 2) begin : g_half
       assign lane_age[k] = token_half_q[4] ? age_q[0][k + 2] : age_q[0][k];
+      assign lane_zero[k] = priming_q || (token_half_q[4] ? expired[0][k + 2] : expired[0][k]);
     end else begin : g_word
       assign lane_age[k] = age_q[k / 4][k % 4];
+      assign lane_zero[k] = priming_q || expired[k / 4][k % 4];
     end
   end
 
@@ -237,7 +272,7 @@ module tsa_sweep #(
       .rst_n(rst_n),
       .in_valid(token_valid_q[4]),
       .age(lane_age[k]),
-      .force_zero(priming_q),
+      .force_zero(lane_zero[k]),
       .tau(tau),
       .table_flat(table_flat),
       .out_valid(lane_out_valid[k]),
