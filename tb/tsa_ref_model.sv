@@ -65,10 +65,17 @@ package tsa_ref_model;
     return (r < 0) ? 0 : r;
   endfunction
 
-  function automatic bit [15:0] retired(settings_t s, bit [15:0] tref, bit [15:0] value);
+  // A lane at or above the lower REWRITE_AGE of a sweep and the one before it is expired
+  function automatic bit expired(bit [15:0] age, bit [15:0] rewrite_now, bit [15:0] rewrite_before);
+    return int'(age) < NEWER_AGE && (age >= rewrite_now || age >= rewrite_before);
+  endfunction
+
+  function automatic bit [15:0] retired(bit [15:0] retire_age, bit [15:0] rewrite_now, bit [15:0] rewrite_before,
+                                        bit [15:0] tref, bit [15:0] value);
     bit [15:0] age;
     age = tref - value;
-    if (age >= s.retire_age && int'(age) < NEWER_AGE) return tref - s.rewrite_age;
+    if (age >= retire_age && int'(age) < NEWER_AGE) return tref - rewrite_now;
+    if (expired(age, rewrite_now, rewrite_before) && age < rewrite_now) return tref - rewrite_now;
     return value;
   endfunction
 
@@ -105,6 +112,10 @@ package tsa_ref_model;
     settings_t sweep_old [PARTITIONS];
     bit changing [PARTITIONS];
     bit mixed [PARTITIONS];
+
+    // REWRITE_AGE that each sweep may have taken at its start, and that of the sweep before
+    bit [15:0] rewrite_now [PARTITIONS][$];
+    bit [15:0] rewrite_before [PARTITIONS][$];
 
     // Store, deferred entries and forwarded values, as sets of timestamps
     bit [15:0] value [3][SLOTS][MAX_VALUES];
@@ -165,6 +176,8 @@ package tsa_ref_model;
         cfg[p] = default_settings();
         cfg_old[p] = cfg[p];
         sweep_old[p] = cfg[p];
+        rewrite_now[p] = '{cfg[p].rewrite_age};
+        rewrite_before[p] = '{cfg[p].rewrite_age};
       end
       core_reset();
     endfunction
@@ -191,6 +204,21 @@ package tsa_ref_model;
       end
       value[kind][s][n] = v;
       count[kind][s] = n + 1;
+    endfunction
+
+    function void add_unique(ref bit [15:0] list [$], input bit [15:0] v);
+      foreach (list[i]) if (list[i] == v) return;
+      list.push_back(v);
+    endfunction
+
+    // Every value that the sweep of partition p can leave for a lane that held v
+    function void add_retired(int kind, int s, int p, bit [15:0] v);
+      for (int i = 0; i < rewrite_now[p].size(); i++) begin
+        for (int j = 0; j < rewrite_before[p].size(); j++) begin
+          set_add(kind, s, retired(cfg[p].retire_age, rewrite_now[p][i], rewrite_before[p][j], tref[p], v));
+          if (mixed[p]) set_add(kind, s, retired(sweep_old[p].retire_age, rewrite_now[p][i], rewrite_before[p][j], tref[p], v));
+        end
+      end
     endfunction
 
     function void set_copy(int to_kind, int from_kind, int s);
@@ -272,6 +300,7 @@ package tsa_ref_model;
       if (!changing[p]) cfg_old[p] = cfg[p];
       changing[p] = 1;
       cfg[p] = next;
+      if (sweeping[p] && next_word[p] == 0) add_unique(rewrite_now[p], next.rewrite_age);
       if (sweeping[p] && !mixed[p]) begin
         mixed[p] = 1;
         sweep_old[p] = cfg_old[p];
@@ -319,8 +348,18 @@ package tsa_ref_model;
     // Sweep reads
     function void allow_values(tsa_frame f, int p, int s, int kind);
       for (int i = 0; i < count[kind][s]; i++) begin
-        f.allow[s][decay(cfg[p], tref[p] - value[kind][s][i])] = 1;
-        if (mixed[p]) f.allow[s][decay(sweep_old[p], tref[p] - value[kind][s][i])] = 1;
+        bit [15:0] age;
+        age = tref[p] - value[kind][s][i];
+        for (int a = 0; a < rewrite_now[p].size(); a++) begin
+          for (int b = 0; b < rewrite_before[p].size(); b++) begin
+            if (expired(age, rewrite_now[p][a], rewrite_before[p][b])) begin
+              f.allow[s][0] = 1;
+            end else begin
+              f.allow[s][decay(cfg[p], age)] = 1;
+              if (mixed[p]) f.allow[s][decay(sweep_old[p], age)] = 1;
+            end
+          end
+        end
       end
     endfunction
 
@@ -350,18 +389,15 @@ package tsa_ref_model;
         if (count[PENDING][s] != 0) begin
           set_copy(STORED, PENDING, s);
         end else if (priming[p]) begin
-          set_one(STORED, s, tref[p] - cfg[p].rewrite_age);
-          if (mixed[p]) set_add(STORED, s, tref[p] - sweep_old[p].rewrite_age);
+          set_clear(STORED, s);
+          for (int i = 0; i < rewrite_now[p].size(); i++) set_add(STORED, s, tref[p] - rewrite_now[p][i]);
         end else if (count[STORED][s] > 0) begin
           bit [15:0] old [MAX_VALUES];
           int n;
           n = count[STORED][s];
           for (int i = 0; i < n; i++) old[i] = value[STORED][s][i];
           count[STORED][s] = 0;
-          for (int i = 0; i < n; i++) begin
-            set_add(STORED, s, retired(cfg[p], tref[p], old[i]));
-            if (mixed[p]) set_add(STORED, s, retired(sweep_old[p], tref[p], old[i]));
-          end
+          for (int i = 0; i < n; i++) add_retired(STORED, s, p, old[i]);
         end
         set_clear(PENDING, s);
         set_clear(EXTRA, s);
@@ -439,8 +475,7 @@ package tsa_ref_model;
         set_clear(EXTRA, s);
         if (late + 4 >= read_low(p, w)) begin
           set_one(PENDING, s, ts);
-          set_add(PENDING, s, retired(cfg[p], tref[p], ts));
-          if (mixed[p]) set_add(PENDING, s, retired(sweep_old[p], tref[p], ts));
+          add_retired(PENDING, s, p, ts);
         end
         return;
       end
@@ -449,8 +484,7 @@ package tsa_ref_model;
       events_ambiguous++;
       set_add(EXTRA, s, ts);
       set_one(PENDING, s, ts);
-      set_add(PENDING, s, retired(cfg[p], tref[p], ts));
-      if (mixed[p]) set_add(PENDING, s, retired(sweep_old[p], tref[p], ts));
+      add_retired(PENDING, s, p, ts);
     endfunction
 
     function void marker_in(longint accepted, bit [15:0] t);
@@ -476,6 +510,9 @@ package tsa_ref_model;
         episodes_start[p] = episodes;
         mixed[p] = changing[p];
         sweep_old[p] = cfg_old[p];
+        rewrite_before[p] = rewrite_now[p];
+        rewrite_now[p] = '{cfg[p].rewrite_age};
+        if (changing[p]) add_unique(rewrite_now[p], cfg_old[p].rewrite_age);
         sweep_frame[p] = f;
         deferred[p].delete();
       end
