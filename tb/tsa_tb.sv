@@ -159,6 +159,12 @@ module tsa_tb;
   int held_words = -1;
   longint frame_marks [$];
 
+  // Nonzero bytes of the frame in progress and of the last whole frame
+  int frame_nonzero = 0;
+  int last_frame_nonzero = 0;
+  logic [7:0] frame_first_nonzero = 8'd0;
+  logic [7:0] last_frame_first = 8'd0;
+
   // Power window of the workload, with the events accepted and the cycles of evt_ready low inside it
   real power_from = -1.0;
   real power_to = -1.0;
@@ -232,11 +238,20 @@ module tsa_tb;
         int bad;
         bad = model.check_beat(beat_index, frm_data, report);
         if (bad != 0) fail(report);
+        for (int b = 0; b < 16; b++) begin
+          if (frm_data[8 * b +: 8] !== 8'd0) begin
+            if (frame_nonzero == 0) frame_first_nonzero = frm_data[8 * b +: 8];
+            frame_nonzero++;
+          end
+        end
         if (frm_last !== (beat_index == 1023)) fail($sformatf("frm_last is %b on beat %0d", frm_last, beat_index));
         beats_total++;
         if (beat_index == 1023) begin
           beat_index = 0;
           frames_checked++;
+          last_frame_nonzero = frame_nonzero;
+          last_frame_first = frame_first_nonzero;
+          frame_nonzero = 0;
           last_frame_end = cycle;
           if (frame_marks.size() > 0) begin
             longint mark;
@@ -789,6 +804,7 @@ module tsa_tb;
     model.core_reset();
     frame_marks.delete();
     beat_index = 0;
+    frame_nonzero = 0;
     held_words = -1;
     #(length * core_period_ns + urand(200) / 1000.0);
     core_rst_n = 1'b1;
@@ -2279,6 +2295,114 @@ module tsa_tb;
     check_drop_counts();
   endtask
 
+  // Lanes without events across rises and falls of REWRITE_AGE
+  task automatic zero_frame_check(string label);
+    if (last_frame_nonzero != 0)
+      fail($sformatf("%s: %0d of 16384 bytes nonzero, the first %0d", label, last_frame_nonzero, last_frame_first));
+    else
+      $display("[%0t] %s: all 16384 bytes 0", $realtime, label);
+  endtask
+
+  task automatic rewrite_settings(int tau, int retire, int rewrite, bit steep_table);
+    settings_t defaults;
+    defaults = default_settings();
+    for (int i = 0; i < 16; i++) begin
+      if (steep_table) ring_write(NODE_ALL, i, {8'(255 - 16 * i), 8'd16});
+      else ring_write(NODE_ALL, i, {defaults.base[i], defaults.slope[i]});
+    end
+    ring_write(NODE_ALL, REG_TAU, 16'(tau));
+    ring_write(NODE_ALL, REG_RETIRE, 16'(retire));
+    ring_write(NODE_ALL, REG_REWRITE, 16'(rewrite));
+    ring_settle();
+    $display("[%0t] settings: tau %0d, retire %0d, rewrite %0d, %s table", $realtime, tau, retire, rewrite,
+             steep_table ? "steep" : "default");
+  endtask
+
+  // Prime with a table that reads 0 from age 256 on, then retire every lane at age 356
+  task automatic rewrite_prime(bit [15:0] t, string label);
+    rewrite_settings(65535, 257, 256, 1);
+    frame(t);
+    zero_frame_check({label, ", priming frame"});
+    frame(t + 16'd100);
+    zero_frame_check({label, ", frame of the retire"});
+  endtask
+
+  // Events at ages around the previous and the new REWRITE_AGE of the next marker
+  task automatic rewrite_events(bit [15:0] next, int previous, int current);
+    for (int i = 0; i < 400; i++) begin
+      int age;
+      case (urand(4))
+        0: age = previous - 20 + urand(40);
+        1: age = current - 20 + urand(40);
+        2: age = urand(previous);
+        default: age = urand(current + 2000);
+      endcase
+      send(event_word(urand(128), urand(64), urand(2), next - 16'(age)));
+    end
+    for (int p = 0; p < 4; p++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        send(partition_event(p, 100 + lane, lane, next - 16'(previous - 1)));
+        send(partition_event(p, 200 + lane, lane, next - 16'(previous)));
+      end
+    end
+    drain_words();
+  endtask
+
+  task automatic test_rewrite();
+    bit [15:0] t;
+    startup();
+    frm_mode = 0;
+
+    // case A: REWRITE_AGE rises by a settings write between frames
+    t = 16'(rand32());
+    rewrite_prime(t, "case A");
+    rewrite_settings(512, 40000, 32768, 0);
+    frame(t + 16'd200);
+    zero_frame_check("case A, first frame after REWRITE_AGE rose to 32768");
+    frame(t + 16'd300);
+    zero_frame_check("case A, second frame");
+
+    // case B: a ring reset alone returns REWRITE_AGE to 16384
+    both_resets();
+    wait_ready();
+    ring_settle();
+    t = 16'(rand32());
+    rewrite_prime(t, "case B");
+    ring_reset(4 + urand(3));
+    ring_settle();
+    ring_check(urand(4), REG_REWRITE, 16'd16384);
+    frame(t + 16'd200);
+    zero_frame_check("case B, first frame after the ring reset");
+    frame(t + 16'd300);
+    zero_frame_check("case B, second frame");
+
+    // REWRITE_AGE falls from 16384 to 4000, with a table that reads 0 from age 3328 on
+    t = t + 16'd300;
+    rewrite_settings(4096, 49152, 4000, 0);
+    t = t + 16'd100;
+    frame(t);
+    zero_frame_check("REWRITE_AGE fell to 4000");
+    rewrite_events(t + 16'd3000, 4000, 4000);
+    t = t + 16'd3000;
+    frame(t);
+    t = t + 16'd5000;
+    frame(t);
+
+    // REWRITE_AGE rises from 4000 to 16384, with events whose ages straddle 4000 at the next marker
+    rewrite_settings(1024, 49152, 16384, 0);
+    rewrite_events(t + 16'd2000, 4000, 16384);
+    t = t + 16'd2000;
+    frame(t);
+    $display("[%0t] frame of the straddling events: %0d of 16384 bytes nonzero", $realtime, last_frame_nonzero);
+    t = t + 16'd100;
+    frame(t);
+    t = t + 16'd12000;
+    frame(t);
+    t = t + 16'd12000;
+    frame(t);
+    zero_frame_check("frame without events after the straddling events expired");
+  endtask
+
   // Watchdog
   initial begin : watchdog
     void'($value$plusargs("limit_us=%f", limit_us));
@@ -2318,6 +2442,7 @@ module tsa_tb;
       "bistfail": test_bistfail();
       "select": test_select();
       "drops": test_drops();
+      "rewrite": test_rewrite();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
