@@ -140,7 +140,8 @@ Decay value
 Each byte is computed exactly as follows from the settings ``TAU`` (k),
 ``TABLE[i]`` (``base[i]``, ``slope[i]``), all unsigned.
 
-#. If the store holds no valid timestamps (see Priming), the byte is 0.
+#. If the store holds no valid timestamps (see Priming), or the lane is
+   expired (see Markers and sweeps), the byte is 0.
 #. If ``age >= 61440`` (the timestamp is 1 to 4,096 ticks newer than
    ``Tref``), ``age`` is taken as 0.
 #. ``p = age * k``. If ``p >= 2^24`` the byte is 0.
@@ -217,11 +218,26 @@ and no BIST run. Words behind a held marker wait with it, so
 ``evt_ready`` falls two words after a held marker.
 
 A sweep reads the 1,024 words of its partition in raster order, one word every
-``4 / L`` cycles. It retires old lanes: a lane whose age lies between
-``RETIRE_AGE`` and 61,439 is rewritten with the timestamp
-``(Tref - REWRITE_AGE) mod 2^16``, unless an event for that lane has been
-written or is in flight since the sweep read the word. Ages of newer
-timestamps are never retired.
+``4 / L`` cycles. It takes ``REWRITE_AGE`` once, when it starts, and uses
+that value for every word. A ``REWRITE_AGE`` write therefore takes effect at
+the start of the first sweep after it reaches the core domain.
+
+A lane is *expired* at a sweep when its age is below 61,440 and at or above
+the ``REWRITE_AGE`` of that sweep or that of the previous sweep. An expired
+lane reads 0 in the sweep's frame, whatever the other settings are. The sweep
+retires old lanes: a lane whose age lies between ``RETIRE_AGE`` and 61,439,
+and an expired lane whose age is below the sweep's ``REWRITE_AGE``, are
+rewritten with the timestamp ``(Tref - REWRITE_AGE) mod 2^16``, unless an
+event for that lane has been written or is in flight since the sweep read the
+word. Ages of newer timestamps are never retired. While ``REWRITE_AGE`` does
+not change, the second kind of retire never occurs.
+
+A primed or retired lane therefore stays expired at every later sweep until
+an event is written to it, and reads 0 in every frame, across any settings
+writes and ring resets. An event whose age at a sweep is at or above the
+previous sweep's ``REWRITE_AGE`` is expired in the same way and reads 0 from
+that sweep on, even where the new settings would give its age a nonzero
+value.
 
 Frame time: with ``frm_ready`` high, the last beat of a frame is sent at most
 ``4096 / L + 512 + 32`` cycles after the marker is accepted, provided the
@@ -233,9 +249,11 @@ Priming
 After a core reset, and after a BIST run of a partition, the store holds no
 valid timestamp. Events for that partition are dropped and counted until the
 next marker. That marker's sweep writes every lane with
-``(Tref - REWRITE_AGE) mod 2^16``, except lanes written or in flight since the
-read, and its frame shows 0 for every pixel of the partition. While this
-priming sweep runs every event for a word not yet swept is deferred.
+``(Tref - REWRITE_AGE) mod 2^16``, with the ``REWRITE_AGE`` that the sweep
+took at its start, except lanes written or in flight since the read, and its
+frame shows 0 for every pixel of the partition. While this priming sweep runs
+every event for a word not yet swept is deferred. A primed lane is expired
+from the next sweep on (see Markers and sweeps).
 
 frm_ready held low
 ~~~~~~~~~~~~~~~~~~
@@ -368,8 +386,9 @@ The default table has ``base`` = 255, 155, 94, 57, 35, 21, 13, 8, 5, 3, 2, 1,
      - release 1.1 only. Bit 15 selects every tile, and with bit 15 clear
        bits 7:0 name the one selected tile
 
-Settings that change while a sweep runs take effect at some pixel of that
-frame, and the order is free. Write them between frames.
+Settings other than ``REWRITE_AGE`` that change while a sweep runs take
+effect at some pixel of that frame, and the order is free. Write them between
+frames.
 
 Tiles on one ring
 ~~~~~~~~~~~~~~~~~
