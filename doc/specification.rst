@@ -291,7 +291,17 @@ that the macro's read-during-write (old data) would miss.
      - partition output register
 
 A lane is retired when its age lies between ``RETIRE_AGE`` and 61,439. It is
-rewritten with ``Tref - REWRITE_AGE``. Ages from 61,440 up are the newer band
+rewritten with ``Tref - REWRITE_AGE``. The sweep takes ``REWRITE_AGE`` into
+``rewrite_now_q`` one cycle after its start, and ``rewrite_low_q`` holds the
+lower of that value and the previous sweep's. A lane whose age is at or above
+``rewrite_low_q`` and outside the newer band is expired: its decay lane is
+forced to 0, and where its age is below ``rewrite_now_q`` it is retired too.
+A primed or retired lane thus keeps an age at or above the ``REWRITE_AGE`` of
+the sweep that last read it, and reads 0 after any change of the settings,
+which the table alone could not ensure once ``REWRITE_AGE`` rises. While
+``REWRITE_AGE`` stays the same no extra retire occurs. A new sweep starts only
+when the previous one has left the pipeline, so the latched values never mix
+two sweeps' tokens. Ages from 61,440 up are the newer band
 (timestamps 1 to 4,096 ticks after ``Tref``). They are never retired and read
 as age 0. The retire write drops every lane written by an event or release
 classified in the read's own cycle or later. Writes that were forwarded into the read
