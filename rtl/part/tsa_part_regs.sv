@@ -237,28 +237,75 @@ module tsa_part_regs (
     .q(store_valid_sync)
   );
 
-  // Bring BIST status into the ring domain
-  logic bist_done_sync;
-  logic bist_running_sync;
-  logic bist_done_seen_q;
-  logic bist_pending_q;
+  // Code the BIST state so that one bit changes per core_clk edge: idle 00, running 01, done 11,
+  // and 10 for one cycle when a request clears done. Running also covers a request that waits
+  // for the end of the current run, since the engine then keeps done clear.
+  localparam logic [1:0] BIST_IDLE = 2'b00;
+  localparam logic [1:0] BIST_RUNNING = 2'b01;
+  localparam logic [1:0] BIST_DONE = 2'b11;
+  localparam logic [1:0] BIST_CLEARED = 2'b10;
+
+  logic [1:0] bist_code_q;
+  logic [1:0] bist_code_next;
+
+  always_comb begin
+    bist_code_next = bist_code_q;
+    case (bist_code_q)
+      BIST_IDLE: if (bist_running) bist_code_next = BIST_RUNNING;
+      BIST_RUNNING: if (bist_done) bist_code_next = BIST_DONE;
+      BIST_DONE: if (!bist_done) bist_code_next = BIST_CLEARED;
+      default: bist_code_next = BIST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      bist_code_q <= BIST_IDLE;
+    end else begin
+      bist_code_q <= bist_code_next;
+    end
+  end
+
+  // Check that the crossing code changes one bit at a time
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && $past(core_rst_n)) begin
+      assert ($countones(bist_code_q ^ $past(bist_code_q)) <= 1);
+    end
+  end
+
+  // Bring the BIST code into the ring domain
+  logic [1:0] bist_code_sync;
+  logic       bist_done_sync;
+  logic       bist_done_seen_q;
+  logic       bist_pending_q;
+  logic [1:0] bist_pending_wait_q;
   logic [7:0] bist_fail_q;
+  logic       bist_done_shown;
+  logic       bist_running_shown;
 
   tsa_sync2 #(
     .WIDTH(2)
   ) u_status_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .d({bist_done, bist_running}),
-    .q({bist_done_sync, bist_running_sync})
+    .d(bist_code_q),
+    .q(bist_code_sync)
   );
 
-  // Hide the previous result from the request until the engine has cleared done
+  assign bist_done_sync = bist_code_sync == BIST_DONE;
+
+  // Hide the previous result from a request until the engine has cleared done. The request needs
+  // up to three ring_clk cycles to clear done and bring the new code back, so done stays hidden
+  // that long even when the code read at the request was not done.
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       bist_pending_q <= 1'b0;
+      bist_pending_wait_q <= 2'd0;
     end else if (bist_write) begin
       bist_pending_q <= 1'b1;
+      bist_pending_wait_q <= 2'd3;
+    end else if (bist_pending_wait_q != 2'd0) begin
+      bist_pending_wait_q <= bist_pending_wait_q - 2'd1;
     end else if (!bist_done_sync) begin
       bist_pending_q <= 1'b0;
     end
@@ -279,13 +326,17 @@ module tsa_part_regs (
     end
   end
 
-  // Read multiplexer. Done shows one ring_clk cycle after the fail bits are captured.
+  // Show running in the cycle that captures the fail bits, so that no read falls between the states
+  assign bist_done_shown = bist_done_sync && bist_done_seen_q && !bist_pending_q;
+  assign bist_running_shown = bist_code_sync == BIST_RUNNING || (bist_done_sync && !bist_done_seen_q && !bist_pending_q);
+
+  // Read multiplexer
   always_comb begin
     read_data = 16'd0;
     if (read_address < 8'(SETTINGS)) begin
       read_data = ring_setting[read_address[4:0]];
     end else if (read_address == tsa_pkg::REG_BIST_STATUS) begin
-      read_data = {bist_done_sync && bist_done_seen_q && !bist_pending_q, bist_running_sync, 6'd0, bist_pending_q ? 8'd0 : bist_fail_q};
+      read_data = {bist_done_shown, bist_running_shown, 6'd0, bist_pending_q ? 8'd0 : bist_fail_q};
     end else if (read_address == tsa_pkg::REG_DROP_COUNT) begin
       read_data = {store_valid_sync, 7'd0, drop_count};
     end else if (read_address == tsa_pkg::REG_ID) begin
