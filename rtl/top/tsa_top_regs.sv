@@ -64,19 +64,24 @@ module tsa_top_regs (
     .read_data(read_data)
   );
 
-  // Bring core status and the drop count into the ring domain
-  logic [3:0] status_core_q;
-  logic [3:0] status_ring;
+  // Bring the BIST code and the drop count into the ring domain
+  localparam logic [1:0] BIST_IDLE = 2'b00;
+  localparam logic [1:0] BIST_RUNNING = 2'b01;
+  localparam logic [1:0] BIST_DONE = 2'b11;
+  localparam logic [1:0] BIST_CLEARED = 2'b10;
+
+  logic [1:0] status_code_q;
+  logic [1:0] status_code_ring;
   logic [7:0] drop_ring;
   logic [7:0] drop_count;
 
   tsa_sync2 #(
-    .WIDTH(4)
+    .WIDTH(2)
   ) u_status_sync (
     .clk(ring_clk),
     .rst_n(ring_rst_n),
-    .d(status_core_q),
-    .q(status_ring)
+    .d(status_code_q),
+    .q(status_code_ring)
   );
 
   tsa_sync2 #(
@@ -90,6 +95,27 @@ module tsa_top_regs (
 
   for (genvar index = 0; index < 8; index++) begin : g_gray
     assign drop_count[index] = ^drop_ring[7:index];
+  end
+
+  // Capture the fail bits, held by the engine while done is set, once done is seen here
+  logic       done_ring;
+  logic       done_seen_q;
+  logic [1:0] fail_ring_q;
+
+  assign done_ring = status_code_ring == BIST_DONE;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      done_seen_q <= 1'b0;
+      fail_ring_q <= 2'd0;
+    end else begin
+      done_seen_q <= done_ring;
+      if (!done_ring) begin
+        fail_ring_q <= 2'd0;
+      end else if (!done_seen_q) begin
+        fail_ring_q <= bist_fail;
+      end
+    end
   end
 
   // Number the tile and select it
@@ -119,7 +145,7 @@ module tsa_top_regs (
   // Select read data
   always_comb begin
     case (read_address)
-      tsa_pkg::REG_BIST_STATUS: read_data = {status_ring[3:2], 12'd0, status_ring[1:0]};
+      tsa_pkg::REG_BIST_STATUS: read_data = {done_ring && done_seen_q, status_code_ring == BIST_RUNNING || (done_ring && !done_seen_q), 12'd0, fail_ring_q};
       tsa_pkg::REG_DROP_COUNT: read_data = {8'd0, drop_count};
       REG_TILE: read_data = {numbered_q, 7'd0, tile_q};
       REG_SELECT: read_data = {select_all_q, 7'd0, select_q};
@@ -266,12 +292,36 @@ module tsa_top_regs (
   assign bist_start = start_q;
   assign bist_hold = pending_q || start_q || bist_running;
 
-  // Register the status for the ring side
+  // Code the BIST state so that one bit changes per core_clk edge: idle 00, running 01, done 11,
+  // and 10 for one cycle when a request clears done. The engine sets done when a run ends even
+  // with a further run pending, so running holds until no request waits.
+  logic [1:0] status_code_next;
+  logic       further_run;
+
+  assign further_run = pending_q || start_q;
+
+  always_comb begin
+    status_code_next = status_code_q;
+    case (status_code_q)
+      BIST_IDLE: if (bist_running) status_code_next = BIST_RUNNING;
+      BIST_RUNNING: if (bist_done && !further_run) status_code_next = BIST_DONE;
+      BIST_DONE: if (!bist_done || further_run) status_code_next = BIST_CLEARED;
+      default: status_code_next = BIST_IDLE;
+    endcase
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      status_core_q <= 4'd0;
+      status_code_q <= BIST_IDLE;
     end else begin
-      status_core_q <= {bist_done, bist_running, bist_fail};
+      status_code_q <= status_code_next;
+    end
+  end
+
+  // Check that the crossing code changes one bit at a time
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && $past(core_rst_n)) begin
+      assert ($countones(status_code_q ^ $past(status_code_q)) <= 1);
     end
   end
 
