@@ -227,15 +227,35 @@ module tsa_part_regs (
     assign drop_count[i] = ^drop_gray_sync[7:i];
   end
 
-  // Release 1.3: bring the store-valid flag into the ring domain for DROP_COUNT bit 15
-  logic store_valid_sync;
+  // Release 1.3: bring the store-valid flag into the ring domain for DROP_COUNT bit 15.
+  // The marker that sets the flag can follow the last drop by one cycle, and that drop reaches
+  // drop_gray_q on the edge that sets the flag, so the flag crosses three core_clk cycles late.
+  // Bit 15 then never reaches the ring ahead of the last count.
+  logic [2:0] valid_delay_q;
+  logic       store_valid_sync;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n || bist_start) begin
+      valid_delay_q <= 3'd0;
+    end else begin
+      valid_delay_q <= {valid_delay_q[1:0], store_valid};
+    end
+  end
 
   tsa_sync2 u_valid_sync (
     .clk(ring_clk),
     .rst_n(1'b1),
-    .d(store_valid),
+    .d(valid_delay_q[2]),
     .q(store_valid_sync)
   );
+
+  // Keep the flag from rising on or within two edges after a count change
+  always_ff @(posedge core_clk) begin
+    if (core_rst_n && valid_delay_q[2] && !$past(valid_delay_q[2])) begin
+      assert (drop_gray_q == $past(drop_gray_q) && $past(drop_gray_q) == $past(drop_gray_q, 2)
+              && $past(drop_gray_q, 2) == $past(drop_gray_q, 3));
+    end
+  end
 
   // Code the BIST state so that one bit changes per core_clk edge: idle 00, running 01, done 11,
   // and 10 for one cycle when a request clears done. Running also covers a request that waits
