@@ -74,6 +74,7 @@ module tsa_tb;
   // The specification admits the first ring packet at the third ring_clk edge after ring_rst_n rises
   int first_packet_delay = 2;
   real core_period_ns = 0.909;
+  real ring_period_ns = 10.0;
   real limit_us = 300.0;
 
   tsa_reference model;
@@ -116,12 +117,14 @@ module tsa_tb;
     end
   end
 
+  // Tests that sweep the phase between the clocks change ring_period_ns between rounds
   initial begin : ring_clock
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
     #3.7;
     forever begin
-      #5.0;
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b1;
-      #5.0;
+      #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
     end
   end
@@ -2279,6 +2282,167 @@ module tsa_tb;
     check_drop_counts();
   endtask
 
+  // Read BIST_STATUS of one node back to back, one read every 4 ring_clk cycles, from its request to its done.
+  // With second_delay at 0 or more, request again that many core_clk cycles after the first read of running.
+  // Reads give 0x0000 until the run starts, then running until the last requested run has ended, then done.
+  task automatic bist_phase_round(int node, int second_delay, string what);
+    int ids [$];
+    int after;
+    int polls;
+    int running_reads;
+    int state;
+    bit [15:0] mask;
+    bit [15:0] status;
+    mask = (node == NODE_TOP) ? 16'hc003 : 16'hc0ff;
+    model.hold(1);
+    ring_write(node, REG_BIST_CTRL, 16'h0001, 1);
+
+    // start the reads at a random ring_clk cycle, so that they meet each end of a run at every offset
+    repeat (urand(4)) ring_bytes.push_back('0);
+    after = -1;
+    polls = 0;
+    running_reads = 0;
+    state = 0;
+    while (after != 0 || ids.size() > 0) begin
+      while (after != 0 && ids.size() < 4) ids.push_back(ring_post(node, 0, REG_BIST_STATUS, 16'h0, 0, 16'h0, 16'h0, 0));
+      ring_wait(ids[0]);
+      status = ring_result[ids.pop_front()] & mask;
+      polls++;
+
+      // hold each read to the state seen so far
+      if (status[15] && status[14]) begin
+        fail($sformatf("%s: node %0d BIST_STATUS reads %h, done and running", what, node, status));
+      end else if (status[15]) begin
+        if (status != 16'h8000) fail($sformatf("%s: node %0d BIST_STATUS reads %h, done with failing macros", what, node, status));
+        if (state == 0) fail($sformatf("%s: node %0d BIST_STATUS reads done %h before its run was seen", what, node, status));
+        state = 2;
+      end else if (status[14]) begin
+        if (status != 16'h4000) fail($sformatf("%s: node %0d BIST_STATUS reads %h while running", what, node, status));
+        if (state == 2) fail($sformatf("%s: node %0d BIST_STATUS reads running after done, between requested runs", what, node));
+        if (state == 0 && second_delay >= 0) begin
+          fork
+            begin
+              cycles(second_delay);
+              void'(ring_post(node, 1, REG_BIST_CTRL, 16'h0001, 1, 16'h0001, 16'hffff, 0));
+            end
+          join_none
+        end
+        state = 1;
+        running_reads++;
+      end else begin
+        if (status != 16'h0000) fail($sformatf("%s: node %0d BIST_STATUS reads %h, failing macros without done", what, node, status));
+        if (state == 1) fail($sformatf("%s: node %0d BIST_STATUS reads 0000 between running and done", what, node));
+        if (state == 2) fail($sformatf("%s: node %0d BIST_STATUS reads 0000 after done", what, node));
+      end
+
+      // read 3 more once done is seen, and start again should running come back
+      if (state == 2 && after < 0) after = 3;
+      else if (state == 1) after = -1;
+      else if (after > 0) after--;
+      if (polls > 1200) begin
+        fail($sformatf("%s: node %0d BIST not done after %0d reads, status %h", what, node, polls, status));
+        after = 0;
+      end
+    end
+    if (node < 4) model.store_lost(node);
+    model.hold(0);
+    $display("[%0t] %s: node %0d, ring_clk %0.4f ns, second request %0d cycles after running, %0d reads, %0d of them running",
+             $realtime, what, node, ring_period_ns, second_delay, polls, running_reads);
+  endtask
+
+  // Change the ring_clk period between rounds, between 9.95 and 10.05 ns, so that every phase of the clocks is met
+  task automatic ring_period_next();
+    @(posedge ring_clk);
+    ring_period_ns = 9.95 + 0.0001 * real'(urand(1001));
+  endtask
+
+  // BIST_STATUS read back to back: one request at partitions, a second request at partitions and at the top
+  task automatic test_bistphase();
+    string part;
+    int rounds;
+    part = "abc";
+    rounds = 24;
+    void'($value$plusargs("bist_case=%s", part));
+    void'($value$plusargs("rounds=%d", rounds));
+    startup();
+    frm_mode = 0;
+    tref_now = 16'(rand32());
+    frame(tref_now);
+    for (int i = 0; i < part.len(); i++) begin
+      for (int r = 0; r < rounds; r++) begin
+        ring_period_next();
+        case (part[i])
+          "a": bist_phase_round(r % 4, -1, "bistphase a");
+          "b": bist_phase_round(r % 4, urand(301), "bistphase b");
+          "c": bist_phase_round(NODE_TOP, urand(301), "bistphase c");
+          default: fail($sformatf("unknown BIST case %s", part.substr(i, i)));
+        endcase
+      end
+      $display("[%0t] bistphase: case %s, %0d rounds done", $realtime, part.substr(i, i), rounds);
+    end
+    ring_period_next();
+    ring_period_ns = 10.0;
+    primed_frames(200);
+  endtask
+
+  // After a core reset send N events of one partition and a marker as the next word, so that the marker is taken
+  // in the cycle after the last drop. The first DROP_COUNT read with bit 15 set must give N.
+  task automatic test_dropmark();
+    int rounds;
+    rounds = 12;
+    void'($value$plusargs("rounds=%d", rounds));
+    startup();
+    frm_mode = 0;
+    tref_now = 16'(rand32());
+    for (int r = 0; r < rounds; r++) begin
+      int p;
+      int events;
+      int ids [$];
+      int polls;
+      bit [15:0] value;
+      bit found;
+      ring_period_next();
+      p = urand(4);
+      events = 1 + urand(60);
+      core_reset(4);
+      wait_ready();
+      for (int i = 0; i < events; i++) send(partition_event(p, urand(1024), urand(4), tref_now - 16'(urand(5000))));
+      tref_now = tref_now + 16'd2000;
+      marker(tref_now);
+
+      // poll until bit 15 is set
+      polls = 0;
+      found = 0;
+      while (!found || ids.size() > 0) begin
+        while (!found && ids.size() < 4) ids.push_back(ring_post(p, 0, REG_DROP_COUNT, 16'h0, 0, 16'h0, 16'h0, 0));
+        ring_wait(ids[0]);
+        value = ring_result[ids.pop_front()];
+        polls++;
+        if (found) continue;
+        if (value[14:8] != 7'd0 || int'(value[7:0]) > events)
+          fail($sformatf("dropmark: node %0d DROP_COUNT reads %h with %0d events dropped", p, value, events));
+        if (value[15]) begin
+          found = 1;
+          if (value != {1'b1, 7'd0, 8'(events)})
+            fail($sformatf("dropmark: node %0d first DROP_COUNT with bit 15 reads %h, expected %h", p, value,
+                           {1'b1, 7'd0, 8'(events)}));
+        end
+        if (polls > 400) begin
+          fail($sformatf("dropmark: node %0d DROP_COUNT bit 15 never set, reads %h", p, value));
+          found = 1;
+        end
+      end
+      drain_words();
+      wait_frames();
+      check_drop_counts();
+      $display("[%0t] dropmark: round %0d, node %0d, %0d events, ring_clk %0.4f ns, bit 15 after %0d reads", $realtime, r, p,
+               events, ring_period_ns, polls);
+    end
+    ring_period_next();
+    ring_period_ns = 10.0;
+    primed_frames(200);
+  endtask
+
   // Watchdog
   initial begin : watchdog
     void'($value$plusargs("limit_us=%f", limit_us));
@@ -2318,6 +2482,8 @@ module tsa_tb;
       "bistfail": test_bistfail();
       "select": test_select();
       "drops": test_drops();
+      "bistphase": test_bistphase();
+      "dropmark": test_dropmark();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
