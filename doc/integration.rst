@@ -687,7 +687,10 @@ partition's run never takes less than 640. Poll ``BIST_STATUS`` until done is
 set. A passing engine reads ``0x8000``. A failing macro sets its bit next to
 done, so a partition whose register file 2 failed reads ``0x8004``, and the
 top reads ``0x8003`` when both frame buffers failed. Done stays set until the
-next request or a core reset. The tile's sign-off runs the testbench with macro
+next request or a core reset. A request while a run is running starts another
+run when that run ends, and ``BIST_STATUS`` reads running until the last
+requested run has ended (the interface's BIST section gives the full rule for
+status reads). The tile's sign-off runs the testbench with macro
 models that read one bit wrong, and there every partition reads ``0x80FF`` and
 the top ``0x8003``. In run R012 the netlist BIST simulation gave
 0x8000 on every node, with all 34 macros written and read in every word.
@@ -812,8 +815,9 @@ it cannot see the result of an earlier run, and repeat it until bit 15 is
 set. The run starts after the last beat of any frame in progress and takes
 at most 2,000 ``core_clk`` cycles. Until then the read returns
 ``C0 19 00 00``, while it runs ``C0 19 40 00``, and a failing frame buffer
-sets bit 0 or 1 of byte 3. With
-tile 17 selected, ``F8 18 00 01`` starts the four partitions of that tile
+sets bit 0 or 1 of byte 3 once done is set. A second ``BIST_CTRL`` write while
+the run is running keeps the read at ``C0 19 40 00`` until the second run has
+ended (see the interface's BIST section). With tile 17 selected, ``F8 18 00 01`` starts the four partitions of that tile
 alone, and ``80 19 00 00`` to ``B0 19 00 00`` read their status. The last
 write selects every tile again, so that writes such as the decay settings
 reach all 40 tiles.

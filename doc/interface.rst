@@ -348,7 +348,8 @@ The default table has ``base`` = 255, 155, 94, 57, 35, 21, 13, 8, 5, 3, 2, 1,
      - ``BIST_STATUS``
      - read
      - 0
-     - bit 15 done, bit 14 running, bits 1:0 failing frame buffers
+     - bit 15 done, bit 14 running, bits 1:0 failing frame buffers (with
+       done)
    * - 0x1A
      - ``DROP_COUNT``
      - read
@@ -501,6 +502,9 @@ behaviour stay as in release 1.2.
      - 1 while the partition's store is valid. The marker that starts the
        priming sweep sets it, and a core reset and the start of a BIST run
        clear it. The ring domain sees a change within 3 ``ring_clk`` cycles.
+       A rise crosses 3 ``core_clk`` cycles after the flag is set, later
+       than the count's last change, so bit 15 never reads 1 with an older
+       count.
    * - ``ID`` bits 15:12
      - 0 to 3
      - 0
@@ -534,9 +538,20 @@ has ended. Events then queue, and the event port stalls once that
 partition's queue is full. After the run its store is not valid (see
 Priming). The top starts a requested run only after the last beat of any
 frame in progress, and holds markers until the run has ended. A run takes
-at most 2,000 cycles after it starts. ``done`` stays set until the next
-request or a core reset. From release 1.3 the start of a partition's run
-clears its ``DROP_COUNT`` and bit 15.
+at most 2,000 cycles after it starts. From release 1.3 the start of a
+partition's run clears its ``DROP_COUNT`` and bit 15.
+
+``BIST_STATUS`` reads 0x0000 until the run starts, 0x4000 while it runs,
+and done (0x8000 with the bits of any failing macro) from its end until the
+next request or a core reset. A request while a run is running starts
+another run when that run ends, and ``BIST_STATUS`` reads running until the
+last requested run has ended. A read never gives 0x0000 between running and
+done, never done between two requested runs, and never done and running
+together (0xC000). Each engine's state crosses into ``ring_clk`` as a code
+that changes one bit per ``core_clk`` edge, so these rules also hold while
+the clocks drift against each other. A request that reaches the core domain
+after the run has ended is a request after done, so a read may give 0x0000
+before the new run starts.
 
 Resets
 ------

@@ -91,7 +91,12 @@ Clocks and modes
 The three clocks are asynchronous to each other. Settings cross from
 ``ring_clk`` to ``core_clk`` as held words, which the core side samples only
 after their update pulse has passed a two-flop synchronizer (``tsa_sync2``).
-BIST start and status bits pass the same synchronizers.
+BIST requests pass the same synchronizers. Each BIST engine's state crosses
+back as a two-bit code (idle 00, running 01, done 11, and 10 for one cycle
+when a request clears done) that changes one bit per ``core_clk`` edge, and
+the fail bits are sampled once the ring side sees done. The store-valid flag
+of ``DROP_COUNT`` bit 15 enters its synchronizer 3 ``core_clk`` cycles late,
+so that it never arrives ahead of the drop count's last change.
 
 .. list-table:: Modes
    :header-rows: 1
