@@ -149,9 +149,15 @@ reason = "settings are held ring words, loaded into core_clk copies only when th
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_part_regs.drop_gray_q*", "u_bist.*"]
+from = ["u_part_regs.drop_gray_q*", "u_part_regs.bist_code_q*"]
 to = ["u_part_regs.u_drop_sync.*", "u_part_regs.u_status_sync.*"]
-reason = "the Gray drop count and the BIST done and running flags enter ring_clk through two-flop synchronizers"
+reason = "the Gray drop count and the BIST state, coded so that one bit changes per core_clk edge, enter ring_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_part_regs.valid_delay_q*"]
+to = ["u_part_regs.u_valid_sync.*"]
+reason = "the store-valid flag, three core_clk cycles late so that it never leads the drop count, enters ring_clk through a two-flop synchronizer for DROP_COUNT bit 15"
 
 [[crossing]]
 scheme = "qualified"

@@ -310,6 +310,12 @@ reason = "the BIST request enters core_clk through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.status_core_q*", "u_regs.request_seen_q*", "u_router.drop_gray_q*"]
-reason = "BIST status, the request acknowledge and the Gray drop count enter ring_clk through two-flop synchronizers"
+from = ["u_regs.status_code_q*", "u_regs.request_seen_q*", "u_router.drop_gray_q*"]
+reason = "the BIST state, coded so that one bit changes per core_clk edge, the request acknowledge and the Gray drop count enter ring_clk through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_assembly.u_buffers.u_bist.*"]
+to = ["u_regs.fail_ring_q*"]
+reason = "the engine holds its fail bits while done is set, and the ring side samples them once the synchronized state reads done"
 

@@ -47,7 +47,7 @@ package tsa_pkg;
   localparam logic [7:0] REG_DROP_COUNT = 8'h1A;
   localparam logic [7:0] REG_ID = 8'h1B;
 
-  // Metal revision in ID bits 15:12: 0 in releases 1.0 to 1.2, 1 from release 1.3
+  // Revision in ID bits 15:12
   localparam logic [3:0] METAL_REVISION = 4'd1;
 
   // Setting defaults after a ring reset

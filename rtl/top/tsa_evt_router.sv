@@ -186,7 +186,7 @@ module tsa_evt_router (
   assign frame_busy = busy_q;
   assign frame_start = frame_start_q;
 
-  // Count dropped reserved words in Gray code for the ring side, stopping at 255 (release 1.3)
+  // Count dropped reserved words in Gray code for the ring side, stopping at 255
   logic [7:0] drop_count_q;
   logic [7:0] drop_count_next;
   logic [7:0] drop_gray_q;
