@@ -723,14 +723,9 @@ write ``SELECT``, so software written for release 1.0 runs unchanged on a
 ring of one tile and on a ring on which it only broadcasts writes. A tile of
 release 1.0 acts on every packet, so do not mix the releases on a ring on
 which you select tiles. The section Tiles on one ring of the interface gives
-the exact rules. Release 1.1's tile is release 1.0's routed tile with the
-change made as an ECO: its pins, outline, power grid and partitions are
-1.0's, and its ring latency is 11 cycles as before. ``make handoff`` writes
-its views into ``build/eco/handoff`` beside 1.0's, and its timing figures
-differ from those in this guide by a picosecond or less (run R016). It is
-signed off on release 1.0's build (run R016) and on a clean build of both
-releases (runs R019 and R020). Release 1.1 is commit ``65639ca`` (run
-R020).
+the exact rules. Release 1.1 made the change as an ECO on release 1.0's
+routed tile, with the ring latency of 11 cycles kept, and release 1.3 lays it
+out with the rest of the tile.
 
 .. list-table:: Ring registers of node 4 (release 1.1)
    :header-rows: 1
@@ -882,19 +877,19 @@ of the macros, in which a read during a write returns the old word.
 Metal-only fixes
 ----------------
 
-Release 1.2 places spare cells on both levels, so that a logic fix found
-after the base masks are made needs new metal masks only. Each level carries
+Both levels carry spare cells, so that a logic fix found after the base
+masks are made needs new metal masks only. Each level carries
 groups of 16 cells, 20 groups in a partition (the same in all four copies)
 and 29 in the top, placed so that every register of the level lies within
 20 um of a group, with more groups in the ordering unit and the store's write
 path, and in the router, the ring head and tail, node 4 and the frame
 control. The specification derives the counts and the placement in its
-section Release 1.2: spare cells.
+section Spare groups.
 
 Spare inventory
 ~~~~~~~~~~~~~~~
 
-The hand-off of release 1.2 carries ``tsa_partition_spares.csv`` and
+The hand-off carries ``tsa_partition_spares.csv`` and
 ``tsa_tile_spares.csv``, one row per spare cell:
 
 .. list-table:: Columns of a spare inventory
@@ -966,60 +961,30 @@ release it changes, because the base masks were made from it and
    Its goals allow no cell to be added, removed, moved or resized, and no
    more rerouted nets than the changed nets that the fix lists.
 6. Prove the routed netlist equal to the patched RTL and run the netlist
-   simulations, as for 1.2.
+   simulations, as for the release.
 
-Release 1.3 as an example
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Worked example
+~~~~~~~~~~~~~~
 
-Release 1.3 stops every ``DROP_COUNT`` at 255, clears a partition's count at
-the start of its BIST run, shows the store-valid flag in ``DROP_COUNT`` bit 15
-and the metal revision in ``ID`` bits 15:12 (see the interface). It uses 15
-spare cells of groups g15 and g16 in the partition and 3 of groups g13 and
-g15 at the top:
-
-.. list-table:: Spare cells used by release 1.3
-   :header-rows: 1
-
-   * - Level
-     - Function
-     - Spare cells
-   * - partition
-     - stop the count at 255
-     - ``spare_g15_inv0``, ``spare_g15_inv1``, ``spare_g15_oai220``
-   * - partition
-     - clear the count at a BIST start
-     - ``spare_g15_nor20``, ``spare_g15_nand20``, ``spare_g15_nor21``
-   * - partition
-     - synchronize the store-valid flag into ``ring_clk``
-     - ``spare_g15_flop0``, ``spare_g15_inv2``, ``spare_g15_flop1``
-   * - partition
-     - ``DROP_COUNT`` bit 15 and ``ID`` bit 12 on the ring
-     - ``spare_g16_nor20``, ``spare_g16_nor21``, ``spare_g16_nand20``,
-       ``spare_g16_nand21``, ``spare_g16_aoi220``, ``spare_g16_oai220``
-   * - top
-     - stop the router's count at 255
-     - ``spare_g13_nor20``, ``spare_g15_aoi220``, ``spare_g15_inv0``
-
-The two synchronizer flops had their clock pins on a ``core_clk`` leaf. The
-fix moves them by metal onto ``clknet_leaf_14_ring_clk``, the leaf of the
-drop count's own synchronizer, and stitches them into that chain between
-``u_drop_sync.meta_q[7]`` and ``meta_q[0]``, so that chain grows by two
-flops. The hand-off of release 1.3 carries the spare inventories with the
-used cells marked, so that a later fix starts from the cells that are still
-free.
+The drop counts of release 1.3 were first built in this way on the spare
+cells of release 1.2, with 15 spares in the partition and 3 at the top and
+new masks for M1 to M4 and V1 to V3 only (run R023). That fix is not
+released, because release 1.3 also mends logic that no spare group can
+rebuild, and is a new layout of every layer. Its lists of moved pins
+(``flow/drop/*.fix``), its stage and its mask comparison run at commit
+``cda0e69``.
 
 A fix in the partition changes all four copies, and the tile then takes the
-fixed partition's views, as release 1.2's tile stage takes the 1.2
+fixed partition's views, as the tile's spare stage takes the spare
 partition's.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff`` and
-lists each file with its size and checksum in ``MANIFEST``. It writes release
-1.1's views into ``build/eco/handoff`` and release 1.2's into
-``build/spare/handoff``, the latter with both spare inventories and the 1.2
-sign-off configurations.
+``make handoff`` writes the views of both final levels, with their spare
+groups, into ``build/spare/handoff``, with both spare inventories and the
+sign-off configurations, and lists each file with its size and checksum in
+``MANIFEST``.
 
 .. list-table:: Views of each level
    :header-rows: 1

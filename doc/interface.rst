@@ -373,7 +373,7 @@ tile acts on a packet only as given in Tiles on one ring.
      - read
      -
      - bits 11:8 L, bits 1:0 the partition's node number; from release 1.3
-       bits 15:12 give the metal revision, 1
+       bits 15:12 give the revision, 1
 
 The default table has ``base`` = 255, 155, 94, 57, 35, 21, 13, 8, 5, 3, 2, 1,
 1, 0, 0, 0 and ``slope[i] = base[i] - base[i + 1]`` (``base[16]`` = 0).
@@ -525,8 +525,12 @@ Drop counts and revision
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 changes the ``DROP_COUNT`` registers and the partitions' ``ID``
-as follows. Every other register, the ring's timing and every other
-behaviour stay as in release 1.2.
+as follows. Every other register and the ring's timing stay as in release
+1.2. The expiry rule of Markers and sweeps and the ``BIST_STATUS`` rules of
+BIST hold from release 1.3 on. Earlier releases can show a primed or retired
+lane as a recent event once ``REWRITE_AGE`` rises, and can return a
+``BIST_STATUS`` read of 0x0000 between running and done or of done between
+two requested runs.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +561,7 @@ behaviour stay as in release 1.2.
    * - ``ID`` bits 15:12
      - 0 to 3
      - 0
-     - metal revision, 1
+     - revision, 1
 
 Events are dropped only while a partition's store is not valid (see
 Priming), so bit 15 marks the end of each period of drops. After a core
