@@ -288,9 +288,7 @@ module tsa_part_regs (
 
   // Check that the crossing code changes one bit at a time, in and out of reset
   always_ff @(posedge core_clk) begin
-    if (!$isunknown($past(bist_code_q))) begin
-      assert ($countones(bist_code_q ^ $past(bist_code_q)) <= 1);
-    end
+    assert ($isunknown($past(bist_code_q)) || $countones(bist_code_q ^ $past(bist_code_q)) <= 1);
   end
 
   // Bring the BIST code into the ring domain

@@ -321,9 +321,7 @@ module tsa_top_regs (
 
   // Check that the crossing code changes one bit at a time, in and out of reset
   always_ff @(posedge core_clk) begin
-    if (!$isunknown($past(status_code_q))) begin
-      assert ($countones(status_code_q ^ $past(status_code_q)) <= 1);
-    end
+    assert ($isunknown($past(status_code_q)) || $countones(status_code_q ^ $past(status_code_q)) <= 1);
   end
 
 endmodule
