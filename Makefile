@@ -86,6 +86,9 @@ SPARE_PARTITION_SIGNED := build/signoff/spare_partition_run_ended
 SPARE_TILE_BUILT := build/signoff/spare_tile_ended
 SIGNOFF_WAIT_S ?= 14400
 
+# Extra options of every sign-off run, such as --record after a change that moves the recorded figures
+SIGNOFF_ARGS ?=
+
 signoff:
 	@status=0; \
 	$(MAKE) layout || status=1; \
@@ -101,16 +104,16 @@ wait_for = waited=0; \
 
 signoff-base:
 	@status=0; \
-	signoff run signoff/tsa_partition.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tsa_partition.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	mkdir -p $(dir $(PARTITION_BASE_SIGNED)) && touch $(PARTITION_BASE_SIGNED); \
-	signoff run signoff/tsa_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tsa_tile.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
 signoff-spare-partition:
 	@status=0; \
 	$(MAKE) spare-partition || status=1; \
 	mkdir -p $(dir $(SPARE_PARTITION_BUILT)) && touch $(SPARE_PARTITION_BUILT); \
-	signoff run signoff/tsa_partition_spare.toml -j $(THREADS) || status=1; \
+	signoff run signoff/tsa_partition_spare.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	touch $(SPARE_PARTITION_SIGNED); \
 	exit $$status
 
@@ -127,4 +130,4 @@ signoff-spare-tile:
 signoff-final-tile:
 	@$(call wait_for,$(SPARE_TILE_BUILT)) || exit 1; \
 	$(call wait_for,$(SPARE_PARTITION_SIGNED)) || exit 1; \
-	signoff run signoff/tsa_tile_spare.toml -j $(THREADS)
+	signoff run signoff/tsa_tile_spare.toml -j $(THREADS) $(SIGNOFF_ARGS)
