@@ -30,17 +30,18 @@ if {[llength $macros] != 8} {
 }
 puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core for 53% utilization at an aspect of 1.6
-# Taps and end caps take about 0.6% of the core, because the macros cut
-# every row beside them into five pieces.
-set target_utilization 0.53
-set tap_share 0.006
-set aspect 1.6
+# Keep the core that RTL freeze sized for 53% utilization at an aspect of 1.6
+# The partition's die is a locked limit and the tile is floorplanned around
+# it, so later RTL changes the utilization, not the outline. Stop where the
+# cells would pass 56% of the core, the floorplan check's bound.
 set site_width 0.054
 set core_margin 1.08
-set core_area [expr {($cell_area + $macro_area) / ($target_utilization - $tap_share)}]
-set core_width [expr {round(sqrt($core_area * $aspect) / 0.432) * 0.432}]
-set core_height [expr {round($core_area / $core_width / 1.08) * 1.08}]
+set core_width 130.464
+set core_height 82.080
+set core_use [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {$core_use > 55.4} {
+  error [format "floorplan: cells and macros fill %.1f%% of the frozen core, too much with the taps" $core_use]
+}
 
 # Keep the macro row with its five pin channels inside the core
 set macro_width [expr {[[[lindex $macros 0] getMaster] getWidth] / double($dbu)}]
