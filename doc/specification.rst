@@ -713,6 +713,12 @@ scan flop (SDFHx1, 0.36 um^2) in five cells and simple gates around 0.09 um^2.
    * - chosen rectangle, 130 x 80 um (1.63:1)
      - 10,400 um^2, 53.3%
 
+The outline was fixed at RTL freeze, with a core of 130.464 x 82.080 um and a
+die of 132.624 x 84.240 um (11,172.25 um^2), and the tile is floorplanned
+around it. Later RTL changes the utilization instead: release 1.3's cells,
+taps and macros fill 53.3% of the core. The floorplan stops above 55.4% of
+cells and macros, which with the taps would pass the floorplan check's 56%.
+
 All signal pins lie on the long edge that faces the spine. The south partitions
 are placed R0 and the north ones MX, so every pin edge faces the spine. A
 partition has 2 clocks, 2 resets, 2 ``part_id`` pins, 32 event pins (valid, 30
