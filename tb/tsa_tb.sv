@@ -2494,13 +2494,19 @@ module tsa_tb;
     frame(tref_now);
     for (int i = 0; i < part.len(); i++) begin
       for (int r = 0; r < rounds; r++) begin
+        int node;
+        int second_delay;
         ring_period_next();
         case (part[i])
-          "a": bist_phase_round(r % 4, -1, "bistphase a");
-          "b": bist_phase_round(r % 4, urand(301), "bistphase b");
-          "c": bist_phase_round(NODE_TOP, urand(301), "bistphase c");
-          default: fail($sformatf("unknown BIST case %s", part.substr(i, i)));
+          "a": begin node = r % 4; second_delay = -1; end
+          "b": begin node = r % 4; second_delay = urand(301); end
+          "c": begin node = NODE_TOP; second_delay = urand(301); end
+          default: begin
+            fail($sformatf("unknown BIST case %s", part.substr(i, i)));
+            break;
+          end
         endcase
+        bist_phase_round(node, second_delay, {"bistphase ", part.substr(i, i)});
       end
       $display("[%0t] bistphase: case %s, %0d rounds done", $realtime, part.substr(i, i), rounds);
     end
@@ -2599,6 +2605,8 @@ module tsa_tb;
   endtask
 
   // Run selection
+  string tests [$];
+
   initial begin : run
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -2616,37 +2624,35 @@ module tsa_tb;
     $display("tsa_tb: test %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
 
     // The design's bench holds at most 12 runs, so prime, bist and drops each go on with a second test of their own
-    // subject after a fresh start
+    // subject after a fresh start. Each test has one call site, because the simulator copies a task into every caller.
+    tests = {test_name};
     case (test_name)
-      "workload": test_workload();
-      "ordering": test_ordering();
-      "decay": test_decay();
-      "resets": test_resets();
-      "prime": begin
-        test_prime();
-        restart_for("rewrite");
-        test_rewrite();
-      end
-      "bist": begin
-        test_bist();
-        restart_for("bistphase");
-        test_bistphase();
-      end
-      "stalls": test_stalls();
-      "ring": test_ring();
-      "random": test_random();
-      "bistfail": test_bistfail();
-      "select": test_select();
-      "drops": begin
-        test_drops();
-        restart_for("dropmark");
-        test_dropmark();
-      end
-      "rewrite": test_rewrite();
-      "bistphase": test_bistphase();
-      "dropmark": test_dropmark();
-      default: fail($sformatf("unknown test %s", test_name));
+      "prime": tests.push_back("rewrite");
+      "bist": tests.push_back("bistphase");
+      "drops": tests.push_back("dropmark");
+      default: ;
     endcase
+    foreach (tests[i]) begin
+      if (i > 0) restart_for(tests[i]);
+      case (tests[i])
+        "workload": test_workload();
+        "ordering": test_ordering();
+        "decay": test_decay();
+        "resets": test_resets();
+        "prime": test_prime();
+        "bist": test_bist();
+        "stalls": test_stalls();
+        "ring": test_ring();
+        "random": test_random();
+        "bistfail": test_bistfail();
+        "select": test_select();
+        "drops": test_drops();
+        "rewrite": test_rewrite();
+        "bistphase": test_bistphase();
+        "dropmark": test_dropmark();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     finish_checks();
 
