@@ -1269,11 +1269,11 @@ more in those units up to the count. A level therefore gets the larger of the
      - Partition
      - Top
    * - standard-cell area of the start
-     - 3,717.2 um^2
-     - 4,667.4 um^2
+     - 3,765.7 um^2
+     - 4,597.7 um^2
    * - 1% of it, in groups of 1.954 um^2
-     - 19.0, so 20
-     - 23.9, so 24
+     - 19.3, so 20
+     - 23.5, so 24
    * - groups that cover every register
      - 13
      - 25
@@ -1287,8 +1287,8 @@ more in those units up to the count. A level therefore gets the larger of the
      - 320
      - 464
    * - spare area, share of the cell area
-     - 39.1 um^2, 1.05%
-     - 56.7 um^2, 1.21%
+     - 39.1 um^2, 1.04%
+     - 56.7 um^2, 1.23%
 
 The same placement serves all four partition instances. The top's count is
 above 1% because its registers lie in three strips around the partitions, so
@@ -1296,9 +1296,10 @@ covering them takes more groups than its area does.
 
 Groups never go in the channels (the spine, the vertical channel and the gap
 west of the frame buffers, each with the partitions' halos), in a macro halo,
-or in the fence of the test clock generator. The channels hold 45 registers
-of the top: the 40 lockup latches at the partitions' scan outputs and five
-flops of the frame assembly that the placer put in the spine. They cannot
+or in the fence of the test clock generator. The channels hold 56 registers
+of the top: the 40 lockup latches at the partitions' scan outputs and 16
+flops that the placer put in the spine, 14 of the frame assembly's receive
+registers, the top engine's ``running_q`` and the BIST start ``start_q``. They cannot
 have a group within 20 um, so the placement and the coverage check list them
 and do not judge them. A fix to one of them would reach the nearest group
 over a longer metal route.
@@ -1341,10 +1342,10 @@ each level's sign-off are derived from the placement report, not measured.
      - 0
      - the moves that the placement report lists, none
    * - ``nets_rerouted``
-     - at most 123
-     - at most 171
-     - three for each new or changed net: 20 tie nets and 21 leaves in the
-       partition, 29 and 28 at the top, each with up to two neighbours
+     - at most 135
+     - at most 177
+     - three for each new or changed net: 20 tie nets and 25 leaves in the
+       partition, 29 and 30 at the top, each with up to two neighbours
        shifted
    * - ``die_area_um2``
      - 11,172.24576
@@ -1352,8 +1353,8 @@ each level's sign-off are derived from the placement report, not measured.
      - the die of the layout without spares, to the square nanometre
 
 The utilization of the partition is judged at floorplan, before the spares.
-Over the routed partition the placed cells and macros fill 56.26% of the
-core without spares and 56.63% with them, and these figures are reported for
+Over the routed partition the placed cells and macros fill 56.72% of the
+core without spares and 57.08% with them, and these figures are reported for
 information only.
 
 Drop counts and revision

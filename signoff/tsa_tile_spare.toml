@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 171
+max = 177
 
 [[goal]]
 figure = "die_area_um2"
