@@ -56,16 +56,20 @@ signoff-early: $(PD_PARTITION_DIR)/4_placed.def $(PD_TILE_DIR)/4_placed.def \
 	signoff run signoff/tsa_partition.toml -j $(THREADS) --early $(PD_PARTITION_DIR)/4_placed.def --out build/signoff/early-partition
 	signoff run signoff/tsa_tile.toml -j $(THREADS) --early $(PD_TILE_DIR)/4_placed.def --out build/signoff/early-tile
 
-# Continuous integration in two lines that run side by side: the benches of both levels with mutants and
-# coverage and the four-state reset check; and the partition's flow through placement with its integrity
-# checks, equivalence of that flow's last netlist, early sign-off of both levels and the floorplan checks
-.PHONY: ci-bench ci-flow
+# Continuous integration in three lines that run side by side: the tile's bench with mutants and coverage,
+# then the four-state reset check; the partition's bench; and the partition's flow through placement with its
+# integrity checks, equivalence of that flow's last netlist, early sign-off of both levels and the floorplan
+# checks. Each bench build takes about a quarter of an hour, so the two benches run apart.
+.PHONY: ci-bench ci-partition ci-flow
 ci:
-	$(MAKE) -j 2 ci-bench ci-flow
+	$(MAKE) -j 3 ci-bench ci-partition ci-flow
 	@echo "ci: every step passed"
 
 ci-bench:
-	$(MAKE) -j 1 bench-mutants bench-partition xcheck
+	$(MAKE) -j 1 bench-mutants xcheck
+
+ci-partition:
+	$(MAKE) -j 1 bench-partition
 
 ci-flow:
 	$(MAKE) -j 1 place-partition integrity-partition integrity-bad equiv-placed signoff-early check-floorplan
