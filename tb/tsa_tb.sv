@@ -2404,6 +2404,19 @@ module tsa_tb;
     t = t + 16'd12000;
     frame(t);
     zero_frame_check("frame without events after the straddling events expired");
+
+    // case C: REWRITE_AGE rises by less than 2048, so that the retired lanes' age of 356 lies below it
+    // and must still be raised, and the default table reads nonzero there at k = 16384
+    both_resets();
+    wait_ready();
+    ring_settle();
+    t = 16'(rand32());
+    rewrite_prime(t, "case C");
+    rewrite_settings(16384, 2000, 1024, 0);
+    frame(t + 16'd200);
+    zero_frame_check("case C, first frame after REWRITE_AGE rose to 1024");
+    frame(t + 16'd300);
+    zero_frame_check("case C, second frame");
   endtask
 
   // Read BIST_STATUS of one node back to back, one read every 4 ring_clk cycles, from its request to its done.
