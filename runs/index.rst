@@ -267,3 +267,17 @@ over the four modes. Area is standard-cell area.
      - 0
      - 3,756.3 partition, 4,724.1 top
      - `R023 <R023_drop_count_fix.rst>`_
+   * - R024
+     - both
+     - release 1.3 as a new layout, first clean ``make signoff``: both levels
+       and their spare stages to GDS with no router fault, final partition
+       proved equal to the RTL, netlist simulations, three-tile bench and
+       reset check pass; stagger at FF (388.8 ps) and flat hold at FF in
+       shift and capture (-8.6 ps) miss
+     - +18.5 (partition); 0 at latches (tile)
+     - 0
+     - +9.7 (partition), +13.5 (tile)
+     - 0
+     - 0
+     - 3,804.8 partition, 4,654.4 top
+     - `R024 <R024_release_1_3_layout.rst>`_
