@@ -397,7 +397,7 @@ seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
        ``nets_rerouted`` is at most the listed changed nets.
      - both levels' sign-off (frozen with layers, goals, slack); the event
        port's paths before and after
-     - closed on the development build: both levels pass frozen with V4 to M9 held and their goals with 41 and 9 rerouted nets, their GDS differ from 1.2 on M1 to M4 and V1 to V3 only, and the event port kept its data paths (run R023)
+     - closed for the metal-only form, which is not released: both levels passed frozen with V4 to M9 held and their goals with 41 and 9 rerouted nets, and their GDS differed from 1.2 on M1 to M4 and V1 to V3 only (run R023, commit ``cda0e69``). Release 1.3 is a new layout of every layer, to which the case does not apply
    * - M2
      - A clean ``make signoff`` of seven configurations takes about 5 to 5.5
        hours on top of a development build, which leaves no time in one
@@ -407,7 +407,7 @@ seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
        only on 1.2's final databases, and 1.3's checks and sign-off run as
        soon as their inputs exist, ahead of the re-checks of 1.0 to 1.2.
      - the clean run's record, with its start and end times
-     - open: the clean run of release 1.3 has not been made; ``make signoff`` starts 1.3's line as soon as 1.2's layouts exist
+     - open: release 1.3 became one new layout, but its clean ``make signoff`` (run R024) spent three hours on the partitions' sign-off alone, mostly in builds of the folded testbench, and the tile's runs did not end within the session
    * - M3
      - After a core reset each partition passes 255 drops in about 1 us. A
        later BIST run of one partition makes it drop events until the next
@@ -418,7 +418,7 @@ seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
        each period without a valid store is counted from 0.
      - testbench: a BIST run that clears the count, with drops after it
        counted from 0
-     - closed: the bench's ``drops`` test clears one partition's count with a BIST run and counts the drops after it from 0 (run R023)
+     - closed: the bench's ``drops`` test clears one partition's count with a BIST run and counts the drops after it from 0 (runs R023 and R024)
    * - M4
      - The 1.2 tile's configuration runs 1.0's testbench unchanged on the
        patched RTL. Its stall test drops 450 reserved words and checks the
@@ -426,7 +426,7 @@ seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
      - medium
      - 1.0's testbench runs on 1.3 with the patched reference model.
      - the 1.3 tile's sign-off (bench)
-     - closed: the 1.3 tile's sign-off runs 1.0's bench with the patched reference model, whose stall test now reads 255 (run R023)
+     - closed: the reference model follows the interface, and the tile's sign-off runs the bench, whose stall test reads 255 (runs R023 and R024)
    * - M5
      - A count of 254 is 0x81 in Gray code. A core reset clears bits 7 and 0
        in one cycle, so a ring read sampling at that edge can return 254,
@@ -438,7 +438,7 @@ seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
        after the clear returns 0. The bench checks that rule across a core
        reset and a BIST start.
      - testbench: reads across a core reset and a BIST start
-     - closed: the ``drops`` and ``resets`` tests hold every read across a core reset and a BIST start to the stated rule (run R023)
+     - closed: the ``drops`` and ``resets`` tests hold every read across a core reset and a BIST start to the stated rule (runs R023 and R024)
 
 The plan's first reason also gave a read's length on one tile as 44
 ``ring_clk`` cycles. It is 15, and the reason now rests on the rate at which a

@@ -1,36 +1,51 @@
 Release 1.3 of the time-surface accumulator tile
 ================================================
 
-Release 1.3 is the first metal-only fix of the tile, made on the spare cells
-of release 1.2. Every ``DROP_COUNT`` stops at 255 instead of wrapping, a
-partition's count is cleared at the start of its BIST run, ``DROP_COUNT`` bit
-15 shows that a partition's store is valid, and ``ID`` bits 15:12 give the
-metal revision 1. The interface's section Drop counts and revision gives the
-behaviour, and what software written for releases 1.0 to 1.2 sees. Ports,
-outline, pins, the power grid and every cell of release 1.2, fill included,
-stay as they are, so the fix needs new masks for M1 to M4 and V1 to V3 only.
-The specification's section Release 1.3 gives the logic of each level's fix
-by spare cell, and the integration guide's section Metal-only fixes uses it
-as its worked example.
+Release 1.3 is a new layout of both levels, every layer included. Its
+sources carry tile selection, which release 1.1 added as an ECO, the drop
+counts and revision of the plan's release 1.3, and three mends of behaviour
+that every earlier release shows:
 
-The RTL change is a patch in ``eco/drop_count/``, applied after release
-1.1's patches to a copy of the sources. Each level's fix is a scripted stage
-on release 1.2's final, filled database: the pins that ``flow/drop/*.fix``
-lists are moved onto their nets, and the changed nets are routed in a
-scratch session with every other net held. ``make`` still builds and signs
-off releases 1.0, 1.1 and 1.2 as they were.
+* A lane that was primed or retired reads 0 in every frame until its next
+  event, across every settings write and ring reset that the interface
+  allows. Earlier releases could show such a lane as a recent event once
+  ``REWRITE_AGE`` rose. Each sweep now takes ``REWRITE_AGE`` at its start
+  (interface, section Markers and sweeps).
+* ``BIST_STATUS`` reads 0x0000 until the run starts, 0x4000 while it runs or
+  while a further requested run waits, and done from the end of the last
+  requested run, at both levels and at every phase of the two clocks
+  (interface, section BIST).
+* ``DROP_COUNT`` bit 15 never reaches the ring ahead of the last dropped
+  event's count, so the first read with bit 15 set gives every event lost in
+  the period (interface, section Drop counts and revision).
+
+Every ``DROP_COUNT`` stops at 255, a partition's count is also cleared at
+the start of its BIST run, ``DROP_COUNT`` bit 15 shows that a partition's
+store is valid, and ``ID`` bits 15:12 read 1. The spare groups of release
+1.2 are placed again by the same stages on the new layout. Ports, pins, the
+outline of both levels and the floorplan are those of release 1.2.
+
+A metal-only form of the drop counts was built on release 1.2's spare cells
+and signed off on a development build (run R023), but it is not released:
+the sweep's and the BIST status's mends need logic that no spare group can
+build. Its stages, and release 1.1's ECO, stay in the tree outside the build
+and run at commit ``cda0e69``.
 
 State
 -----
 
-Release 1.3 is not yet made. Run R023 built both fixes on the development
-build of release 1.2 and gave SIGNOFF PASS for
-``signoff/tsa_partition_drop_eco.toml`` and ``signoff/tsa_tile_drop_eco.toml``, with every project check and netlist
-simulation passing on 1.3's layouts. One
-``make signoff`` from a clean checkout, which builds releases 1.0 to 1.3 and
-signs off all seven configurations, and the release runs of both 1.3
-configurations have not run; they name the release commit. ``make handoff``
-wrote 1.3's views in R023, with every SS model within 8 ps of flat timing.
+Release 1.3 is not yet made. Run R024, one ``make signoff`` from a clean
+checkout of ``1e3d86b`` fast-forwarded to ``046a404`` before its first
+sign-off run, built both levels and their spare stages, proved the final
+partition equal to the RTL, and passed the netlist simulations, the
+three-tile bench and the four-state reset check on the final layouts. Two of
+the project's checks fail on the final tile and stand in
+``signoff/pending``: the stagger at FF (388.8 ps between G3 and G4 against
+400 ps) and flat timing in shift and capture at FF (hold -8.6 ps on five
+paths from a partition's ``core_clk`` registers into its ``ring_clk``
+registers). Both partition configurations gave SIGNOFF PASS; the tile's two
+runs were still running when this note was written, and the run record gives
+their state. Release 1.2 stays the current release.
 
 Contents
 --------
@@ -40,58 +55,32 @@ Contents
 
    * - Part
      - Contents
-   * - RTL, bench and reference model
-     - ``eco/drop_count/01_drop_count_rtl.patch`` and
-       ``eco/drop_count/02_drop_count_bench.patch``, applied by
-       ``make drop-src`` into ``build/drop/src``
-   * - The fix of each level
-     - ``flow/drop/tsa_partition.fix`` and ``flow/drop/tsa_tile.fix``;
-       ``scripts/metal_fix.py`` (the pins moved, dead wiring cut, the
-       scratch session planned and its wiring joined to the changed nets);
-       ``flow/drop/route.tcl`` (the scratch session) and
-       ``flow/drop/finish.tcl``, driven by ``flow/drop.mk``
+   * - RTL
+     - ``rtl/``, with tile selection in ``tsa_top_regs``, the drop counts in
+       ``tsa_part_regs`` and ``tsa_evt_router``, the sweep's expiry rule in
+       ``tsa_sweep`` and the coded BIST state in ``tsa_part_regs`` and
+       ``tsa_top_regs``
+   * - Bench and reference model
+     - ``tb/tsa_tb.sv`` and ``tb/tsa_ref_model.sv``, with the tests
+       ``rewrite`` (after ``prime``), ``bistphase`` (after ``bist``) and
+       ``dropmark`` (after ``drops``); ``tb/tsa_ring_tb.sv``, the three-tile
+       bench
+   * - Layout
+     - the layout flow of both levels, then the spare stages
+       (``flow/spare/``) on each routed level
    * - Sign-off
-     - ``signoff/tsa_partition_drop_eco.toml`` and
-       ``signoff/tsa_tile_drop_eco.toml``, each with its level's locked
-       limits, a frozen table that starts from release 1.2's final database
-       and holds V4 to M9, and goals that allow no cell change
-   * - Checks
-     - the project's checks, the spare coverage check with the used spares
-       listed, both mask lists (``scripts/mask_list.py``) and the fix's own
-       checks on their bad inputs (``make checks-drop``); the netlist
-       simulations, the three-tile bench and the four-state reset check on
-       1.3's netlists
+     - ``signoff/tsa_partition.toml`` and ``signoff/tsa_tile.toml`` for the
+       layouts without spares, ``signoff/tsa_partition_spare.toml`` and
+       ``signoff/tsa_tile_spare.toml`` for the final layouts
    * - Views
-     - ``build/drop/handoff`` from ``make handoff``, as for release 1.2, with
-       the spare inventories marked by the cells that the fix uses and each
-       level's mask list
-
-Masks
------
-
-Each level's GDS differs from release 1.2's on these layers only, by the
-layer-by-layer comparison of ``scripts/mask_list.py`` (run R023). A metal
-order for release 1.3 takes these seven masks:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Layers that differ
-     - Layers held
-   * - partition
-     - M1, M2, M3, M4, V1, V2, V3 (7 of 34 layers in the GDS)
-     - every base layer, V4 to M6, labels and pins
-   * - tile, with the four partitions
-     - M1, M2, M3, M4, V1, V2, V3 (7 of 46 layers in the GDS)
-     - every base layer, V4 to M9, labels and pins
+     - ``build/spare/handoff`` from ``make handoff``
 
 Figures
 -------
 
-Figures come from run R023 on the development build of release 1.2, with
-the scripts of commit ``f957372``. Power and IR drop, and every timing figure
-at a macro pin, are estimates.
+Figures come from run R024. Timing is the layout flow's own at the finishing
+stage unless a row names sign-off. Power and IR drop are sign-off's
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -100,55 +89,57 @@ at a macro pin, are estimates.
      - Limit
      - Partition 1.3
      - Tile 1.3
-   * - sign-off verdict
-     - SIGNOFF PASS
-     - SIGNOFF PASS (29 checks)
-     - SIGNOFF PASS (30 checks)
-   * - cells added, removed, moved, resized
-     - 0
-     - 0, 0, 0, 0
-     - 0, 0, 0, 0
-   * - nets rerouted
-     - at most the listed changed nets
-     - 41 of 41
-     - 9 of 9
    * - die area
-     - release 1.2's
-     - 11,172.25 um2
-     - 66,644.36 um2
-   * - worst setup slack, every mode, SS
+     - at most 11,200 um2 (partition)
+     - 11,172.25 um2, as 1.2
+     - 66,644.36 um2, as 1.2
+   * - spare groups, cells added by the spare stages
+     - planned to planned + 20
+     - 20 groups, 320 cells
+     - 29 groups, 464 cells
+   * - worst setup slack, every mode, SS (layout flow)
      - 0 or more
-     - +34.3 ps
-     - 0 ps at the scan_in latches, +8.0 ps on flop paths
-   * - worst hold slack, every mode, SS, TT and FF
+     - +18.5 ps
+     - 0 ps at the scan_in latches, which borrow time
+   * - worst hold slack, every mode, FF (layout flow)
      - 0 or more
      - +9.7 ps
-     - +3.0 ps
-   * - worst setup of a new path, SS
-     - 0 or more
-     - +125.4 ps
-     - +137.7 ps
-   * - static IR drop at the workload
-     - 0.4%, 2.0%
-     - 0.309%
-     - 1.666%
-   * - power at the workload, sign-off (IR load)
-     -
-     - 66.62 mW
-     - 287.59 mW
-   * - power at the workload, specification's macro model (estimate)
-     -
-     - 18.23 mW
-     - 87.79 mW
-   * - chains
+     - +13.5 ps
+   * - hold buffers, SLVT
+     - under 8% and 10%, at most 32%
+     - 2.42%, 1.34%
+     - 5.00%, 0.01%
+   * - chain lengths
      - within 10%
-     - 574 to 587 flops, 2.3%
-     - 
-   * - coverage, mutants (all, control)
+     - 578 to 580 flops, 0.3%
+     -
+   * - stagger at SS and FF
+     - 400 ps
+     -
+     - 812.3 ps; 388.8 ps, a miss
+   * - shift IR drop at 1.25 times the load
+     - 0.5%, 2.5%
+     - 0.134%
+     - 0.330%
+   * - flat timing between registers, four modes, SS and FF
+     - 0 or more
+     -
+     - func and bist pass; shift and capture at FF hold -8.6 ps, a miss
+   * - spare coverage
+     - every register within 20 um
+     - worst 18.83 um
+     - worst 19.32 um, 56 channel registers listed
+   * - equivalence of the final partition with the RTL
+     - proved
+     - EQUIVALENT
+     -
+   * - netlist scan, BIST, three-tile bench, four-state reset
+     - pass
+     -
+     - 40 of 40 chains at SS and FF with ``scan_in`` at 0.1 and 2.4 ns, 34
+       of 34 macros (``ID`` 0x1800 to 0x1803), 9 of 9 ring tests, 3 seeds
+   * - coverage, mutants (all, control) of the tile's bench
      - 90%; 85%, 70%
-     - 100%; 90%, 90%
-     - 100%; 93.3%, 85% (the design's bench alone: 93.3%, 80%)
-   * - hand-off views against flat timing, SS
-     - within 8 ps
-     - +6.42 ps
-     - +7.21 ps functional, +4.19 ps shift, +2.68 ps capture
+     -
+     - 100%; 96.7%, 100% (the design's bench alone 96.7%, 95.0%), in CI's
+       run on ``046a404``

@@ -1138,6 +1138,17 @@ Two changes followed, each for the reason its commit names:
 * ``25e316c``: each partition's ``scan_in`` gated with ``scan_en`` from the
   tile's ``scan_in`` bits in place of a tie to 0, from the failing shift-mode
   ring test on the partition's netlist under the tile's RTL.
+* ``00bc66b``: the patches of tile selection (release 1.1) and of the drop
+  counts folded into the sources, for the new layout of release 1.3.
+* ``4a787f8``: the sweep's expiry rule, from failing cases of a settings
+  write and a ring reset that raise ``REWRITE_AGE`` (``+test=rewrite``).
+* ``9e38790``, ``2d31a84`` and ``1135e1a``: each engine's state crossed as a
+  code that changes one bit per ``core_clk`` edge, also through a core
+  reset, from ``BIST_STATUS`` reads between the documented states
+  (``+test=bistphase``) and the assertion on the crossing code.
+* ``47e3644``: the store-valid flag three ``core_clk`` cycles late into its
+  synchronizer, from the assertion on bit 15 against the Gray count
+  (``+test=dropmark``).
 
 Tile selection
 --------------

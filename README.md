@@ -5,149 +5,157 @@ newest 16-bit timestamp of every pixel and polarity of a 128 x 64 pixel area,
 and on each window-swap marker sends a time-surface frame of 8-bit decay values
 in raster order on a 128-bit valid/ready port. It is built for ASAP7 at
 1.1 GHz as two levels: the top, `tsa_tile`, and four copies of the hardened
-partition `tsa_partition`, with 34 SRAM macros and about 104,600 cells at
-synthesis (about 126,000 placed). Every release passes the `signoff`
-command (SIGNOFF PASS) in all four modes, with nothing pending.
+partition `tsa_partition`, with 34 SRAM macros and about 104,500 cells at
+synthesis (about 128,800 placed, spare cells included).
 
 | Release | Change | Commit | Run | Release note |
 |---|---|---|---|---|
 | 1.0 | the tile | `2a9eb19` | R014 | doc/release-1.0.rst |
 | 1.1 | tile selection on the configuration ring, as a functional ECO on 1.0's routed tile | `65639ca` | R020 | doc/release-1.1.rst |
 | 1.2 | spare cells on both levels for metal-only fixes | `e0bf78c` | R022 | doc/release-1.2.rst |
-| 1.3 | drop counts that stop at 255, the store-valid flag and the metal revision, as a metal-only fix on 1.2's spare cells | not yet released | R023 | doc/release-1.3.rst |
+| 1.3 | a new layout of every layer: drop counts that stop at 255, the store-valid flag and the revision, and the mends of the sweep's expiry, the BIST status and bit 15's crossing | not yet released | R024 | doc/release-1.3.rst |
 
-Release 1.3 changes only M1 to M4 and V1 to V3 of both levels. Both its
-configurations give SIGNOFF PASS on a development build (run R023), but the
-one `make signoff` from a clean checkout that makes it a release has not run
-yet, so 1.2 is the current release.
+Release 1.3 is a new layout of both levels, every layer included, because
+two of the three mends need logic that no spare group can build. Its first
+clean `make signoff` (run R024, commit `046a404`) built both levels and
+their spare stages and passed the netlist simulations, the three-tile bench,
+the four-state reset check and the equivalence proof of the final
+partition, but two of the project's checks fail on the final tile and stand
+in `signoff/pending` (see Open). 1.3 is not released, and 1.2 stays the
+current release.
 
-![The 1.3 tile, with the fix's spare cells (squares) and new wires marked in the top and in each partition copy (make picture-drop)](runs/images/tile_drop.png)
+The ECO of release 1.1 and a metal-only form of the drop counts on 1.2's
+spare cells (run R023, not released) stay in the tree outside the build:
+`eco/`, `flow/eco/`, `flow/drop/`, `flow/eco.mk`, `flow/drop.mk`,
+`tools/eco.mk`, `tools/drop.mk`, their scripts and sign-off configurations
+run at commit `cda0e69`, where `make signoff` builds releases 1.0 to 1.2 and
+that fix.
+
+![The final 1.3 tile, with the four partitions as abstracts and the top's 29 spare groups as squares (make picture-spare)](runs/images/tile_1_3.png)
 
 ## Release 1.3 targets and results
 
-Figures come from run R023, on the development build of release 1.2, with
-the layout scripts and sign-off configurations of commit `f957372`. The targets of the fix are the goals of its two sign-off
-configurations, `signoff/tsa_partition_drop_eco.toml` and
-`signoff/tsa_tile_drop_eco.toml`, derived in the specification's section
-Release 1.3; the rest are the levels' limits. Power, IR drop and timing at a
-macro pin are estimates.
+Figures come from run R024 on commit `046a404`. The targets are the levels'
+locked limits, the spare stages' goals and the project's checks. Timing is
+the layout flow's own at the finishing stage; sign-off's figures follow in
+the run record as its runs end. Power, IR drop and timing at a macro pin are
+estimates.
 
 | Target | Limit | Partition 1.3 | Tile 1.3 | Source |
 |---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS (29 checks) | PASS (30 checks) | sign-off, R023 |
-| Cells added, removed, moved, resized | goal 0 | 0, 0, 0, 0 | 0, 0, 0, 0 | sign-off (frozen, goals), R023 |
-| Nets rerouted | goal: at most the listed changed nets | 41 of at most 41 | 9 of at most 9 | sign-off (goals), R023 |
-| Layers held | V4 to M9, base layers, clock tree but the two moved clock pins | held | held | sign-off (frozen), R023 |
-| Masks that differ from 1.2 | M1 to M4 and V1 to V3 | M1, M2, M3, M4, V1, V2, V3 | M1, M2, M3, M4, V1, V2, V3 | `make masks-drop-partition masks-drop-tile`, R023 |
-| Die area | goal equal to 1.2's | 11,172.25 um2, equal | 66,644.36 um2, equal | sign-off, R023 |
-| Setup at 909 ps, every mode, SS | 0 or more | +34.3 ps (1.2: +34.3) | 0 ps at the scan_in latches, which borrow time; +8.0 ps on flop paths, the event port (1.2: +7.5) | sign-off, R023 |
-| Hold, every mode, SS, TT and FF | 0 or more | +9.7 ps (1.2: +9.7) | +3.0 ps, the event port (1.2: +2.9) | sign-off, R023 |
-| Worst setup of a new path, SS | 0 or more | +125.4 ps (the BIST start into the clear) | +137.7 ps (the hold term through the new gate) | `make paths-drop`, R023 |
-| Static IR drop at the workload | 0.4% / 2.0% | 0.309% | 1.666% | sign-off, R023 |
-| Power at the workload (estimate) | | 66.62 mW at sign-off; 18.23 mW under the specification's macro model | 287.59 mW at sign-off; 87.79 mW under the specification's macro model | sign-off, R023 |
-| Equivalence with the patched RTL | proved | sign-off's rtl and equiv | sign-off's rtl and equiv | sign-off, R023 |
-| Hold buffers, SLVT | under 8% / 10%, at most 32% | 3.13%, 1.14% | 5.64%, 0.05% | project check, R023 |
-| Chain lengths | within 10% | 574 to 587 flops, 2.3%, with the two flops in the partition's third segment (426 to 428) | | project check, R023 |
-| Stagger, SS and FF; shift IR at 1.25 times | 400 ps; 0.5% / 2.5% | 0.100% | 889.1 ps, 427.0 ps; 0.335% | project check, R023 |
-| Flat timing, four modes, SS and FF | 0 or more between registers | | pass; worst hold +1.9 ps (capture FF; 1.2: +4.7) | project check, R023 |
-| Spare coverage | every register within 20 um, groups whole, unused spares tied and free | pass, 15 spares used | pass, 3 spares used | project check, R023 |
-| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R023 |
-| Hand-off views within 8 ps of flat timing, SS | 8 ps | +6.42 ps | +7.21 ps functional, +4.19 ps shift, +2.68 ps capture; 49 files with the marked spare inventories and the mask lists | `make handoff`, R023 |
-| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90%, 90% | 100%; 93.3%, 85% (the design's bench alone: 93.3%, 80%) | sign-off, R023 |
+| Die area | partition at most 11,200 um2 | 11,172.25 um2 (core fixed at RTL freeze, utilization 53.3%) | 66,644.36 um2 | layout, R024 |
+| Spare groups, cells | planned to planned + 20 | 20 groups, 320 cells | 29 groups, 464 cells | spare stage, R024 |
+| Setup at 909 ps, every mode, SS | 0 or more | +18.5 ps | 0 ps at the scan_in latches, which borrow time | layout flow, R024 |
+| Hold, every mode, FF | 0 or more | +9.7 ps | +13.5 ps | layout flow, R024 |
+| Hold buffers, SLVT | under 8% / 10%, at most 32% | 2.42%, 1.34% | 5.00%, 0.01% | project check, R024 |
+| Chain lengths | within 10% | 578 to 580 flops, 0.3% | | project check, R024 |
+| Stagger, SS and FF | 400 ps | | 812.3 ps; **388.8 ps, a miss** | project check, R024 |
+| Shift IR at 1.25 times | 0.5% / 2.5% | 0.134% | 0.330% | project check, R024 |
+| Flat timing between registers, four modes, SS and FF | 0 or more | | func and bist pass; **shift and capture at FF hold -8.6 ps, a miss** | project check, R024 |
+| Spare coverage | every register within 20 um | worst 18.83 um | worst 19.32 um | project check, R024 |
+| Equivalence of the final partition with the RTL | proved | EQUIVALENT | | equivalence checker, R024 |
+| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R024 |
+| Coverage, mutants (all, control) | 90%; 85%, 70% | | 100%; 96.7%, 100% (the design's bench alone 96.7%, 95.0%) | sign-off in CI, `046a404` |
+| Sign-off verdicts of the four configurations | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks) and `tsa_partition_spare` (29 checks, goals: 320 cells added, 0 removed or moved, 97 of at most 135 nets rerouted); setup +22.3 and +23.0 ps, hold +10.5 and +10.8 ps, IR 0.249%, 66.63 and 66.68 mW | running when this commit landed | sign-off, R024 |
 
 ## Status
 
 Closed, with the runs that show it (runs/index.rst):
 
-* Release 1.0 is commit `2a9eb19` (R014), release 1.1 is `65639ca` (R020)
-  and release 1.2 is `e0bf78c` (R022). For each, one `make signoff` from a
-  clean checkout built every release up to it and gave SIGNOFF PASS for all
-  its configurations with every project check and netlist simulation, and
-  the release runs passed on that build. The release notes give each one's
-  figures, and signoff/pending is empty.
-* Release 1.3's behaviour is specified in the interface (section Drop counts
-  and revision), the specification (section Release 1.3) and the
-  integration guide, whose method for metal-only fixes now starts from the
-  final, filled database, holds every layer above the fix's and routes with
-  every unchanged net held.
-* Release 1.3's fix on the development build (R023):
-  `signoff/tsa_partition_drop_eco.toml` gives SIGNOFF PASS (29 checks) and
-  `signoff/tsa_tile_drop_eco.toml` gives SIGNOFF PASS (30 checks, levels
-  and goals among them), each with V4 to M9 held, no cell added, removed,
-  moved or resized, and no more rerouted nets than the listed changed nets
-  (41 and 9). The event port's paths kept their data path and hold buffers;
-  setup moved from +7.5 to +8.0 ps and hold from +2.9 to +3.0 ps because the
-  input delay's reference register changed (`make reports-drop`). Sign-off's `rtl` and `equiv`
-  checks prove both levels' routed netlists equal to the patched RTL.
-* Both levels' GDS differ from 1.2's on exactly M1, M2, M3, M4, V1, V2 and
-  V3, the seven masks of the plan (`make masks-drop-partition
-  masks-drop-tile`, R023).
-* On 1.3's layouts the project's checks pass with their bad inputs refused,
-  the chains grow by the two stitched flops (574 to 587 flops, 2.3%), the
-  spare coverage check lists the 15 and 3 spares used, and the fix's own
-  checks refuse four bad inputs (`make checks-drop`, R023).
-* The netlist simulations pass on 1.3: all 40 chains shift at SS and FF
-  with `scan_in` changing 0.1 and 2.4 ns after the edge, BIST passes on 34
-  of 34 macros with every partition reading revision 1 in `ID` (0x1800),
-  the three-tile bench of the patched sources passes 9 of 9 on the 1.3
-  tile's netlist, and the four-state reset check passes with three seeds
-  (`make netlist-sims-drop ring-sims-drop xcheck-drop`, R023).
-* `make handoff` writes 1.3's 49 files in `build/drop/handoff/`, with both
-  spare inventories marked by the cells that the fix uses and both mask
-  lists. Each SS model is within 8 ps of flat timing: +6.42 ps partition,
-  +7.21 ps tile functional, +4.19 ps shift, +2.68 ps capture, and the bad
-  shift view is refused (R023).
-* The bench of the patched RTL passes its new `drops` test and the changed
-  `resets` test, which hold the counts, bit 15, the revision and every read
-  across a clear to the interface, and 1.0's bench passes on 1.3 with the
-  patched reference model. Mutants and coverage pass the release bars on
-  both levels (R023).
+* Releases 1.0 (`2a9eb19`, R014), 1.1 (`65639ca`, R020) and 1.2 (`e0bf78c`,
+  R022) stand as released; their release notes give their figures.
+* The three defects of every earlier release are mended in the RTL, each
+  with a test in the design's bench that fails on the sources before the
+  mend (R024):
+  * A primed or retired lane reads 0 across every settings write and ring
+    reset that the interface allows: each sweep takes `REWRITE_AGE` at its
+    start, a lane at or above the lower of this and the previous sweep's
+    value is expired and reads 0, and one below this sweep's value is
+    raised to it (`+test=rewrite`, after `prime`).
+  * `BIST_STATUS` never reads 0x0000 between running and done, done between
+    two requested runs, or done and running together, at either level: each
+    engine's state crosses as a code that changes one bit per `core_clk`
+    edge, also through a core reset, with running held while a further run
+    waits (`+test=bistphase`, after `bist`, with `ring_clk` between 9.95 and
+    10.05 ns, and an assertion on the code).
+  * `DROP_COUNT` bit 15 crosses three `core_clk` cycles after the store
+    becomes valid, so it never leads the last dropped event's count
+    (`+test=dropmark`, after `drops`, and an assertion on the flag against
+    the Gray count).
+* The interface states what a reader had to guess: the reset edges, the
+  cycle at which a ring byte reaches each node, reads of `BIST_CTRL` and of
+  bits no table names, the word at which a setting changes, BIST in the
+  frame-time rule, newer events and frame order, when an event word is
+  taken, and a request during a BIST run. The specification, the integration
+  guide and the reference model follow.
+* The sources carry tile selection and the drop counts, the partition's
+  outline stays that of RTL freeze, and `make signoff` builds one release:
+  both layouts, the spare stages and four sign-off configurations. The
+  two flow comments on SLVT and the tile's hold gate say what the flow does.
+* On R024's final layouts every other project check passes and refuses its
+  bad input, the netlist scan and BIST runs, the three-tile bench and the
+  four-state reset check pass, and the equivalence checker proves the
+  final partition, which it could not do for R023's metal-only fix.
+* CI's benches with mutants and coverage pass on `046a404`.
 
 Open, and weaknesses found on the way:
 
-* Release 1.3 is not made: one `make signoff` from a clean checkout, which
-  builds 1.0 to 1.3 and signs off all seven configurations, and the release
-  runs of both 1.3 configurations have not run. Until then 1.2 is the
-  current release.
-* The equivalence checker gives no answer on the 1.3 partition's routed
-  netlist (`make equiv-drop`), which the plan asks for besides sign-off's
-  proof. Three jobs, with the patched synthesis as hints, with both resets
-  named, and with 1.0's synthesis as hints and unset registers chosen after
-  reset, each ended INCONCLUSIVE with 64 registers of the patched RTL paired
-  with none (R023). Sign-off's `rtl` and `equiv` checks prove the netlist.
-* The plan keeps every changed net's wiring and adds segments. Nets whose
-  wiring lies on M1 to M4 only and that lost pins (4 in the partition, 2 at
-  the top) are routed whole again on M1 to M4 instead, because cutting them
-  back left pieces below minimum area. `net671` and `net6097` keep two dead
-  ends each on held layers, where a moved pin's branch came down from M5.
-* The router's own timing reads -1.0 ps of hold at FF in capture on the
-  store-valid flag's crossing into the synchronizer (`net692`); sign-off and
-  the finishing session, each with per-corner extraction, read no hold below
-  +9.7 ps on the partition.
-* Flat timing's worst hold fell from +4.7 ps on 1.2 to +1.9 ps on 1.3, in
-  capture at FF on `drop_gray_q[7]` to `u_drop_sync.meta_q[7]`, whose ring
-  clock leaf took the two synchronizer flops (R023).
-* The patched bench list takes the `drops` test in place of
-  `random +seed=4`, since sign-off runs at most 12 bench runs; seed 4 still
-  runs on 1.3 in 1.0's bench, inside the coverage and mutants checks.
-* Mutant survivors on 1.3, all in logic unchanged since 1.0: five at the
-  tile (`write_idle`, the cancel term, three in the settings-load crossing)
-  and five in the partition (`tref_q`'s reset value, the marker's deferral
-  term, two settings-load mutants and `bist_wait_q`), none seen at a port.
-* The event port's inputs pass the tile's sign-off with little margin:
-  setup +8.0 ps at SS and hold +3.0 ps at FF on 1.3 (+7.5 and +2.9
-  ps on 1.2). The clock difference between the input delay's reference
-  register and the capture register sets it, through the 5% derates on about
-  0.52 ns of insertion (doc/integration.rst and R021). Flat timing, which
-  also counts the partitions' registers in its mean, reads -12.4 ps at 54
-  port paths on 1.3. No fix is made here.
-* The tile's hold-buffer share is 5.64% (limit 10%), and three partitions'
-  two clock pins stay 11.9 to 12.7 ps apart, inside the 15 ps that the
-  partition's layout allows.
-* The equivalence checker gives no answer on the whole tile of 1.1 and
-  later; sign-off's `rtl` and `equiv` checks prove those netlists.
-* 45 registers of the top lie in the channels, where no spare group may go,
-  and 1.1's ECO cells sit up to 43.5 um from their connections.
+* Release 1.3 is not made. Run R024's `make signoff` from a clean checkout
+  fails two of the project's own checks on the final tile, which
+  signoff/pending lists with their figures:
+  * Stagger at FF: 388.8 ps between G3 and G4 against 400 ps (428.9 ps
+    without derates; 1.2 had 427.0 ps). The partition groups spread 177 to
+    210 ps at FF, because the new partition's view puts its earliest
+    `core_clk` sink 80.7 ps behind the pin against 110.1 ps before; at SS
+    the earliest is a register file's clock pin at 91.0 ps. SS passes at
+    812.3 ps. A longer step would break the SS bounds 2D < 2.5 ns and
+    4D + 2.5 ns < 7.5 ns, so the fix lies in the partition's clock tree.
+  * Flat timing in shift and capture at FF: hold -8.6 ps on five paths of
+    the east partitions from `core_clk` registers into `ring_clk` registers
+    (`u_store.read_data_q[31]` and `u_bist.fail_q` to
+    `u_part_regs.bist_fail_q`, `drop_gray_q[0]` to `u_drop_sync`), which
+    the partition alone holds with its 15 ps allowance for the two clock
+    pins. The tile's three delay buffers on each east partition's
+    `ring_clk` pin and the derates on them put the pins about 22 ps apart at
+    FF. The leveling of the two pins in the tile's clock tree step needs a
+    bias toward an early `ring_clk` pin, or the partition a larger
+    allowance.
+  Until both pass, no new release run is made and 1.2 stays the current
+  release.
+* The tile's two sign-off runs of R024, `tsa_tile` and `tsa_tile_spare`,
+  were still running when this commit landed. They were started by hand
+  with output folders of their own at 06:38, three hours into the run,
+  because `make signoff` starts them only after the partitions' runs end,
+  and `make signoff`'s own tile runs were stopped; the run record gives
+  their state.
+* The partition's sign-off lists four mutant survivors (86.7% of all, 26 of
+  30, against the bar of 85%): a read slot's compare in `tsa_store`, the
+  update toggle's synchronizer reset value and a bit of a deferral entry's
+  wait mask, which release 1.0's sign-off also left, and bit 11 of the age
+  in the sweep's new retire term, which case C of `+test=rewrite` now kills
+  (added after R024's runs started).
+* The release runs of both final configurations and `make handoff` have not
+  run on 1.3.
+* A build of the folded testbench by the sign-off command's simulator takes
+  15 to 25 minutes, since the tests are inlined into one coroutine of about
+  200,000 lines, and each level's sign-off builds it four times. Splitting
+  the tests into initial blocks of their own failed in the simulator's
+  build (a fork's sync variable split from its coroutine). CI's bench line
+  took 106 minutes on a loaded machine (R024), far from its 20-minute aim.
+* Weaknesses carried over: the event port's thin margins (flat timing reads
+  -27.4 ps at SS on 68 port paths, counting the partitions' registers in the
+  mean), the partitions' two clock pins up to 19.7 ps apart behind their
+  multiplexers at the tile's clock tree step (u_part_sw, against the 8 ps
+  target), no answer from the equivalence checker on whole tiles, and 56
+  channel registers of the top beyond the spare groups' reach.
+* A lane whose event's age at a sweep is at or above the previous sweep's
+  `REWRITE_AGE` reads 0 from then on, even where new settings would give
+  its age a value; the interface states it. A `BIST_STATUS` request that
+  reaches the core after a run has ended is a request after done, so a read
+  may give 0x0000 before the new run starts; the interface states it. After
+  a ring reset alone while done is set, the first `ring_clk` cycle that sees
+  done again would read running. By the ring's timing a packet's data byte
+  reaches a node only after that cycle, but no test covers it.
 * The ordering models (`make model`) have not run since release 1.0's
   checkout.
 
@@ -157,28 +165,27 @@ The test command, which CI runs through `bash .ci/run`, is
 
     make ci
 
-It runs, in two lines side by side, the benches of 1.0 and of 1.1's patched
-RTL with mutants and coverage, the four-state reset check and the bench of
-1.3's patched RTL; and the partition's flow with its integrity checks,
-equivalence of the placed partition, sign-off's early checks on both placed
-levels and the floorplan and scan checks.
+It runs, in two lines side by side, the benches of both levels with mutants
+and coverage and the four-state reset check; and the partition's flow with
+its integrity checks, equivalence of the placed partition, sign-off's early
+checks on both placed levels and the floorplan and scan checks.
 
-`make signoff` rebuilds everything from a clean checkout and signs off all
-seven configurations: `tsa_partition` and `tsa_tile` (1.0),
-`tsa_tile_ring_eco` (1.1), `tsa_partition_spare` and `tsa_tile_spare` (1.2),
-and `tsa_partition_drop_eco` and `tsa_tile_drop_eco` (1.3), each with the
-project's checks and netlist simulations. `make handoff` writes the views of
-every release (1.0 in `build/handoff/`, 1.1 in `build/eco/handoff/`, 1.2 in
-`build/spare/handoff/`, 1.3 in `build/drop/handoff/`).
+`make signoff` rebuilds everything from a clean checkout: both levels to
+GDS, then the spare stages on both, and signs off four configurations,
+`tsa_partition` and `tsa_tile` (the layouts without spares) and
+`tsa_partition_spare` and `tsa_tile_spare` (the final layouts), with the
+project's checks, the netlist simulations, the three-tile bench on the final
+netlist, the four-state reset check and the equivalence proof of the final
+partition. `SIGNOFF_ARGS=--record` records the figures of a build whose
+figures moved. `make handoff` writes the release's views in
+`build/spare/handoff/`.
 
-Targets by release:
-
-| Release | Build | Checks and simulations | Other |
-|---|---|---|---|
-| 1.0 | `make layout` | `make checks netlist-sims xcheck` | `make bench`, `make bench-mutants`, `make model` (outside CI), `make picture-tile-routed` |
-| 1.1 | `make eco` (patches of `eco/` in `build/eco/src`) | `make checks-eco netlist-sims-eco ring-sims-eco` | `make bench-eco`, `make equiv-eco` |
-| 1.2 | `make spare` | `make checks-spare netlist-sims-spare ring-sims-spare xcheck-spare` | `make equiv-spare`, `make reports-spare`, `make picture-spare` |
-| 1.3 | `make drop` (patches of `eco/drop_count/` in `build/drop/src`) | `make checks-drop netlist-sims-drop ring-sims-drop xcheck-drop metal-fix-bad` | `make bench-drop`, `make equiv-drop`, `make paths-drop`, `make reports-drop`, `make picture-drop` |
+| Step | Target |
+|---|---|
+| layouts without spares | `make layout` |
+| spare stages | `make spare` |
+| checks and simulations on the final layouts | `make checks-spare netlist-sims-spare ring-sims-spare xcheck-spare` |
+| other | `make bench`, `make bench-mutants`, `make equiv-spare`, `make reports-spare`, `make picture-spare`, `make model` (outside CI) |
 
 Only the sign-off command's SIGNOFF PASS counts as signed off; the project's
 own checks come on top of it and stand in for nothing it checks.
@@ -194,15 +201,15 @@ layout, simulation and equivalence tools described in
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of release 1.0: `common/` (package and cell wrappers), `part/` (the partition), `top/` (the tile) |
-| `eco/` | patches of the RTL and benches: release 1.1's, and release 1.3's in `eco/drop_count/` |
+| `rtl/` | SystemVerilog of release 1.3: `common/` (package and cell wrappers), `part/` (the partition), `top/` (the tile) |
+| `eco/` | patches of releases 1.1 and of the metal-only drop-count fix, outside the build |
 | `models/` | behavioural models of the two memory macros |
-| `tb/` | testbench, reference model, four-state check, netlist scan and BIST benches |
+| `tb/` | testbench, reference model, three-tile bench, four-state check, netlist scan and BIST benches |
 | `tests/cases/` | test inputs and bad inputs written for this project |
 | `model/` | Murphi models of the ordering protocol |
 | `constraints/` | SDC of both levels, all four modes |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, the 1.1 ECO stage (`flow/eco/`), the 1.2 spare stage (`flow/spare/`), the 1.3 fix (`flow/drop/`), and the project's checks |
-| `scripts/` | the project's own checks and netlist tools, the spare placement and the metal-only fix |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and GDS scripts, the spare stage (`flow/spare/`), the project's checks, and the stages outside the build (`flow/eco/`, `flow/drop/`) |
+| `scripts/` | the project's own checks and netlist tools, the spare placement, and the scripts of the stages outside the build |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes, design review and release notes |
 | `runs/` | table of runs, their records and pictures |
