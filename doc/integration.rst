@@ -880,7 +880,7 @@ Metal-only fixes
 Both levels carry spare cells, so that a logic fix found after the base
 masks are made needs new metal masks only. Each level carries
 groups of 16 cells, 20 groups in a partition (the same in all four copies)
-and 29 in the top, placed so that every register of the level lies within
+and 28 in the top, placed so that every register of the level lies within
 20 um of a group, with more groups in the ordering unit and the store's write
 path, and in the router, the ring head and tail, node 4 and the frame
 control. The specification derives the counts and the placement in its

@@ -586,11 +586,16 @@ In shift and capture one tap reaches a partition's ``core_clk`` and
 partition's two trees exchange data (the ring's synchronizers, BIST status,
 the drop count and the chains). The tile's clock tree step levels each
 partition's two pins to within 8 ps behind their multiplexers, and the
-partition's layout repairs its paths between the two trees for 15 ps of
-difference either way round (0 to 15 ps of source latency on each pin in the
+partition's layout repairs its paths between the two trees for 35 ps of
+difference either way round (0 to 35 ps of source latency on each pin in the
 test modes, in the layout stages only; the partition's sign-off constraints
-do not carry it). Flat timing of the routed tile judges the two levels
-together in all four modes.
+do not carry it). The allowance was 15 ps until run R024, whose flat timing
+read hold -8.6 ps at FF on five such paths in the east partitions, the pins
+coming about 33 ps apart with the derates on both pin paths. At 35 ps the
+repair leaves hold -11.3 ps against the allowance itself in the partition's
+own report, which the real pins never reach, and flat timing passes (run
+R025). Flat timing of the routed tile judges the two levels together in all
+four modes.
 
 Stagger step
 ~~~~~~~~~~~~
@@ -1280,26 +1285,26 @@ more in those units up to the count. A level therefore gets the larger of the
      - Partition
      - Top
    * - standard-cell area of the start
-     - 3,765.7 um^2
-     - 4,597.7 um^2
+     - 3,817.3 um^2
+     - 4,568.2 um^2
    * - 1% of it, in groups of 1.954 um^2
-     - 19.3, so 20
-     - 23.5, so 24
+     - 19.5, so 20
+     - 23.4, so 24
    * - groups that cover every register
      - 13
-     - 25
+     - 24
    * - named units
      - ordering unit, store write path
      - router, ring head and tail, node 4, frame control
    * - groups
      - 20
-     - 29
+     - 28
    * - spare cells
      - 320
-     - 464
+     - 448
    * - spare area, share of the cell area
-     - 39.1 um^2, 1.04%
-     - 56.7 um^2, 1.23%
+     - 39.1 um^2, 1.02%
+     - 54.7 um^2, 1.20%
 
 The same placement serves all four partition instances. The top's count is
 above 1% because its registers lie in three strips around the partitions, so
@@ -1307,9 +1312,9 @@ covering them takes more groups than its area does.
 
 Groups never go in the channels (the spine, the vertical channel and the gap
 west of the frame buffers, each with the partitions' halos), in a macro halo,
-or in the fence of the test clock generator. The channels hold 56 registers
-of the top: the 40 lockup latches at the partitions' scan outputs and 16
-flops that the placer put in the spine, 14 of the frame assembly's receive
+or in the fence of the test clock generator. The channels hold 52 registers
+of the top: the 40 lockup latches at the partitions' scan outputs and 12
+flops that the placer put in the spine, 10 of the frame assembly's receive
 registers, the top engine's ``running_q`` and the BIST start ``start_q``. They cannot
 have a group within 20 um, so the placement and the coverage check list them
 and do not judge them. A fix to one of them would reach the nearest group
@@ -1341,7 +1346,7 @@ each level's sign-off are derived from the placement report, not measured.
      - Derivation
    * - ``cells_added``
      - 320 to 340
-     - 464 to 484
+     - 448 to 468
      - 16 cells a group, and at most 20 repair cells for a path that the
        spares' wires would push past its limit
    * - ``cells_removed``
@@ -1353,10 +1358,10 @@ each level's sign-off are derived from the placement report, not measured.
      - 0
      - the moves that the placement report lists, none
    * - ``nets_rerouted``
-     - at most 135
-     - at most 177
-     - three for each new or changed net: 20 tie nets and 25 leaves in the
-       partition, 29 and 30 at the top, each with up to two neighbours
+     - at most 129
+     - at most 165
+     - three for each new or changed net: 20 tie nets and 23 leaves in the
+       partition, 28 and 27 at the top, each with up to two neighbours
        shifted
    * - ``die_area_um2``
      - 11,172.24576
@@ -1364,8 +1369,8 @@ each level's sign-off are derived from the placement report, not measured.
      - the die of the layout without spares, to the square nanometre
 
 The utilization of the partition is judged at floorplan, before the spares.
-Over the routed partition the placed cells and macros fill 56.72% of the
-core without spares and 57.08% with them, and these figures are reported for
+Over the routed partition the placed cells and macros fill 57.20% of the
+core without spares and 57.56% with them, and these figures are reported for
 information only.
 
 Drop counts and revision

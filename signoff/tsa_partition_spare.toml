@@ -32,7 +32,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 135
+max = 129
 
 [[goal]]
 figure = "die_area_um2"

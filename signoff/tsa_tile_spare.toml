@@ -22,8 +22,8 @@ reason = "The spare flops hang on the nearest ungated leaf of the core_clk or ri
 # nothing removed or moved, the rerouted nets within their bound and the die of the layout without spares to the square nanometre
 [[goal]]
 figure = "cells_added"
-min = 464
-max = 484
+min = 448
+max = 468
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 177
+max = 165
 
 [[goal]]
 figure = "die_area_um2"

@@ -19,9 +19,10 @@ set_mode func
 
 # Margin of the partition's layout for the top's pin skew
 # In the test modes the top drives a partition's core_clk and ring_clk pins
-# from one tap through two trees, whose arrivals may differ by up to 15 ps
-# there. A partition's layout, which sets ::test_pin_skew, gives each pin 0 to
-# 15 ps of source latency in shift and capture, so that it repairs the paths
+# from one tap through two trees. With the derates on both pin paths, flat
+# timing read the east partitions' pins about 33 ps apart at FF, so a
+# partition's layout, which sets ::test_pin_skew to 35, gives each pin 0 to
+# 35 ps of source latency in shift and capture, so that it repairs the paths
 # between its own two trees for that difference either way round. The
 # sign-off constraints leave it out; flat timing of the routed tile judges
 # the two levels together.

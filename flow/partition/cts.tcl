@@ -60,7 +60,7 @@ report_clock_latency -digits 1
 # The 10 ps of hold margin covers the block's hold read flat at the top,
 # which came 4 to 6 ps worse than alone, and the routes still to come.
 set constraints $::env(PARTITION_SDC)
-set ::test_pin_skew 15
+set ::test_pin_skew 35
 source $::env(FLOW_DIR)/common/modes.tcl
 estimate_parasitics -placement
 repair_design

@@ -7,7 +7,7 @@ set out $::env(PD_PARTITION_DIR)
 read_db $out/7_route.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set constraints $::env(PARTITION_SDC)
-set ::test_pin_skew 15
+set ::test_pin_skew 35
 source $::env(FLOW_DIR)/common/modes.tcl
 
 # Fill every gap in the rows with fillers of each threshold voltage

@@ -8,7 +8,7 @@ read_db $out/5_cts.odb
 source $::env(FLOW_DIR)/common/placement_settings.tcl
 set_wire_rc -clock -layer M5
 set constraints $::env(PARTITION_SDC)
-set ::test_pin_skew 15
+set ::test_pin_skew 35
 source $::env(FLOW_DIR)/common/modes.tcl
 
 source $::env(FLOW_DIR)/common/memory_pin_blockages.tcl

@@ -21,7 +21,7 @@ if {$level eq "tsa_tile"} {
   source $::env(FLOW_DIR)/tile/modes.tcl
 } else {
   set constraints $::env(PARTITION_SDC)
-  set ::test_pin_skew 15
+  set ::test_pin_skew 35
   source $::env(FLOW_DIR)/common/modes.tcl
 }
 set block [ord::get_db_block]

@@ -151,7 +151,7 @@ for {set group 0} {$group <= 4} {incr group} {
 # Level each partition's two clock pins
 # In the test modes one tap reaches a partition's core_clk and ring_clk pins
 # through two trees, and the partition times the paths between its own two
-# trees against up to 15 ps of difference between those pins. Averages over
+# trees against up to 35 ps of difference between those pins. Averages over
 # a group leave single partitions apart by the trees' skew, so a pin that
 # comes more than 8 ps before the other, counted behind its multiplexer,
 # gets buffers of its own.
