@@ -45,7 +45,10 @@ the project's checks fail on the final tile and stand in
 paths from a partition's ``core_clk`` registers into its ``ring_clk``
 registers). Both partition configurations gave SIGNOFF PASS; the tile's two
 runs were still running when this note was written, and the run record gives
-their state. Release 1.2 stays the current release.
+their state. Commit ``783f2bc`` raises the partition's allowance for its two
+clock pins from 15 to 35 ps; on a development build both checks pass (run
+R025), and a clean run of it is still to be made. Release 1.2 stays the
+current release.
 
 Contents
 --------

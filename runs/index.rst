@@ -281,3 +281,16 @@ over the four modes. Area is standard-cell area.
      - 0
      - 3,804.8 partition, 4,654.4 top
      - `R024 <R024_release_1_3_layout.rst>`_
+   * - R025
+     - both
+     - development build with the partition's pin allowance for its two
+       clock trees raised from 15 to 35 ps: flat timing passes in all four
+       modes at SS and FF (worst hold +10.9 ps) and the stagger at FF reads
+       406.2 ps; no sign-off run
+     - +21.9 (partition); 0 at latches (tile), layout flow
+     - 0
+     - +10.9 flat at FF
+     - 0
+     - 0
+     - 3,856.4 partition, 4,622.9 top
+     - `R025 <R025_test_pin_skew.rst>`_

@@ -21,8 +21,10 @@ clean `make signoff` (run R024, commit `046a404`) built both levels and
 their spare stages and passed the netlist simulations, the three-tile bench,
 the four-state reset check and the equivalence proof of the final
 partition, but two of the project's checks fail on the final tile and stand
-in `signoff/pending` (see Open). 1.3 is not released, and 1.2 stays the
-current release.
+in `signoff/pending` (see Open). Commit `783f2bc` raises the partition's
+allowance for its two clock pins from 15 to 35 ps, with which a development
+build passes both checks (run R025); no clean run of it has been made. 1.3 is
+not released, and 1.2 stays the current release.
 
 The ECO of release 1.1 and a metal-only form of the drop counts on 1.2's
 spare cells (run R023, not released) stay in the tree outside the build:
@@ -120,8 +122,15 @@ Open, and weaknesses found on the way:
     FF. The leveling of the two pins in the tile's clock tree step needs a
     bias toward an early `ring_clk` pin, or the partition a larger
     allowance.
-  Until both pass, no new release run is made and 1.2 stays the current
-  release.
+  Commit `783f2bc` lets the partition's layout repair those paths for
+  35 ps between its pins. On a development build of it (R025) all eight
+  flat timing runs pass (worst hold +10.9 ps at FF) and the stagger at FF
+  reads 406.2 ps, because the tile's clock tree step leveled G3 with one
+  group delay pair fewer; that margin is not designed, and the partition's
+  latency spread is unchanged. No sign-off run, other check or clean
+  `make signoff` has run on that flow, and the spare goals now follow its
+  placement (28 top groups). Until a clean run passes, both rows stay and
+  1.2 stays the current release.
 * The tile's two sign-off runs of R024, `tsa_tile` and `tsa_tile_spare`,
   were still running when this commit landed. They were started by hand
   with output folders of their own at 06:38, three hours into the run,
