@@ -241,6 +241,8 @@ four times (activity, coverage, mutants, bench), so each partition run took
 about three hours. CI on ``046a404``, on a clean clone with an empty home
 beside this run, passed in 2 hours 14 minutes (04:21 to 06:35), of which the
 tile's bench with mutants and coverage took 106 minutes; ``28aeb60`` then put
-the partition's bench in a CI line of its own.
+the partition's bench in a CI line of its own. CI on ``acf988a``, with that
+structure, passed in 2 hours (06:50 to 08:50) beside both tile sign-off runs
+and the development build of R025.
 The release runs of both final configurations were not started, since 1.3
 cannot be released with the two misses, and ``make handoff`` was not run.
