@@ -407,7 +407,7 @@ seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
        only on 1.2's final databases, and 1.3's checks and sign-off run as
        soon as their inputs exist, ahead of the re-checks of 1.0 to 1.2.
      - the clean run's record, with its start and end times
-     - open: release 1.3 became one new layout, but its clean ``make signoff`` (run R024) spent three hours on the partitions' sign-off alone, mostly in builds of the folded testbench, and the tile's runs did not end within the session
+     - open: run R026 started the targets of ``make signoff`` in lines that begin as soon as their inputs exist, on a clean checkout; layouts, spare stages, checks, netlist simulations and hand-off ended within 2 hours 45 minutes and both partition sign-offs within 4 hours, but each level's sign-off builds the folded testbench several times (15 to 30 minutes a build), and the tile's runs had not ended when this was written
    * - M3
      - After a core reset each partition passes 255 drops in about 1 us. A
        later BIST run of one partition makes it drop events until the next

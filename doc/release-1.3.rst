@@ -34,21 +34,24 @@ and run at commit ``cda0e69``.
 State
 -----
 
-Release 1.3 is not yet made. Run R024, one ``make signoff`` from a clean
-checkout of ``1e3d86b`` fast-forwarded to ``046a404`` before its first
-sign-off run, built both levels and their spare stages, proved the final
-partition equal to the RTL, and passed the netlist simulations, the
-three-tile bench and the four-state reset check on the final layouts. Two of
-the project's checks fail on the final tile and stand in
-``signoff/pending``: the stagger at FF (388.8 ps between G3 and G4 against
-400 ps) and flat timing in shift and capture at FF (hold -8.6 ps on five
-paths from a partition's ``core_clk`` registers into its ``ring_clk``
-registers). Both partition configurations gave SIGNOFF PASS; the tile's two
-runs were still running when this note was written, and the run record gives
-their state. Commit ``783f2bc`` raises the partition's allowance for its two
-clock pins from 15 to 35 ps; on a development build both checks pass (run
-R025), and a clean run of it is still to be made. Release 1.2 stays the
-current release.
+Release 1.3 is not yet made. Run R026 built it from a clean checkout of
+``b52c05f``, whose partition allows 35 ps between its two clock pins. Both
+partition configurations gave SIGNOFF PASS; every project check passes on
+the final layouts, among them the stagger at FF (406.2 ps against 400 ps)
+and flat timing in all four modes at SS and FF (worst hold +10.9 ps), which
+the first clean run of 1.3 (R024) missed; the final partition is proved
+equal to the RTL; and the netlist simulations, the three-tile bench and the
+four-state reset check pass. The tile's two sign-off runs and the release
+runs of both final configurations were still running when this note was
+written, and the run record gives their state. Release 1.2 stays the current
+release until they end.
+
+Deviation in the hand-off: the tile's functional timing view at SS asks
+392.22 ps of hold at ``evt_valid`` (falling) after ``core_clk``, where flat
+timing of the final layouts gives 382.79 ps, 9.43 ps apart against the 8 ps
+that the hand-off's comparison allows. The view is the more pessimistic, so
+a chip that meets it meets the tile. The other 3,563 arcs of the four views
+at SS lie within 8 ps (``signoff/pending``, ``handoff_arcs``).
 
 Contents
 --------
@@ -81,9 +84,9 @@ Contents
 Figures
 -------
 
-Figures come from run R024. Timing is the layout flow's own at the finishing
-stage unless a row names sign-off. Power and IR drop are sign-off's
-estimates.
+Figures come from run R026. Timing is sign-off's where the row says so,
+else the layout flow's own at the finishing stage. Power and IR drop are
+sign-off's estimates.
 
 .. list-table::
    :header-rows: 1
@@ -99,19 +102,19 @@ estimates.
    * - spare groups, cells added by the spare stages
      - planned to planned + 20
      - 20 groups, 320 cells
-     - 29 groups, 464 cells
-   * - worst setup slack, every mode, SS (layout flow)
+     - 28 groups, 448 cells
+   * - worst setup slack, every mode, SS
      - 0 or more
-     - +18.5 ps
-     - 0 ps at the scan_in latches, which borrow time
-   * - worst hold slack, every mode, FF (layout flow)
+     - +22.7 ps (sign-off)
+     - 0 ps at the scan_in latches, which borrow time (layout flow)
+   * - worst hold slack, every mode, FF
      - 0 or more
-     - +9.7 ps
-     - +13.5 ps
+     - +10.8 ps (sign-off)
+     - +3.8 ps (layout flow)
    * - hold buffers, SLVT
      - under 8% and 10%, at most 32%
-     - 2.42%, 1.34%
-     - 5.00%, 0.01%
+     - 3.86%, 1.46%
+     - 6.04%, 0.01%
    * - chain lengths
      - within 10%
      - 578 to 580 flops, 0.3%
@@ -119,19 +122,19 @@ estimates.
    * - stagger at SS and FF
      - 400 ps
      -
-     - 812.3 ps; 388.8 ps, a miss
+     - 841.4 ps; 406.2 ps
    * - shift IR drop at 1.25 times the load
      - 0.5%, 2.5%
-     - 0.134%
-     - 0.330%
+     - 0.126%
+     - 0.331%
    * - flat timing between registers, four modes, SS and FF
      - 0 or more
      -
-     - func and bist pass; shift and capture at FF hold -8.6 ps, a miss
+     - all eight pass, worst hold +10.9 ps at FF
    * - spare coverage
      - every register within 20 um
-     - worst 18.83 um
-     - worst 19.32 um, 56 channel registers listed
+     - worst 18.92 um
+     - worst 19.36 um, 52 channel registers listed
    * - equivalence of the final partition with the RTL
      - proved
      - EQUIVALENT
@@ -139,10 +142,18 @@ estimates.
    * - netlist scan, BIST, three-tile bench, four-state reset
      - pass
      -
-     - 40 of 40 chains at SS and FF with ``scan_in`` at 0.1 and 2.4 ns, 34
-       of 34 macros (``ID`` 0x1800 to 0x1803), 9 of 9 ring tests, 3 seeds
-   * - coverage, mutants (all, control) of the tile's bench
-     - 90%; 85%, 70%
+     - 40 of 40 chains at SS and FF, 34 of 34 macros (``ID`` 0x1800 to
+       0x1803), 9 of 9 ring tests, 3 seeds
+   * - views against flat timing at SS
+     - within 8 ps
+     - 564 arcs within 8 ps
+     - shift and capture views within 8 ps; functional view one hold arc
+       at ``evt_valid`` +9.43 ps, the deviation above
+   * - IR drop and power of the partition (sign-off, SS, workload)
+     - 0.4%
+     - 0.292%; 66.63 mW, 66.68 mW with spares
      -
-     - 100%; 96.7%, 100% (the design's bench alone 96.7%, 95.0%), in CI's
-       run on ``046a404``
+   * - coverage, mutants (all, control)
+     - 90%; 85%, 70%
+     - 100%; 90.0%, 100% (sign-off)
+     - 100%; 96.7%, 100% (CI on ``b52c05f``)

@@ -593,8 +593,8 @@ do not carry it). The allowance was 15 ps until run R024, whose flat timing
 read hold -8.6 ps at FF on five such paths in the east partitions, the pins
 coming about 33 ps apart with the derates on both pin paths. At 35 ps the
 repair leaves hold -11.3 ps against the allowance itself in the partition's
-own report, which the real pins never reach, and flat timing passes (run
-R025). Flat timing of the routed tile judges the two levels together in all
+own report, which the real pins never reach, and flat timing passes (runs
+R025 and R026). Flat timing of the routed tile judges the two levels together in all
 four modes.
 
 Stagger step

@@ -294,3 +294,18 @@ over the four modes. Area is standard-cell area.
      - 0
      - 3,856.4 partition, 4,622.9 top
      - `R025 <R025_test_pin_skew.rst>`_
+   * - R026
+     - both
+     - release 1.3 from a clean checkout of ``b52c05f`` with the 35 ps pin
+       allowance: every project check passes (stagger at FF 406.2 ps, flat
+       timing in all modes, worst hold +10.9 ps), both partition
+       configurations SIGNOFF PASS, netlist simulations, three-tile bench,
+       reset check and final partition's equivalence pass; the tile's view
+       misses the hand-off's 8 ps on one arc (+9.43 ps, pessimistic)
+     - +22.7 (partition, sign-off); 0 at latches (tile)
+     - 0
+     - +10.9 flat at FF
+     - 0
+     - 0
+     - 3,856.4 partition, 4,622.9 top
+     - `R026 <R026_release_1_3.rst>`_

@@ -6,19 +6,19 @@ tsa_partition,bench_lanes,8
 tsa_partition,bench_sweep_end_ns,3270
 tsa_partition,bench_sweep_event_rate,1
 tsa_partition,bench_sweep_start_ns,2805
-tsa_partition,cell_area_um2,3765.72
+tsa_partition,cell_area_um2,3817.34
 tsa_partition,core_area_um2,10708.5
 tsa_partition,die_area_um2,11172.2
 tsa_partition,excepted_endpoints,6246
 tsa_partition,exceptions,9
-tsa_partition,hold_slack_ns,0.010467
+tsa_partition,hold_slack_ns,0.010764
 tsa_partition,max_delays_ns,0.909
 tsa_partition,period_ns,0.909
-tsa_partition,power_mw,66.6275
-tsa_partition,setup_slack_ns,0.022348
+tsa_partition,power_mw,66.6318
+tsa_partition,setup_slack_ns,0.022721
 tsa_partition,synth_cells,20942
 tsa_partition,timed_endpoints,39099
-tsa_partition,wire_length_um,168959
+tsa_partition,wire_length_um,169017
 tsa_partition_drop_eco,bench_busy_from_ns,1847
 tsa_partition_drop_eco,bench_busy_to_ns,4707
 tsa_partition_drop_eco,bench_frame_cycles,1046
@@ -46,19 +46,19 @@ tsa_partition_spare,bench_lanes,8
 tsa_partition_spare,bench_sweep_end_ns,3270
 tsa_partition_spare,bench_sweep_event_rate,1
 tsa_partition_spare,bench_sweep_start_ns,2805
-tsa_partition_spare,cell_area_um2,3804.8
+tsa_partition_spare,cell_area_um2,3856.41
 tsa_partition_spare,core_area_um2,10708.5
 tsa_partition_spare,die_area_um2,11172.2
 tsa_partition_spare,excepted_endpoints,6246
 tsa_partition_spare,exceptions,9
-tsa_partition_spare,hold_slack_ns,0.010841
+tsa_partition_spare,hold_slack_ns,0.011136
 tsa_partition_spare,max_delays_ns,0.909
 tsa_partition_spare,period_ns,0.909
-tsa_partition_spare,power_mw,66.6799
-tsa_partition_spare,setup_slack_ns,0.02297
+tsa_partition_spare,power_mw,66.6828
+tsa_partition_spare,setup_slack_ns,0.022766
 tsa_partition_spare,synth_cells,20942
 tsa_partition_spare,timed_endpoints,39099
-tsa_partition_spare,wire_length_um,169207
+tsa_partition_spare,wire_length_um,169261
 tsa_tile,bench_busy_from_ns,1847
 tsa_tile,bench_busy_to_ns,4707
 tsa_tile,bench_frame_cycles,1046

@@ -13,18 +13,19 @@ synthesis (about 128,800 placed, spare cells included).
 | 1.0 | the tile | `2a9eb19` | R014 | doc/release-1.0.rst |
 | 1.1 | tile selection on the configuration ring, as a functional ECO on 1.0's routed tile | `65639ca` | R020 | doc/release-1.1.rst |
 | 1.2 | spare cells on both levels for metal-only fixes | `e0bf78c` | R022 | doc/release-1.2.rst |
-| 1.3 | a new layout of every layer: drop counts that stop at 255, the store-valid flag and the revision, and the mends of the sweep's expiry, the BIST status and bit 15's crossing | not yet released | R024 | doc/release-1.3.rst |
+| 1.3 | a new layout of every layer: drop counts that stop at 255, the store-valid flag and the revision, and the mends of the sweep's expiry, the BIST status and bit 15's crossing | not yet released | R026 | doc/release-1.3.rst |
 
 Release 1.3 is a new layout of both levels, every layer included, because
-two of the three mends need logic that no spare group can build. Its first
-clean `make signoff` (run R024, commit `046a404`) built both levels and
-their spare stages and passed the netlist simulations, the three-tile bench,
-the four-state reset check and the equivalence proof of the final
-partition, but two of the project's checks fail on the final tile and stand
-in `signoff/pending` (see Open). Commit `783f2bc` raises the partition's
-allowance for its two clock pins from 15 to 35 ps, with which a development
-build passes both checks (run R025); no clean run of it has been made. 1.3 is
-not released, and 1.2 stays the current release.
+two of the three mends need logic that no spare group can build. Run R026
+built it from a clean checkout of `b52c05f`, with the partition's 35 ps
+allowance between its two clock pins. Both partition configurations gave
+SIGNOFF PASS, every project check passes on the final layouts, and the
+netlist simulations, the three-tile bench, the four-state reset check and
+the equivalence proof of the final partition pass. The tile's sign-off runs
+and the release runs were still running when this commit landed, and the
+hand-off's comparison of the tile's view with flat timing misses its 8 ps
+by 1.43 ps on one arc (see Open). Until the tile's runs end, 1.2 stays the
+current release.
 
 The ECO of release 1.1 and a metal-only form of the drop counts on 1.2's
 spare cells (run R023, not released) stay in the tree outside the build:
@@ -33,32 +34,33 @@ spare cells (run R023, not released) stay in the tree outside the build:
 run at commit `cda0e69`, where `make signoff` builds releases 1.0 to 1.2 and
 that fix.
 
-![The final 1.3 tile, with the four partitions as abstracts and the top's 29 spare groups as squares (make picture-spare)](runs/images/tile_1_3.png)
+![The final 1.3 tile, with the four partitions as abstracts and the top's 28 spare groups as squares (make picture-spare, R026)](runs/images/tile_1_3.png)
 
 ## Release 1.3 targets and results
 
-Figures come from run R024 on commit `046a404`. The targets are the levels'
+Figures come from run R026 on commit `b52c05f`. The targets are the levels'
 locked limits, the spare stages' goals and the project's checks. Timing is
-the layout flow's own at the finishing stage; sign-off's figures follow in
-the run record as its runs end. Power, IR drop and timing at a macro pin are
-estimates.
+sign-off's where a row names it, else the layout flow's own at the
+finishing stage. Power, IR drop and timing at a macro pin are estimates.
 
 | Target | Limit | Partition 1.3 | Tile 1.3 | Source |
 |---|---|---|---|---|
-| Die area | partition at most 11,200 um2 | 11,172.25 um2 (core fixed at RTL freeze, utilization 53.3%) | 66,644.36 um2 | layout, R024 |
-| Spare groups, cells | planned to planned + 20 | 20 groups, 320 cells | 29 groups, 464 cells | spare stage, R024 |
-| Setup at 909 ps, every mode, SS | 0 or more | +18.5 ps | 0 ps at the scan_in latches, which borrow time | layout flow, R024 |
-| Hold, every mode, FF | 0 or more | +9.7 ps | +13.5 ps | layout flow, R024 |
-| Hold buffers, SLVT | under 8% / 10%, at most 32% | 2.42%, 1.34% | 5.00%, 0.01% | project check, R024 |
-| Chain lengths | within 10% | 578 to 580 flops, 0.3% | | project check, R024 |
-| Stagger, SS and FF | 400 ps | | 812.3 ps; **388.8 ps, a miss** | project check, R024 |
-| Shift IR at 1.25 times | 0.5% / 2.5% | 0.134% | 0.330% | project check, R024 |
-| Flat timing between registers, four modes, SS and FF | 0 or more | | func and bist pass; **shift and capture at FF hold -8.6 ps, a miss** | project check, R024 |
-| Spare coverage | every register within 20 um | worst 18.83 um | worst 19.32 um | project check, R024 |
-| Equivalence of the final partition with the RTL | proved | EQUIVALENT | | equivalence checker, R024 |
-| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R024 |
-| Coverage, mutants (all, control) | 90%; 85%, 70% | | 100%; 96.7%, 100% (the design's bench alone 96.7%, 95.0%) | sign-off in CI, `046a404` |
-| Sign-off verdicts of the four configurations | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks) and `tsa_partition_spare` (29 checks, goals: 320 cells added, 0 removed or moved, 97 of at most 135 nets rerouted); setup +22.3 and +23.0 ps, hold +10.5 and +10.8 ps, IR 0.249%, 66.63 and 66.68 mW | running when this commit landed | sign-off, R024 |
+| Die area | partition at most 11,200 um2 | 11,172.25 um2 (core fixed at RTL freeze) | 66,644.36 um2 | sign-off goals and layout, R026 |
+| Spare groups, cells | planned to planned + 20 | 20 groups, 320 cells (goal 320 to 340) | 28 groups, 448 cells | spare stage and sign-off goals, R026 |
+| Setup at 909 ps, every mode, SS | 0 or more | +22.7 ps (sign-off, `ev_data[27]` to the event queue) | 0 ps at the scan_in latches, which borrow time (layout flow) | R026 |
+| Hold, every mode, FF | 0 or more | +10.8 ps (sign-off) | +3.8 ps (layout flow, capture) | R026 |
+| Hold buffers, SLVT | under 8% / 10%, at most 32% | 3.86%, 1.46% | 6.04%, 0.01% | project check, R026 |
+| Chain lengths | within 10% | 578 to 580 flops, 0.3% | | project check, R026 |
+| Stagger, SS and FF | 400 ps | | 841.4 ps; 406.2 ps | project check, R026 |
+| Shift IR at 1.25 times | 0.5% / 2.5% | 0.126% | 0.331% | project check, R026 |
+| Flat timing between registers, four modes, SS and FF | 0 or more | | all eight pass; worst hold +10.9 ps at FF | project check, R026 |
+| Spare coverage | every register within 20 um | worst 18.92 um | worst 19.36 um, 52 channel registers listed | project check, R026 |
+| Equivalence of the final partition with the RTL | proved | EQUIVALENT | | equivalence checker, R026 |
+| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 of 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R026 |
+| Hand-off views against flat timing at SS | within 8 ps | 564 arcs within 8 ps | shift 880 and capture 1,060 arcs within 8 ps; functional view **one hold arc at evt_valid +9.43 ps, a miss** (the view the more pessimistic) | `make handoff`, R026 |
+| IR drop, power (workload, SS) | 0.4% at the partition | 0.292%, 66.63 mW (66.68 mW with spares) | | sign-off, R026 |
+| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90.0% (27 of 30), 100% | 100%; 96.7%, 100% in CI on `b52c05f` | sign-off, R026; CI |
+| Sign-off verdicts of the four configurations | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks) and `tsa_partition_spare` (29 checks; goals: 320 cells added, 0 removed or moved, 87 of at most 129 nets rerouted) | running when this commit landed | sign-off, R026 |
 
 ## Status
 
@@ -94,68 +96,54 @@ Closed, with the runs that show it (runs/index.rst):
   outline stays that of RTL freeze, and `make signoff` builds one release:
   both layouts, the spare stages and four sign-off configurations. The
   two flow comments on SLVT and the tile's hold gate say what the flow does.
-* On R024's final layouts every other project check passes and refuses its
-  bad input, the netlist scan and BIST runs, the three-tile bench and the
-  four-state reset check pass, and the equivalence checker proves the
-  final partition, which it could not do for R023's metal-only fix.
-* CI's benches with mutants and coverage pass on `046a404`.
+* R024's two misses on the final tile are closed by the partition's 35 ps
+  allowance between its two clock pins (`783f2bc`): on R026's clean build
+  the stagger at FF reads 406.2 ps against 400 ps and all eight flat timing
+  runs pass (worst hold +10.9 ps at FF), as on R025's development build.
+  Every other project check passes and refuses its bad input, the netlist
+  scan and BIST runs, the three-tile bench and the four-state reset check
+  pass, and the equivalence checker proves the final partition.
+* Both partition configurations: SIGNOFF PASS (R026), with mutants at
+  90.0% of all; case C of `+test=rewrite` kills the sweep's bit-11 mutant
+  that R024's runs left.
+* The ordering models (`make model`) pass on `b52c05f`, and each of their
+  five seeded faults is found (R026).
+* CI passes on `b52c05f` from a clean clone with an empty home (R026).
 
 Open, and weaknesses found on the way:
 
-* Release 1.3 is not made. Run R024's `make signoff` from a clean checkout
-  fails two of the project's own checks on the final tile, which
-  signoff/pending lists with their figures:
-  * Stagger at FF: 388.8 ps between G3 and G4 against 400 ps (428.9 ps
-    without derates; 1.2 had 427.0 ps). The partition groups spread 177 to
-    210 ps at FF, because the new partition's view puts its earliest
-    `core_clk` sink 80.7 ps behind the pin against 110.1 ps before; at SS
-    the earliest is a register file's clock pin at 91.0 ps. SS passes at
-    812.3 ps. A longer step would break the SS bounds 2D < 2.5 ns and
-    4D + 2.5 ns < 7.5 ns, so the fix lies in the partition's clock tree.
-  * Flat timing in shift and capture at FF: hold -8.6 ps on five paths of
-    the east partitions from `core_clk` registers into `ring_clk` registers
-    (`u_store.read_data_q[31]` and `u_bist.fail_q` to
-    `u_part_regs.bist_fail_q`, `drop_gray_q[0]` to `u_drop_sync`), which
-    the partition alone holds with its 15 ps allowance for the two clock
-    pins. The tile's three delay buffers on each east partition's
-    `ring_clk` pin and the derates on them put the pins about 22 ps apart at
-    FF. The leveling of the two pins in the tile's clock tree step needs a
-    bias toward an early `ring_clk` pin, or the partition a larger
-    allowance.
-  Commit `783f2bc` lets the partition's layout repair those paths for
-  35 ps between its pins. On a development build of it (R025) all eight
-  flat timing runs pass (worst hold +10.9 ps at FF) and the stagger at FF
-  reads 406.2 ps, because the tile's clock tree step leveled G3 with one
-  group delay pair fewer; that margin is not designed, and the partition's
-  latency spread is unchanged. No sign-off run, other check or clean
-  `make signoff` has run on that flow, and the spare goals now follow its
-  placement (28 top groups). Until a clean run passes, both rows stay and
-  1.2 stays the current release.
-* The tile's two sign-off runs of R024, `tsa_tile` and `tsa_tile_spare`,
-  were still running when this commit landed. They were started by hand
-  with output folders of their own at 06:38, three hours into the run,
-  because `make signoff` starts them only after the partitions' runs end,
-  and `make signoff`'s own tile runs were stopped; the run record gives
-  their state.
-* The partition's sign-off lists four mutant survivors (86.7% of all, 26 of
+* The tile's sign-off runs (`tsa_tile`, `tsa_tile_spare`) and the release
+  runs of both final configurations were still running when this commit
+  landed; the run record gives their state. Release 1.3 waits for them.
+* The hand-off's comparison of the tile's functional SS view with flat
+  timing misses on one arc of 3,564: the view asks 392.22 ps of hold at
+  `evt_valid` (falling) after `core_clk` where flat timing gives 382.79 ps,
+  +9.43 ps against the 8 ps allowed. The view is the more pessimistic. On
+  the path into `u_router.write_slot_q` the layout tool's timer gives one
+  AO32x1 gate 10.72 ps where OpenSTA gives 20.63 ps with the same
+  parasitics. signoff/pending lists it as `handoff_arcs`.
+* The stagger at FF has 6.2 ps of margin, which comes from the tile's clock
+  tree step leveling G3 with one group delay pair fewer than in R024, not
+  from a designed change; the partition's latency spread at FF (its
+  earliest `core_clk` sink about 81 ps behind the pin, R024) is unchanged.
+* The partition's sign-off lists three mutant survivors (90.0% of all, 27 of
   30, against the bar of 85%): a read slot's compare in `tsa_store`, the
   update toggle's synchronizer reset value and a bit of a deferral entry's
-  wait mask, which release 1.0's sign-off also left, and bit 11 of the age
-  in the sweep's new retire term, which case C of `+test=rewrite` now kills
-  (added after R024's runs started).
-* The release runs of both final configurations and `make handoff` have not
-  run on 1.3.
+  wait mask, which release 1.0's sign-off also left.
 * A build of the folded testbench by the sign-off command's simulator takes
-  15 to 25 minutes, since the tests are inlined into one coroutine of about
-  200,000 lines, and each level's sign-off builds it four times. Splitting
-  the tests into initial blocks of their own failed in the simulator's
-  build (a fork's sync variable split from its coroutine). CI's bench line
-  took 106 minutes on a loaded machine (R024), far from its 20-minute aim.
+  15 to 30 minutes, since the tests are inlined into one coroutine of about
+  200,000 lines (a 15 MB C++ file), and each level's sign-off builds it
+  several times, so a partition's sign-off took 3 hours 40 minutes in R026.
+  Splitting the tests into initial blocks of their own failed in the
+  simulator's build (a fork's sync variable split from its coroutine), and
+  marking the tasks not to be inlined is refused, since they reach the
+  bench's variables. CI took 2 hours 17 minutes on a loaded machine
+  (R026), far from its 20-minute aim.
 * Weaknesses carried over: the event port's thin margins (flat timing reads
-  -27.4 ps at SS on 68 port paths, counting the partitions' registers in the
-  mean), the partitions' two clock pins up to 19.7 ps apart behind their
-  multiplexers at the tile's clock tree step (u_part_sw, against the 8 ps
-  target), no answer from the equivalence checker on whole tiles, and 56
+  -15.8 ps at SS on 50 port paths, counting the partitions' registers in the
+  mean), the partitions' two clock pins up to 19.5 ps apart behind their
+  multiplexers at the tile's clock tree step (u_part_sw in R026, against
+  the 8 ps target), no answer from the equivalence checker on whole tiles, and 52
   channel registers of the top beyond the spare groups' reach.
 * A lane whose event's age at a sweep is at or above the previous sweep's
   `REWRITE_AGE` reads 0 from then on, even where new settings would give
@@ -165,8 +153,9 @@ Open, and weaknesses found on the way:
   a ring reset alone while done is set, the first `ring_clk` cycle that sees
   done again would read running. By the ring's timing a packet's data byte
   reaches a node only after that cycle, but no test covers it.
-* The ordering models (`make model`) have not run since release 1.0's
-  checkout.
+* The ordering models fix `RETIRE_AGE` and `REWRITE_AGE`, so they do not
+  reach the sweep's rule across a settings change; the bench's `rewrite`
+  test does.
 
 ## Building and testing
 
@@ -174,10 +163,11 @@ The test command, which CI runs through `bash .ci/run`, is
 
     make ci
 
-It runs, in two lines side by side, the benches of both levels with mutants
-and coverage and the four-state reset check; and the partition's flow with
-its integrity checks, equivalence of the placed partition, sign-off's early
-checks on both placed levels and the floorplan and scan checks.
+It runs three lines side by side: the tile's bench with mutants and
+coverage over the RTL of both levels, then the four-state reset check; the
+partition's bench; and the partition's flow through placement with its
+integrity checks, equivalence of the placed partition, sign-off's early
+checks on both placed levels and the floorplan checks.
 
 `make signoff` rebuilds everything from a clean checkout: both levels to
 GDS, then the spare stages on both, and signs off four configurations,
@@ -188,6 +178,10 @@ netlist, the four-state reset check and the equivalence proof of the final
 partition. `SIGNOFF_ARGS=--record` records the figures of a build whose
 figures moved. `make handoff` writes the release's views in
 `build/spare/handoff/`.
+`make signoff` starts the tile's two sign-off runs once the partitions'
+runs have ended, which read them. Run R026 ran the same targets by hand in
+lines that start as soon as their inputs exist (its record lists them),
+which saves about three hours.
 
 | Step | Target |
 |---|---|
