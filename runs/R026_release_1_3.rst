@@ -124,8 +124,9 @@ are 378.62 and 372.80 ps. The view is the more pessimistic, so a chip that
 meets it meets the tile. The path runs from ``evt_valid`` through the event
 router's ready logic into ``u_router.write_slot_q``. With the same
 parasitics (the hand-off SPEF read in place of the extraction), the layout
-tool's timer gives the gate ``_35799_`` (AO32x1) 10.72 ps on that path where
-OpenSTA, which the flat comparison uses, gives 20.63 ps; the rest of the
+tool's timer gives the gate ``_35799_`` (AO32x1, whose inputs B1 and B2 share one
+net) 10.72 ps on that path where OpenSTA, which the flat comparison uses,
+gives 20.63 ps; the rest of the
 path agrees within 1 ps. A view written by OpenSTA's own model writer from
 the flat netlists differed from flat timing by about -32 ps on every hold
 arc of the event port and was not pursued. The miss is listed in

@@ -120,8 +120,8 @@ Open, and weaknesses found on the way:
   `evt_valid` (falling) after `core_clk` where flat timing gives 382.79 ps,
   +9.43 ps against the 8 ps allowed. The view is the more pessimistic. On
   the path into `u_router.write_slot_q` the layout tool's timer gives one
-  AO32x1 gate 10.72 ps where OpenSTA gives 20.63 ps with the same
-  parasitics. signoff/pending lists it as `handoff_arcs`.
+  AO32x1 gate, whose inputs B1 and B2 share one net, 10.72 ps where
+  OpenSTA gives 20.63 ps with the same parasitics. signoff/pending lists it as `handoff_arcs`.
 * The stagger at FF has 6.2 ps of margin, which comes from the tile's clock
   tree step leveling G3 with one group delay pair fewer than in R024, not
   from a designed change; the partition's latency spread at FF (its
