@@ -36,15 +36,16 @@ State
 
 Release 1.3 is not yet made. Run R026 built it from a clean checkout of
 ``b52c05f``, whose partition allows 35 ps between its two clock pins. Both
-partition configurations gave SIGNOFF PASS; every project check passes on
-the final layouts, among them the stagger at FF (406.2 ps against 400 ps)
-and flat timing in all four modes at SS and FF (worst hold +10.9 ps), which
-the first clean run of 1.3 (R024) missed; the final partition is proved
-equal to the RTL; and the netlist simulations, the three-tile bench and the
-four-state reset check pass. The tile's two sign-off runs and the release
-runs of both final configurations were still running when this note was
-written, and the run record gives their state. Release 1.2 stays the current
-release until they end.
+partition configurations gave SIGNOFF PASS, and the spare partition passed
+its release run; every project check passes on the final layouts, among
+them the stagger at FF (406.2 ps against 400 ps) and flat timing in all four
+modes at SS and FF (worst hold +10.9 ps), which the first clean run of 1.3
+(R024) missed; the final partition is proved equal to the RTL; and the
+netlist simulations, the three-tile bench and the four-state reset check
+pass. The final tile's release run passed 29 checks and failed levels and
+record, because it started before the partition's runs had ended and so
+read no partition run; its full run, after the partition's, is still to be
+made. Release 1.2 stays the current release until it passes.
 
 Deviation in the hand-off: the tile's functional timing view at SS asks
 392.22 ps of hold at ``evt_valid`` (falling) after ``core_clk``, where flat

@@ -160,11 +160,55 @@ synchronizer reset value and bit 8 of a deferral entry's wait mask. Case C
 of ``+test=rewrite`` caught the sweep's bit-11 mutant that R024's runs left.
 ``runs/signoff.csv`` holds both runs' recorded figures.
 
-The tile's runs, ``signoff run signoff/tsa_tile.toml -j 4 --record``
-(started 15:21) and the same for ``tsa_tile_spare`` (15:32), and the release
-runs of ``tsa_partition_spare`` (15:20) and ``tsa_tile_spare`` (16:03), were
-still running at 19:00, mostly in builds of the folded testbench, which take
-15 to 30 minutes each here.
+The release run of the spare partition passed as well (15:20 to 19:10)::
+
+    SIGNOFF PASS tsa_partition_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The tile's runs
+~~~~~~~~~~~~~~~
+
+The release run of the final tile ended at 20:05 and failed::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+    FAIL  record       19 of 23 items passed, 0 s
+    SIGNOFF FAIL tsa_tile_spare (not signed off): 29 passed; failed: levels, record; not applicable: antenna, rebuilt, faults
+
+    levels tsa_partition: no run of its own has judged this GDS
+    record power_mw: 21.209, recorded as 287.6 (within 5.75)
+    record cell_area_um2: 4622.9, recorded as 4724.1; excepted_endpoints 6586 against 6501; wire_length_um 3.113e+05 against 3.2209e+05
+
+The tile's run reads the partition's sign-off run when its levels and power
+checks run, which is early in the run, not at its end. This run started at
+16:03, while both runs of the spare partition were still running, so it
+found no finished run of the partition, counted each partition copy's power
+from its Liberty view alone (21.21 mW for the tile against about 288 mW), and
+judged the IR drop at that load (0.62%). The other record misses compare the
+new layout with release 1.2's recorded figures, which the ``--record`` run
+would renew. ``make signoff`` starts the tile's runs only once the
+partition's runs have ended for this reason, and running the lines by hand
+does not save the time that it seemed to.
+
+Every other check of the final tile passed in that run, among them the
+bench (12 tests), coverage (100% of 1,019 lines and 463 branches by the
+design's own bench), mutants (96.7% of all, 95.0% of control), netlist
+simulations of the synthesized and final netlists from four starting
+states, equivalence with the RTL, crossings, DRC, LVS, grid, electrical,
+clocks and slack (setup 0 ns at the borrowing ``scan_in`` latches, hold
++4.9 ps at FF from ``evt_data[2]`` into the event router) and the spare
+goals (448 cells added, 0 removed or moved, 86 of at most 165 nets
+rerouted).
+
+The two ``--record`` runs of the tile, started at 15:21 and 15:32 and
+still building testbenches at 20:05, had started before the partitions'
+runs ended in the same way, so they were stopped at 20:10: they would have
+failed levels and recorded the wrong power. A partial run, ``signoff run
+signoff/tsa_tile_spare.toml -j 6 --only
+levels,power,ir,placement,routing,exceptions,slack --record --out
+build/signoff/renew-tile-spare``, then judged the levels, power and IR drop
+with the finished partition runs in place and renewed those checks'
+recorded figures; a partial run is no sign-off.
+
+The partial run was still running when this record was first committed.
 
 What did not run
 ----------------

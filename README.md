@@ -18,14 +18,16 @@ synthesis (about 128,800 placed, spare cells included).
 Release 1.3 is a new layout of both levels, every layer included, because
 two of the three mends need logic that no spare group can build. Run R026
 built it from a clean checkout of `b52c05f`, with the partition's 35 ps
-allowance between its two clock pins. Both partition configurations gave
-SIGNOFF PASS, every project check passes on the final layouts, and the
-netlist simulations, the three-tile bench, the four-state reset check and
-the equivalence proof of the final partition pass. The tile's sign-off runs
-and the release runs were still running when this commit landed, and the
-hand-off's comparison of the tile's view with flat timing misses its 8 ps
-by 1.43 ps on one arc (see Open). Until the tile's runs end, 1.2 stays the
-current release.
+allowance between its two clock pins. Every project check passes on the
+final layouts; the netlist simulations, the three-tile bench, the
+four-state reset check and the equivalence proof of the final partition
+pass; both partition configurations gave SIGNOFF PASS, and the spare
+partition also passed its release run. The final tile has no SIGNOFF PASS
+yet: its release run passed every check but levels and record, because it
+was started before the partition's runs had ended and so read no partition
+run (see Open), and its full run in `make signoff`'s order did not fit in
+the session. The hand-off's comparison of the tile's view with flat timing
+also misses its 8 ps by 1.43 ps on one arc. 1.2 stays the current release.
 
 The ECO of release 1.1 and a metal-only form of the drop counts on 1.2's
 spare cells (run R023, not released) stay in the tree outside the build:
@@ -48,7 +50,7 @@ finishing stage. Power, IR drop and timing at a macro pin are estimates.
 | Die area | partition at most 11,200 um2 | 11,172.25 um2 (core fixed at RTL freeze) | 66,644.36 um2 | sign-off goals and layout, R026 |
 | Spare groups, cells | planned to planned + 20 | 20 groups, 320 cells (goal 320 to 340) | 28 groups, 448 cells | spare stage and sign-off goals, R026 |
 | Setup at 909 ps, every mode, SS | 0 or more | +22.7 ps (sign-off, `ev_data[27]` to the event queue) | 0 ps at the scan_in latches, which borrow time (layout flow) | R026 |
-| Hold, every mode, FF | 0 or more | +10.8 ps (sign-off) | +3.8 ps (layout flow, capture) | R026 |
+| Hold, every mode, FF | 0 or more | +10.8 ps (sign-off) | +4.9 ps (sign-off's release run, `evt_data[2]` into the event router) | R026 |
 | Hold buffers, SLVT | under 8% / 10%, at most 32% | 3.86%, 1.46% | 6.04%, 0.01% | project check, R026 |
 | Chain lengths | within 10% | 578 to 580 flops, 0.3% | | project check, R026 |
 | Stagger, SS and FF | 400 ps | | 841.4 ps; 406.2 ps | project check, R026 |
@@ -59,8 +61,8 @@ finishing stage. Power, IR drop and timing at a macro pin are estimates.
 | Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 of 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R026 |
 | Hand-off views against flat timing at SS | within 8 ps | 564 arcs within 8 ps | shift 880 and capture 1,060 arcs within 8 ps; functional view **one hold arc at evt_valid +9.43 ps, a miss** (the view the more pessimistic) | `make handoff`, R026 |
 | IR drop, power (workload, SS) | 0.4% at the partition | 0.292%, 66.63 mW (66.68 mW with spares) | | sign-off, R026 |
-| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90.0% (27 of 30), 100% | 100%; 96.7%, 100% in CI on `b52c05f` | sign-off, R026; CI |
-| Sign-off verdicts of the four configurations | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks) and `tsa_partition_spare` (29 checks; goals: 320 cells added, 0 removed or moved, 87 of at most 129 nets rerouted) | running when this commit landed | sign-off, R026 |
+| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90.0% (27 of 30), 100% | 100%; 96.7%, 95.0% by the design's bench alone (release run), 96.7%, 100% with the three-tile bench (CI on `b52c05f`) | sign-off, R026; CI |
+| Sign-off verdicts | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks), `tsa_partition_spare` (29 checks; goals: 320 cells added, 0 removed or moved, 87 of at most 129 nets rerouted) and its release run (30 checks) | **no SIGNOFF PASS**: the release run of `tsa_tile_spare` passed 29 checks (goals: 448 cells added, 0 removed or moved, 86 of at most 165 nets rerouted) and failed levels and record, having started before the partition's runs ended | sign-off, R026 |
 
 ## Status
 
@@ -112,9 +114,20 @@ Closed, with the runs that show it (runs/index.rst):
 
 Open, and weaknesses found on the way:
 
-* The tile's sign-off runs (`tsa_tile`, `tsa_tile_spare`) and the release
-  runs of both final configurations were still running when this commit
-  landed; the run record gives their state. Release 1.3 waits for them.
+* The final tile (`tsa_tile_spare`) has no SIGNOFF PASS. Its release run
+  in R026 passed 29 checks, among them bench, coverage, mutants, netlist
+  simulations, equivalence, crossings, DRC, LVS, electrical and slack, and
+  failed levels and record: it was started while the partition's runs were
+  still running, and a tile's run reads the partition's run early, so it
+  found none and counted each partition's power from its Liberty view alone
+  (21.21 mW for the tile against about 288 mW). A partial run with the
+  partition's runs finished, for levels, power and IR drop, was running
+  when this commit landed. The tile's
+  runs must start after the partition's runs end, as `make signoff` does;
+  the partition's runs took 3 h 40 min and the tile's more than 4 h 40 min
+  (stopped unfinished), longer than a session one after the other, so the
+  clean run is still to be made (see the testbench build below). The layout without spares (`tsa_tile`)
+  has no complete sign-off run either.
 * The hand-off's comparison of the tile's functional SS view with flat
   timing misses on one arc of 3,564: the view asks 392.22 ps of hold at
   `evt_valid` (falling) after `core_clk` where flat timing gives 382.79 ps,
@@ -179,9 +192,10 @@ partition. `SIGNOFF_ARGS=--record` records the figures of a build whose
 figures moved. `make handoff` writes the release's views in
 `build/spare/handoff/`.
 `make signoff` starts the tile's two sign-off runs once the partitions'
-runs have ended, which read them. Run R026 ran the same targets by hand in
-lines that start as soon as their inputs exist (its record lists them),
-which saves about three hours.
+runs have ended, since a tile's run reads the partition's run at its levels
+and power checks, early in the run. Run R026 ran the same targets by hand
+in lines that start as soon as their inputs exist; its tile runs found no
+partition run and failed levels (its record gives the details).
 
 | Step | Target |
 |---|---|
