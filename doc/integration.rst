@@ -431,6 +431,14 @@ figure.
      - 287.60 mW
      - 87.80 mW
      - R022
+   * - partition, each, release 1.3
+     - 66.68 mW
+     - 18.29 mW
+     - R026
+   * - tile, release 1.3 (not released)
+     - 287.94 mW
+     - 88.14 mW
+     - R026, from a partial sign-off run of the tile
 
 Static IR drop
 ~~~~~~~~~~~~~~

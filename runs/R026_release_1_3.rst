@@ -208,10 +208,47 @@ build/signoff/renew-tile-spare``, then judged the levels, power and IR drop
 with the finished partition runs in place and renewed those checks'
 recorded figures; a partial run is no sign-off.
 
-The partial run was still running when this record was first committed.
+It ran from 20:09 to 20:54 and passed each check that it ran::
+
+    PASS  placement    4 of 4 items passed, 612 s
+    PASS  slack        72 of 72 items passed, 708 s
+    PASS  routing      5 of 5 items passed, 1263 s
+    PASS  exceptions   3 of 3 items passed, 1320 s
+    PASS  power        4 of 4 items passed, 2026 s
+    PASS  ir           2 of 2 items passed, 2378 s
+    PASS  levels       1 of 1 items passed, 0 s
+    figures: die_area_um2=66644 core_area_um2=65487 cell_area_um2=4622.9 wire_length_um=3.113e+05 power_mw=287.94 ...
+    SIGNOFF PARTIAL tsa_tile_spare (not signed off): 7 passed; not applicable: record; not run: ...
+
+    levels tsa_partition: build/signoff/release-partition-spare/report.json says PASS
+    power total: 287.9 mW on the run test=workload, mode func, corner SS
+    ir drop/VDD: 1.6679 % (at most 2), 10.5 mV at u_part_sw; drop/VSS 1.5476 %
+
+The same partial run of the layout without spares (``--only levels,power,ir``,
+without ``--record``) passed levels (``build/signoff/tsa_partition`` says
+PASS), power at 287.7 mW and IR drop at 1.667%. ``runs/signoff.csv`` takes
+the renewed figures of ``tsa_tile_spare``; ``tsa_tile``'s rows stay as they
+were.
+
+Under the specification's macro model (``make power-model`` on these runs)
+the final tile draws 88.14 mW and each final partition 18.29 mW (87.86 and
+18.24 mW without spares), against 287.94 and 66.68 mW at sign-off.
+
+So the final tile has passed every sign-off check, but in two runs, and a
+partial run is no sign-off: it has no SIGNOFF PASS until one full run,
+started after the partition's runs, passes.
 
 What did not run
 ----------------
+
+* A full sign-off run of either tile configuration that started after the
+  partition's runs had ended. The final tile's release run and the partial
+  run above together pass every check, but no single run does.
+* ``make reports-spare``: its event port report reads the tile's full
+  sign-off runs, which did not end. The power model was run by hand on the
+  partial runs (figures above).
+* The port report's comparison of the event port before and after the spare
+  stage.
 
 CI was run on a clean clone of ``b52c05f`` with an empty home beside this
 build (``bash .ci/run``, 15:21 to 17:38, 2 hours 17 minutes) and passed.

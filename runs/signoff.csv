@@ -129,17 +129,17 @@ tsa_tile_spare,bench_lanes,8
 tsa_tile_spare,bench_sweep_end_ns,3270
 tsa_tile_spare,bench_sweep_event_rate,1
 tsa_tile_spare,bench_sweep_start_ns,2805
-tsa_tile_spare,cell_area_um2,4724.09
+tsa_tile_spare,cell_area_um2,4622.88
 tsa_tile_spare,core_area_um2,65486.8
 tsa_tile_spare,die_area_um2,66644.4
-tsa_tile_spare,excepted_endpoints,6501
+tsa_tile_spare,excepted_endpoints,6586
 tsa_tile_spare,exceptions,19
 tsa_tile_spare,frame_overhead_cycles,22
-tsa_tile_spare,hold_slack_ns,0.002916
+tsa_tile_spare,hold_slack_ns,0.004856
 tsa_tile_spare,max_delays_ns,15.909
 tsa_tile_spare,period_ns,0.909
-tsa_tile_spare,power_mw,287.598
+tsa_tile_spare,power_mw,287.94
 tsa_tile_spare,setup_slack_ns,0
 tsa_tile_spare,synth_cells,20778
 tsa_tile_spare,timed_endpoints,50499
-tsa_tile_spare,wire_length_um,322088
+tsa_tile_spare,wire_length_um,311301

@@ -60,7 +60,7 @@ finishing stage. Power, IR drop and timing at a macro pin are estimates.
 | Equivalence of the final partition with the RTL | proved | EQUIVALENT | | equivalence checker, R026 |
 | Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 of 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R026 |
 | Hand-off views against flat timing at SS | within 8 ps | 564 arcs within 8 ps | shift 880 and capture 1,060 arcs within 8 ps; functional view **one hold arc at evt_valid +9.43 ps, a miss** (the view the more pessimistic) | `make handoff`, R026 |
-| IR drop, power (workload, SS) | 0.4% at the partition | 0.292%, 66.63 mW (66.68 mW with spares) | | sign-off, R026 |
+| IR drop, power (workload, SS) | 0.4% partition, 2.0% top | 0.292%, 66.63 mW (66.68 mW with spares) | 1.668%, 287.94 mW (88.14 mW under the specification's macro model), from a partial run | sign-off, R026 |
 | Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90.0% (27 of 30), 100% | 100%; 96.7%, 95.0% by the design's bench alone (release run), 96.7%, 100% with the three-tile bench (CI on `b52c05f`) | sign-off, R026; CI |
 | Sign-off verdicts | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks), `tsa_partition_spare` (29 checks; goals: 320 cells added, 0 removed or moved, 87 of at most 129 nets rerouted) and its release run (30 checks) | **no SIGNOFF PASS**: the release run of `tsa_tile_spare` passed 29 checks (goals: 448 cells added, 0 removed or moved, 86 of at most 165 nets rerouted) and failed levels and record, having started before the partition's runs ended | sign-off, R026 |
 
@@ -120,9 +120,10 @@ Open, and weaknesses found on the way:
   failed levels and record: it was started while the partition's runs were
   still running, and a tile's run reads the partition's run early, so it
   found none and counted each partition's power from its Liberty view alone
-  (21.21 mW for the tile against about 288 mW). A partial run with the
-  partition's runs finished, for levels, power and IR drop, was running
-  when this commit landed. The tile's
+  (21.21 mW for the tile against about 288 mW). A partial run after
+  the partition's runs had ended passed levels, power (287.94 mW) and IR
+  drop (1.668%) and renewed the recorded figures, but a partial run is no
+  sign-off. The tile's
   runs must start after the partition's runs end, as `make signoff` does;
   the partition's runs took 3 h 40 min and the tile's more than 4 h 40 min
   (stopped unfinished), longer than a session one after the other, so the
