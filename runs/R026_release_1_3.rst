@@ -234,16 +234,17 @@ Under the specification's macro model (``make power-model`` on these runs)
 the final tile draws 88.14 mW and each final partition 18.29 mW (87.86 and
 18.24 mW without spares), against 287.94 and 66.68 mW at sign-off.
 
-So the final tile has passed every sign-off check, but in two runs, and a
-partial run is no sign-off: it has no SIGNOFF PASS until one full run,
-started after the partition's runs, passes.
+So the final tile has passed every sign-off check but record, in two runs,
+and a partial run is no sign-off: it has no SIGNOFF PASS until one full
+run, started after the partition's runs, passes.
 
 What did not run
 ----------------
 
 * A full sign-off run of either tile configuration that started after the
   partition's runs had ended. The final tile's release run and the partial
-  run above together pass every check, but no single run does.
+  run above together pass every check but record, whose figures the partial
+  run renewed, but no single run does.
 * ``make reports-spare``: its event port report reads the tile's full
   sign-off runs, which did not end. The power model was run by hand on the
   partial runs (figures above).
