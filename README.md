@@ -120,15 +120,15 @@ Open, and weaknesses found on the way:
   failed levels and record: it was started while the partition's runs were
   still running, and a tile's run reads the partition's run early, so it
   found none and counted each partition's power from its Liberty view alone
-  (21.21 mW for the tile against about 288 mW). A partial run after
-  the partition's runs had ended passed levels, power (287.94 mW) and IR
-  drop (1.668%) and renewed the recorded figures, but a partial run is no
-  sign-off. The tile's
-  runs must start after the partition's runs end, as `make signoff` does;
-  the partition's runs took 3 h 40 min and the tile's more than 4 h 40 min
-  (stopped unfinished), longer than a session one after the other, so the
-  clean run is still to be made (see the testbench build below). The layout without spares (`tsa_tile`)
-  has no complete sign-off run either.
+  (21.21 mW for the tile against about 288 mW). A partial run after the
+  partition's runs had ended passed levels, power (287.94 mW) and IR drop
+  (1.668%) and renewed the recorded figures, but a partial run is no
+  sign-off. The tile's runs must start after the partition's runs end, as
+  `make signoff` does; the partition's runs took 3 h 40 min and the tile's
+  more than 4 h 40 min (stopped unfinished), longer than a session one
+  after the other, so the clean run is still to be made (see the testbench
+  build below). The layout without spares (`tsa_tile`) has no complete
+  sign-off run either.
 * The hand-off's comparison of the tile's functional SS view with flat
   timing misses on one arc of 3,564: the view asks 392.22 ps of hold at
   `evt_valid` (falling) after `core_clk` where flat timing gives 382.79 ps,
