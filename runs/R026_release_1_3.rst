@@ -245,6 +245,13 @@ What did not run
   partition's runs had ended. The final tile's release run and the partial
   run above together pass every check but record, whose figures the partial
   run renewed, but no single run does.
+* A second release run of the final tile (``signoff run
+  signoff/tsa_tile_spare.toml -j 14 --release --out
+  build/signoff/release2-tile-spare``), started at 20:54 with the
+  partition's runs finished, had passed 15 checks (lock, size, structure,
+  design, frozen, placement, equiv, crossings, parasitics, electrical,
+  slack, corners, lvs and more) by 21:15 and was still building testbenches
+  when the session ended, which ends every run.
 * ``make reports-spare``: its event port report reads the tile's full
   sign-off runs, which did not end. The power model was run by hand on the
   partial runs (figures above).
