@@ -248,9 +248,9 @@ What did not run
 * A second release run of the final tile (``signoff run
   signoff/tsa_tile_spare.toml -j 14 --release --out
   build/signoff/release2-tile-spare``), started at 20:54 with the
-  partition's runs finished, had passed 15 checks (lock, size, structure,
+  partition's runs finished, had passed 13 checks (lock, size, structure,
   design, frozen, placement, equiv, crossings, parasitics, electrical,
-  slack, corners, lvs and more) by 21:15 and was still building testbenches
+  slack, corners and lvs) by 21:15 and was still building testbenches
   when the session ended, which ends every run.
 * ``make reports-spare``: its event port report reads the tile's full
   sign-off runs, which did not end. The power model was run by hand on the
