@@ -65,17 +65,20 @@ package tsa_ref_model;
     return (r < 0) ? 0 : r;
   endfunction
 
-  // A lane at or above the lower REWRITE_AGE of a sweep and the one before it is expired
-  function automatic bit expired(bit [15:0] age, bit [15:0] rewrite_now, bit [15:0] rewrite_before);
-    return int'(age) < NEWER_AGE && (age >= rewrite_now || age >= rewrite_before);
+  // A lane below NEWER_AGE is expired at a sweep when its age is at or above this sweep's REWRITE_AGE, or at or
+  // above the previous sweep's REWRITE_AGE plus the step between the two Trefs where that sum is below NEWER_AGE
+  function automatic bit expired(bit [15:0] age, bit [15:0] rewrite_now, bit [15:0] rewrite_before, bit [15:0] step);
+    int bound;
+    bound = int'(rewrite_before) + int'(step);
+    return int'(age) < NEWER_AGE && (age >= rewrite_now || (bound < NEWER_AGE && int'(age) >= bound));
   endfunction
 
   function automatic bit [15:0] retired(bit [15:0] retire_age, bit [15:0] rewrite_now, bit [15:0] rewrite_before,
-                                        bit [15:0] tref, bit [15:0] value);
+                                        bit [15:0] step, bit [15:0] tref, bit [15:0] value);
     bit [15:0] age;
     age = tref - value;
     if (age >= retire_age && int'(age) < NEWER_AGE) return tref - rewrite_now;
-    if (expired(age, rewrite_now, rewrite_before) && age < rewrite_now) return tref - rewrite_now;
+    if (expired(age, rewrite_now, rewrite_before, step) && age < rewrite_now) return tref - rewrite_now;
     return value;
   endfunction
 
@@ -127,6 +130,7 @@ package tsa_ref_model;
     bit priming [PARTITIONS];
     bit timing_known [PARTITIONS];
     bit [15:0] tref [PARTITIONS];
+    bit [15:0] tref_before [PARTITIONS];
     int next_word [PARTITIONS];
     longint start [PARTITIONS];
     longint low_start [PARTITIONS];
@@ -215,8 +219,10 @@ package tsa_ref_model;
     function void add_retired(int kind, int s, int p, bit [15:0] v);
       for (int i = 0; i < rewrite_now[p].size(); i++) begin
         for (int j = 0; j < rewrite_before[p].size(); j++) begin
-          set_add(kind, s, retired(cfg[p].retire_age, rewrite_now[p][i], rewrite_before[p][j], tref[p], v));
-          if (mixed[p]) set_add(kind, s, retired(sweep_old[p].retire_age, rewrite_now[p][i], rewrite_before[p][j], tref[p], v));
+          set_add(kind, s, retired(cfg[p].retire_age, rewrite_now[p][i], rewrite_before[p][j], tref[p] - tref_before[p],
+                                   tref[p], v));
+          if (mixed[p]) set_add(kind, s, retired(sweep_old[p].retire_age, rewrite_now[p][i], rewrite_before[p][j],
+                                                 tref[p] - tref_before[p], tref[p], v));
         end
       end
     endfunction
@@ -352,7 +358,7 @@ package tsa_ref_model;
         age = tref[p] - value[kind][s][i];
         for (int a = 0; a < rewrite_now[p].size(); a++) begin
           for (int b = 0; b < rewrite_before[p].size(); b++) begin
-            if (expired(age, rewrite_now[p][a], rewrite_before[p][b])) begin
+            if (expired(age, rewrite_now[p][a], rewrite_before[p][b], tref[p] - tref_before[p])) begin
               f.allow[s][0] = 1;
             end else begin
               f.allow[s][decay(cfg[p], age)] = 1;
@@ -501,6 +507,7 @@ package tsa_ref_model;
         finish_sweep(p);
         priming[p] = !valid[p];
         valid[p] = 1;
+        tref_before[p] = tref[p];
         tref[p] = t;
         sweeping[p] = 1;
         next_word[p] = 0;

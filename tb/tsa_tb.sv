@@ -168,6 +168,9 @@ module tsa_tb;
   logic [7:0] frame_first_nonzero = 8'd0;
   logic [7:0] last_frame_first = 8'd0;
 
+  // Bytes of the frame in progress, at (y * 128 + x) * 2 + polarity
+  logic [7:0] frame_byte [16384];
+
   // Power window of the workload, with the events accepted and the cycles of evt_ready low inside it
   real power_from = -1.0;
   real power_to = -1.0;
@@ -242,6 +245,7 @@ module tsa_tb;
         bad = model.check_beat(beat_index, frm_data, report);
         if (bad != 0) fail(report);
         for (int b = 0; b < 16; b++) begin
+          frame_byte[16 * beat_index + b] = frm_data[8 * b +: 8];
           if (frm_data[8 * b +: 8] !== 8'd0) begin
             if (frame_nonzero == 0) frame_first_nonzero = frm_data[8 * b +: 8];
             frame_nonzero++;
@@ -2351,72 +2355,128 @@ module tsa_tb;
     drain_words();
   endtask
 
+  // Events newer than the retire marker, each on its own pixel and polarity, read under the new settings
+  // in the two frames after REWRITE_AGE rose, each byte against its decay value at its age
+  task automatic rewrite_fresh_events(bit [15:0] t, settings_t after, string label);
+    bit [31:0] words [$];
+    bit taken [16384];
+    int n;
+    foreach (taken[i]) taken[i] = 0;
+    while (words.size() < 600) begin
+      int x;
+      int y;
+      int polarity;
+      x = urand(128);
+      y = urand(64);
+      polarity = urand(2);
+      if (!taken[(y * 128 + x) * 2 + polarity]) begin
+        taken[(y * 128 + x) * 2 + polarity] = 1;
+        words.push_back(event_word(x, y, polarity, t + 16'(101 + urand(599))));
+      end
+    end
+    foreach (words[i]) send(words[i]);
+    drain_words();
+    for (int f = 0; f < 2; f++) begin
+      bit [15:0] tref;
+      int bad;
+      int aged;
+      string first;
+      tref = t + 16'(700 + 100 * f);
+      frame(tref);
+      bad = 0;
+      aged = 0;
+      first = "";
+      foreach (words[i]) begin
+        bit [15:0] age;
+        int index;
+        int expected;
+        age = tref - words[i][15:0];
+        index = (int'(words[i][29:23]) + 128 * int'(words[i][22:17])) * 2 + int'(words[i][16]);
+        expected = decay(after, age);
+        if (age >= 16'd256) aged++;
+        if (frame_byte[index] !== 8'(expected)) begin
+          if (bad == 0)
+            first = $sformatf(", the first at x %0d, y %0d, polarity %0d, age %0d: %0d, expected %0d", words[i][29:23],
+                              words[i][22:17], words[i][16], age, frame_byte[index], expected);
+          bad++;
+        end
+      end
+      if (bad != 0) fail($sformatf("%s, frame %0d after the rise: %0d of 600 events read wrong%s", label, f + 1, bad, first));
+      else $display("[%0t] %s, frame %0d after the rise: 600 events read their decay values, %0d of them at age 256 or more",
+                    $realtime, label, f + 1, aged);
+    end
+  endtask
+
+  // Cases A to E prime with a table that reads 0 from age 256 on and retire every lane at age 356, then
+  // raise REWRITE_AGE. A, B and C check that primed and retired lanes read 0. D and E check that events that
+  // were never expired read their values. Each task has one call site, so the cases run in one loop.
   task automatic test_rewrite();
     bit [15:0] t;
+    settings_t after;
+    string label;
     startup();
     frm_mode = 0;
+    for (int c = 0; c < 5; c++) begin
+      label = $sformatf("case %c", 8'd65 + 8'(c));
+      if (c > 0) begin
+        both_resets();
+        wait_ready();
+        ring_settle();
+      end
+      t = 16'(rand32());
+      rewrite_prime(t, label);
+      after = default_settings();
+      if (c == 1 || c == 4) begin
+        // B and E: a ring reset alone returns REWRITE_AGE to 16384
+        ring_reset(c == 1 ? 4 + urand(3) : 4);
+        ring_settle();
+        ring_check(urand(4), REG_REWRITE, 16'd16384);
+      end else begin
+        // A and D: REWRITE_AGE rises to 32768 by a settings write between frames. C: it rises by less than
+        // 2048, so that the retired lanes' age of 356 lies below it and must still be raised, and the default
+        // table reads nonzero there at k = 16384.
+        after.tau = (c == 2) ? 16'd16384 : 16'd512;
+        after.retire_age = (c == 2) ? 16'd2000 : 16'd40000;
+        after.rewrite_age = (c == 2) ? 16'd1024 : 16'd32768;
+        rewrite_settings(after.tau, after.retire_age, after.rewrite_age, 0);
+      end
+      if (c < 3) begin
+        frame(t + 16'd200);
+        zero_frame_check($sformatf("%s, first frame after REWRITE_AGE rose to %0d", label, after.rewrite_age));
+        frame(t + 16'd300);
+        zero_frame_check({label, ", second frame"});
+      end else begin
+        rewrite_fresh_events(t, after, label);
+      end
 
-    // case A: REWRITE_AGE rises by a settings write between frames
-    t = 16'(rand32());
-    rewrite_prime(t, "case A");
-    rewrite_settings(512, 40000, 32768, 0);
-    frame(t + 16'd200);
-    zero_frame_check("case A, first frame after REWRITE_AGE rose to 32768");
-    frame(t + 16'd300);
-    zero_frame_check("case A, second frame");
+      if (c == 1) begin
+        // REWRITE_AGE falls from 16384 to 4000, with a table that reads 0 from age 3328 on
+        t = t + 16'd300;
+        rewrite_settings(4096, 49152, 4000, 0);
+        t = t + 16'd100;
+        frame(t);
+        zero_frame_check("REWRITE_AGE fell to 4000");
+        rewrite_events(t + 16'd3000, 4000, 4000);
+        t = t + 16'd3000;
+        frame(t);
+        t = t + 16'd5000;
+        frame(t);
 
-    // case B: a ring reset alone returns REWRITE_AGE to 16384
-    both_resets();
-    wait_ready();
-    ring_settle();
-    t = 16'(rand32());
-    rewrite_prime(t, "case B");
-    ring_reset(4 + urand(3));
-    ring_settle();
-    ring_check(urand(4), REG_REWRITE, 16'd16384);
-    frame(t + 16'd200);
-    zero_frame_check("case B, first frame after the ring reset");
-    frame(t + 16'd300);
-    zero_frame_check("case B, second frame");
-
-    // REWRITE_AGE falls from 16384 to 4000, with a table that reads 0 from age 3328 on
-    t = t + 16'd300;
-    rewrite_settings(4096, 49152, 4000, 0);
-    t = t + 16'd100;
-    frame(t);
-    zero_frame_check("REWRITE_AGE fell to 4000");
-    rewrite_events(t + 16'd3000, 4000, 4000);
-    t = t + 16'd3000;
-    frame(t);
-    t = t + 16'd5000;
-    frame(t);
-
-    // REWRITE_AGE rises from 4000 to 16384, with events whose ages straddle 4000 at the next marker
-    rewrite_settings(1024, 49152, 16384, 0);
-    rewrite_events(t + 16'd2000, 4000, 16384);
-    t = t + 16'd2000;
-    frame(t);
-    $display("[%0t] frame of the straddling events: %0d of 16384 bytes nonzero", $realtime, last_frame_nonzero);
-    t = t + 16'd100;
-    frame(t);
-    t = t + 16'd12000;
-    frame(t);
-    t = t + 16'd12000;
-    frame(t);
-    zero_frame_check("frame without events after the straddling events expired");
-
-    // case C: REWRITE_AGE rises by less than 2048, so that the retired lanes' age of 356 lies below it
-    // and must still be raised, and the default table reads nonzero there at k = 16384
-    both_resets();
-    wait_ready();
-    ring_settle();
-    t = 16'(rand32());
-    rewrite_prime(t, "case C");
-    rewrite_settings(16384, 2000, 1024, 0);
-    frame(t + 16'd200);
-    zero_frame_check("case C, first frame after REWRITE_AGE rose to 1024");
-    frame(t + 16'd300);
-    zero_frame_check("case C, second frame");
+        // REWRITE_AGE rises from 4000 to 16384, with events whose ages straddle 4000 at the next marker
+        rewrite_settings(1024, 49152, 16384, 0);
+        rewrite_events(t + 16'd2000, 4000, 16384);
+        t = t + 16'd2000;
+        frame(t);
+        $display("[%0t] frame of the straddling events: %0d of 16384 bytes nonzero", $realtime, last_frame_nonzero);
+        t = t + 16'd100;
+        frame(t);
+        t = t + 16'd12000;
+        frame(t);
+        t = t + 16'd12000;
+        frame(t);
+        zero_frame_check("frame without events after the straddling events expired");
+      end
+    end
   endtask
 
   // Read BIST_STATUS of one node back to back, one read every 4 ring_clk cycles, from its request to its done.

@@ -89,21 +89,31 @@ module tsa_sweep #(
 
   assign read_count = read_count_q;
 
-  // Take REWRITE_AGE once per sweep, one cycle after the start, and keep the lower of it and the previous sweep's
+  // Take REWRITE_AGE and Tref once per sweep, one cycle after the start. A lane that the previous sweep found
+  // expired has, at this sweep, an age at or above the previous REWRITE_AGE plus the step between the two Trefs.
   logic        latch_q;
   logic [15:0] rewrite_now_q;
-  logic [15:0] rewrite_low_q;
+  logic [15:0] tref_now_q;
+  logic [15:0] expired_before_q;
+  logic        expired_before_ok_q;
+  logic [16:0] expired_before_sum;
+
+  assign expired_before_sum = {1'b0, rewrite_now_q} + {1'b0, tref - tref_now_q};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       latch_q <= 1'b0;
       rewrite_now_q <= tsa_pkg::DEFAULT_REWRITE_AGE;
-      rewrite_low_q <= tsa_pkg::DEFAULT_REWRITE_AGE;
+      tref_now_q <= '0;
+      expired_before_q <= '0;
+      expired_before_ok_q <= 1'b0;
     end else begin
       latch_q <= start;
       if (latch_q) begin
         rewrite_now_q <= rewrite_age;
-        rewrite_low_q <= rewrite_age < rewrite_now_q ? rewrite_age : rewrite_now_q;
+        tref_now_q <= tref;
+        expired_before_q <= expired_before_sum[15:0];
+        expired_before_ok_q <= expired_before_sum < 17'd61440;
       end
     end
   end
@@ -193,13 +203,15 @@ module tsa_sweep #(
     end
   end
 
-  // Mark lanes at or above either sweep's REWRITE_AGE as expired
+  // Mark as expired each lane below 61,440 at or above this sweep's REWRITE_AGE, or at or above the previous
+  // sweep's REWRITE_AGE plus the step between the two Trefs where that sum is below 61,440
   logic [SLOTS-1:0][3:0] expired;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int k = 0; k < 4; k++) begin
-        expired[s][k] = age_q[s][k] >= rewrite_low_q && age_q[s][k][15:12] != 4'hF;
+        expired[s][k] = age_q[s][k][15:12] != 4'hF
+                     && (age_q[s][k] >= rewrite_now_q || (expired_before_ok_q && age_q[s][k] >= expired_before_q));
       end
     end
   end
