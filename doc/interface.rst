@@ -221,26 +221,31 @@ and no BIST run. Words behind a held marker wait with it, so
 ``evt_ready`` falls two words after a held marker.
 
 A sweep reads the 1,024 words of its partition in raster order, one word every
-``4 / L`` cycles. It takes ``REWRITE_AGE`` once, when it starts, and uses
-that value for every word. A ``REWRITE_AGE`` write therefore takes effect at
-the start of the first sweep after it reaches the core domain.
+``4 / L`` cycles. It takes ``REWRITE_AGE`` and ``Tref`` once, when it starts,
+and uses those values for every word. A ``REWRITE_AGE`` write therefore takes
+effect at the start of the first sweep after it reaches the core domain.
 
-A lane is *expired* at a sweep when its age is below 61,440 and at or above
-the ``REWRITE_AGE`` of that sweep or that of the previous sweep. An expired
-lane reads 0 in the sweep's frame, whatever the other settings are. The sweep
-retires old lanes: a lane whose age lies between ``RETIRE_AGE`` and 61,439,
-and an expired lane whose age is below the sweep's ``REWRITE_AGE``, are
-rewritten with the timestamp ``(Tref - REWRITE_AGE) mod 2^16``, unless an
-event for that lane has been written or is in flight since the sweep read the
-word. Ages of newer timestamps are never retired. While ``REWRITE_AGE`` does
-not change, the second kind of retire never occurs.
+A lane is *expired* at a sweep when its age is below 61,440 and either at or
+above the sweep's ``REWRITE_AGE``, or at or above the previous sweep's
+``REWRITE_AGE`` plus ``(Tref - previous Tref) mod 2^16``, where that sum is
+below 61,440. An expired lane reads 0 in the sweep's frame, whatever the other
+settings are. The sweep retires old lanes: a lane whose age lies between
+``RETIRE_AGE`` and 61,439, and an expired lane whose age is below the sweep's
+``REWRITE_AGE``, are rewritten with the timestamp ``(Tref - REWRITE_AGE) mod
+2^16``, unless an event for that lane has been written or is in flight since
+the sweep read the word. Ages of newer timestamps are never retired. While
+``REWRITE_AGE`` does not change, the second kind of retire never occurs.
 
-A primed or retired lane therefore stays expired at every later sweep until
-an event is written to it, and reads 0 in every frame, across any settings
-writes and ring resets. An event whose age at a sweep is at or above the
-previous sweep's ``REWRITE_AGE`` is expired in the same way and reads 0 from
-that sweep on, even where the new settings would give its age a nonzero
-value.
+A primed or retired lane therefore has, at the next sweep, an age at or above
+the previous sweep's ``REWRITE_AGE`` plus the step between the two ``Tref``
+values, and so stays expired at every later sweep until an event is written
+to it. It reads 0 in every frame, across any settings writes and ring resets,
+while the markers keep to the conditions of use. An event whose age at a
+sweep's ``Tref`` was below that sweep's ``REWRITE_AGE``, or that is newer than
+that ``Tref``, is not expired at the next sweep unless its age there is at or
+above that sweep's own ``REWRITE_AGE``: it reads its decay value under the
+settings in force, also in the first frame after a change that raises
+``REWRITE_AGE``.
 
 Frame time: with ``frm_ready`` high, the last beat of a frame is sent at most
 ``4096 / L + 512 + 32`` cycles after the marker is accepted, provided the

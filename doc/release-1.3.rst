@@ -8,9 +8,12 @@ that every earlier release shows:
 
 * A lane that was primed or retired reads 0 in every frame until its next
   event, across every settings write and ring reset that the interface
-  allows. Earlier releases could show such a lane as a recent event once
-  ``REWRITE_AGE`` rose. Each sweep now takes ``REWRITE_AGE`` at its start
-  (interface, section Markers and sweeps).
+  allows, while an event that was never expired keeps its decay value under
+  the settings in force. Earlier releases could show such a lane as a recent
+  event once ``REWRITE_AGE`` rose. Each sweep now takes ``REWRITE_AGE`` and
+  ``Tref`` at its start and expires a lane at or above its own
+  ``REWRITE_AGE``, or at or above the previous sweep's plus the step between
+  the two ``Tref`` values (interface, section Markers and sweeps).
 * ``BIST_STATUS`` reads 0x0000 until the run starts, 0x4000 while it runs or
   while a further requested run waits, and done from the end of the last
   requested run, at both levels and at every phase of the two clocks

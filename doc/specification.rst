@@ -297,13 +297,18 @@ that the macro's read-during-write (old data) would miss.
 
 A lane is retired when its age lies between ``RETIRE_AGE`` and 61,439. It is
 rewritten with ``Tref - REWRITE_AGE``. The sweep takes ``REWRITE_AGE`` into
-``rewrite_now_q`` one cycle after its start, and ``rewrite_low_q`` holds the
-lower of that value and the previous sweep's. A lane whose age is at or above
-``rewrite_low_q`` and outside the newer band is expired: its decay lane is
-forced to 0, and where its age is below ``rewrite_now_q`` it is retired too.
-A primed or retired lane thus keeps an age at or above the ``REWRITE_AGE`` of
-the sweep that last read it, and reads 0 after any change of the settings,
-which the table alone could not ensure once ``REWRITE_AGE`` rises. While
+``rewrite_now_q`` and ``Tref`` into ``tref_now_q`` one cycle after its start.
+On the same edge ``expired_before_q`` takes the previous sweep's
+``rewrite_now_q`` plus ``Tref - tref_now_q`` (mod 2^16), and
+``expired_before_ok_q`` whether that sum, taken as a 17-bit integer, is below
+61,440. A lane outside the newer band is expired when its age is at or above
+``rewrite_now_q``, or at or above ``expired_before_q`` with
+``expired_before_ok_q`` set: its decay lane is forced to 0, and where its age
+is below ``rewrite_now_q`` it is retired too. A primed or retired lane thus
+has, at the next sweep, an age at or above the previous ``REWRITE_AGE`` plus
+the step between the two ``Tref`` values and reads 0 after any change of the
+settings, which the table alone could not ensure once ``REWRITE_AGE`` rises,
+while an event younger than that bound keeps its decay value. While
 ``REWRITE_AGE`` stays the same no extra retire occurs. A new sweep starts only
 when the previous one has left the pipeline, so the latched values never mix
 two sweeps' tokens. Ages from 61,440 up are the newer band
@@ -1147,6 +1152,10 @@ Two changes followed, each for the reason its commit names:
   counts folded into the sources, for the new layout of release 1.3.
 * ``4a787f8``: the sweep's expiry rule, from failing cases of a settings
   write and a ring reset that raise ``REWRITE_AGE`` (``+test=rewrite``).
+* ``5aa2311``: the expiry bound of the previous sweep taken as its
+  ``REWRITE_AGE`` plus the step between the two ``Tref`` values, from
+  failing cases D and E of ``+test=rewrite``, in which events newer than the
+  previous marker read 0 after ``REWRITE_AGE`` rose.
 * ``9e38790``, ``2d31a84`` and ``1135e1a``: each engine's state crossed as a
   code that changes one bit per ``core_clk`` edge, also through a core
   reset, from ``BIST_STATUS`` reads between the documented states

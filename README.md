@@ -74,10 +74,13 @@ Closed, with the runs that show it (runs/index.rst):
   with a test in the design's bench that fails on the sources before the
   mend (R024):
   * A primed or retired lane reads 0 across every settings write and ring
-    reset that the interface allows: each sweep takes `REWRITE_AGE` at its
-    start, a lane at or above the lower of this and the previous sweep's
-    value is expired and reads 0, and one below this sweep's value is
-    raised to it (`+test=rewrite`, after `prime`).
+    reset that the interface allows, and an event that was never expired
+    keeps its decay value: each sweep takes `REWRITE_AGE` and `Tref` at its
+    start, a lane at or above its `REWRITE_AGE`, or at or above the previous
+    sweep's plus the step between the two `Tref` values, is expired and
+    reads 0, and one below this sweep's value is raised to it
+    (`+test=rewrite`, after `prime`; cases D and E check 600 events newer
+    than the previous marker byte by byte after `REWRITE_AGE` rose).
   * `BIST_STATUS` never reads 0x0000 between running and done, done between
     two requested runs, or done and running together, at either level: each
     engine's state crosses as a code that changes one bit per `core_clk`
@@ -159,11 +162,9 @@ Open, and weaknesses found on the way:
   multiplexers at the tile's clock tree step (u_part_sw in R026, against
   the 8 ps target), no answer from the equivalence checker on whole tiles, and 52
   channel registers of the top beyond the spare groups' reach.
-* A lane whose event's age at a sweep is at or above the previous sweep's
-  `REWRITE_AGE` reads 0 from then on, even where new settings would give
-  its age a value; the interface states it. A `BIST_STATUS` request that
-  reaches the core after a run has ended is a request after done, so a read
-  may give 0x0000 before the new run starts; the interface states it. After
+* A `BIST_STATUS` request that reaches the core after a run has ended is a
+  request after done, so a read may give 0x0000 before the new run starts;
+  the interface states it. After
   a ring reset alone while done is set, the first `ring_clk` cycle that sees
   done again would read running. By the ring's timing a packet's data byte
   reaches a node only after that cycle, but no test covers it.
