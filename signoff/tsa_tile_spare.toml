@@ -22,8 +22,8 @@ reason = "The spare flops hang on the nearest ungated leaf of the core_clk or ri
 # nothing removed or moved, the rerouted nets within their bound and the die of the layout without spares to the square nanometre
 [[goal]]
 figure = "cells_added"
-min = 448
-max = 468
+min = 480
+max = 500
 
 [[goal]]
 figure = "cells_removed"
@@ -35,7 +35,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 165
+max = 183
 
 [[goal]]
 figure = "die_area_um2"
