@@ -1294,26 +1294,26 @@ more in those units up to the count. A level therefore gets the larger of the
      - Partition
      - Top
    * - standard-cell area of the start
-     - 3,817.3 um^2
-     - 4,568.2 um^2
+     - 3,820.8 um^2
+     - 4,837.7 um^2
    * - 1% of it, in groups of 1.954 um^2
-     - 19.5, so 20
-     - 23.4, so 24
+     - 19.6, so 20
+     - 24.8, so 25
    * - groups that cover every register
-     - 13
-     - 24
+     - 16
+     - 26
    * - named units
      - ordering unit, store write path
      - router, ring head and tail, node 4, frame control
    * - groups
      - 20
-     - 28
+     - 30
    * - spare cells
      - 320
-     - 448
+     - 480
    * - spare area, share of the cell area
      - 39.1 um^2, 1.02%
-     - 54.7 um^2, 1.20%
+     - 58.6 um^2, 1.21%
 
 The same placement serves all four partition instances. The top's count is
 above 1% because its registers lie in three strips around the partitions, so
@@ -1321,10 +1321,10 @@ covering them takes more groups than its area does.
 
 Groups never go in the channels (the spine, the vertical channel and the gap
 west of the frame buffers, each with the partitions' halos), in a macro halo,
-or in the fence of the test clock generator. The channels hold 52 registers
-of the top: the 40 lockup latches at the partitions' scan outputs and 12
-flops that the placer put in the spine, 10 of the frame assembly's receive
-registers, the top engine's ``running_q`` and the BIST start ``start_q``. They cannot
+or in the fence of the test clock generator. The channels hold 49 registers
+of the top: the 40 lockup latches at the partitions' scan outputs and 9
+flops that the placer put in the channels, 3 bits of the north ordering
+count ``count_q`` and 6 of the north receive FIFO and data registers. They cannot
 have a group within 20 um, so the placement and the coverage check list them
 and do not judge them. A fix to one of them would reach the nearest group
 over a longer metal route.
@@ -1355,7 +1355,7 @@ each level's sign-off are derived from the placement report, not measured.
      - Derivation
    * - ``cells_added``
      - 320 to 340
-     - 448 to 468
+     - 480 to 500
      - 16 cells a group, and at most 20 repair cells for a path that the
        spares' wires would push past its limit
    * - ``cells_removed``
@@ -1368,10 +1368,12 @@ each level's sign-off are derived from the placement report, not measured.
      - the moves that the placement report lists, none
    * - ``nets_rerouted``
      - at most 129
-     - at most 165
+     - at most 183
      - three for each new or changed net: 20 tie nets and 23 leaves in the
-       partition, 28 and 27 at the top, each with up to two neighbours
-       shifted
+       partition's placement of R026, whose bound the partition keeps, and
+       30 tie nets and 31 leaves at the top, each with up to two neighbours
+       shifted. The partition's placement of R027 has 21 leaves, which
+       would give 123
    * - ``die_area_um2``
      - 11,172.24576
      - 66,644.36352

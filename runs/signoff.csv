@@ -6,19 +6,19 @@ tsa_partition,bench_lanes,8
 tsa_partition,bench_sweep_end_ns,3270
 tsa_partition,bench_sweep_event_rate,1
 tsa_partition,bench_sweep_start_ns,2805
-tsa_partition,cell_area_um2,3817.34
+tsa_partition,cell_area_um2,3820.78
 tsa_partition,core_area_um2,10708.5
 tsa_partition,die_area_um2,11172.2
-tsa_partition,excepted_endpoints,6246
+tsa_partition,excepted_endpoints,6359
 tsa_partition,exceptions,9
-tsa_partition,hold_slack_ns,0.010764
+tsa_partition,hold_slack_ns,0.008929
 tsa_partition,max_delays_ns,0.909
 tsa_partition,period_ns,0.909
-tsa_partition,power_mw,66.6318
-tsa_partition,setup_slack_ns,0.022721
-tsa_partition,synth_cells,20942
-tsa_partition,timed_endpoints,39099
-tsa_partition,wire_length_um,169017
+tsa_partition,power_mw,66.3573
+tsa_partition,setup_slack_ns,0.036571
+tsa_partition,synth_cells,20849
+tsa_partition,timed_endpoints,39235
+tsa_partition,wire_length_um,167297
 tsa_partition_drop_eco,bench_busy_from_ns,1847
 tsa_partition_drop_eco,bench_busy_to_ns,4707
 tsa_partition_drop_eco,bench_frame_cycles,1046
@@ -46,19 +46,19 @@ tsa_partition_spare,bench_lanes,8
 tsa_partition_spare,bench_sweep_end_ns,3270
 tsa_partition_spare,bench_sweep_event_rate,1
 tsa_partition_spare,bench_sweep_start_ns,2805
-tsa_partition_spare,cell_area_um2,3856.41
+tsa_partition_spare,cell_area_um2,3859.85
 tsa_partition_spare,core_area_um2,10708.5
 tsa_partition_spare,die_area_um2,11172.2
-tsa_partition_spare,excepted_endpoints,6246
+tsa_partition_spare,excepted_endpoints,6359
 tsa_partition_spare,exceptions,9
-tsa_partition_spare,hold_slack_ns,0.011136
+tsa_partition_spare,hold_slack_ns,0.008948
 tsa_partition_spare,max_delays_ns,0.909
 tsa_partition_spare,period_ns,0.909
-tsa_partition_spare,power_mw,66.6828
-tsa_partition_spare,setup_slack_ns,0.022766
-tsa_partition_spare,synth_cells,20942
-tsa_partition_spare,timed_endpoints,39099
-tsa_partition_spare,wire_length_um,169261
+tsa_partition_spare,power_mw,66.4122
+tsa_partition_spare,setup_slack_ns,0.036577
+tsa_partition_spare,synth_cells,20849
+tsa_partition_spare,timed_endpoints,39235
+tsa_partition_spare,wire_length_um,167560
 tsa_tile,bench_busy_from_ns,1847
 tsa_tile,bench_busy_to_ns,4707
 tsa_tile,bench_frame_cycles,1046
@@ -129,17 +129,17 @@ tsa_tile_spare,bench_lanes,8
 tsa_tile_spare,bench_sweep_end_ns,3270
 tsa_tile_spare,bench_sweep_event_rate,1
 tsa_tile_spare,bench_sweep_start_ns,2805
-tsa_tile_spare,cell_area_um2,4622.88
+tsa_tile_spare,cell_area_um2,4896.3
 tsa_tile_spare,core_area_um2,65486.8
 tsa_tile_spare,die_area_um2,66644.4
-tsa_tile_spare,excepted_endpoints,6586
+tsa_tile_spare,excepted_endpoints,6522
 tsa_tile_spare,exceptions,19
 tsa_tile_spare,frame_overhead_cycles,22
-tsa_tile_spare,hold_slack_ns,0.004856
+tsa_tile_spare,hold_slack_ns,0.012092
 tsa_tile_spare,max_delays_ns,15.909
 tsa_tile_spare,period_ns,0.909
-tsa_tile_spare,power_mw,287.94
+tsa_tile_spare,power_mw,287.015
 tsa_tile_spare,setup_slack_ns,0
-tsa_tile_spare,synth_cells,20778
-tsa_tile_spare,timed_endpoints,50499
-tsa_tile_spare,wire_length_um,311301
+tsa_tile_spare,synth_cells,20652
+tsa_tile_spare,timed_endpoints,50475
+tsa_tile_spare,wire_length_um,350744
