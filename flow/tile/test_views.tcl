@@ -8,9 +8,9 @@ if {$mode ni {shift capture}} {
 set corners $::env(VIEW_CORNER)
 source $::env(FLOW_DIR)/common/libraries.tcl
 
-# Read the partitions' views of the same corner and the tile
+# Read the partitions' views of the same mode and corner, and the tile
 read_lef $::env(PARTITION_LEF)
-read_liberty $::env(PD_PARTITION_DIR)/tsa_partition_$corners.lib
+read_liberty $::env(PARTITION_VIEW)
 set out $::env(VIEW_DIR)
 set work $::env(VIEW_WORK)
 file mkdir $out $work

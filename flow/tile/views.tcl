@@ -12,6 +12,11 @@ set work $::env(VIEW_WORK)
 file mkdir $out $work
 read_db $::env(PD_TILE_DIR)/8_final.odb
 
+# Apply the layout tool's own timer settings, where the make include names them
+if {[info exists ::env(VIEW_SETTINGS)]} {
+  source $::env(VIEW_SETTINGS)
+}
+
 # Write the abstract with every used layer blocked over the die
 if {$corners eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $out/tsa_tile.lef
