@@ -102,28 +102,51 @@ $(PD_TILE_DIR)/8_final.odb $(PD_TILE_DIR)/final.def $(PD_TILE_DIR)/final.v &: $(
 HANDOFF_BLOCK_ENV = PD_PARTITION_DIR=$(abspath $(HANDOFF_PARTITION_DIR)) PARTITION_LEF=$(abspath $(HANDOFF_PARTITION_DIR))/tsa_partition.lef
 
 # Write each of the tile's timing views in a session of its own, with the partitions' view of the same
-# corner; the SS session also writes the abstract
+# corner and the timer settings of view_timing.tcl; the SS session also writes the abstract
 $(HANDOFF_DIR)/tsa_tile_%.lib: $(HANDOFF_TILE_DB) $(HANDOFF_PARTITION_DIR)/tsa_partition.lef \
-  $(HANDOFF_PARTITION_DIR)/tsa_partition_%.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/views.tcl)
+  $(HANDOFF_PARTITION_DIR)/tsa_partition_%.lib $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/views.tcl) \
+  $(call stamp,tools/view_timing.tcl)
 	$(call run_layout,flow/tile/views.tcl,$(HANDOFF_WORK),views_tsa_tile_$*,VIEW_CORNER=$* $(HANDOFF_BLOCK_ENV) \
-	  PD_TILE_DIR=$(abspath $(HANDOFF_TILE_DIR)) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK)))
+	  PD_TILE_DIR=$(abspath $(HANDOFF_TILE_DIR)) VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK)) \
+	  VIEW_SETTINGS=$(CURDIR)/tools/view_timing.tcl)
 
 $(HANDOFF_DIR)/tsa_tile.lef: $(HANDOFF_DIR)/tsa_tile_SS.lib
 
+# Write the partition's views of each test mode and corner into the hand-off's work folder, each in a
+# session of its own, for the tile's test-mode views below
+PARTITION_TEST_VIEW_ENV = VIEW_CORNER=$* $(HANDOFF_BLOCK_ENV) VIEW_WORK=$(abspath $(HANDOFF_WORK))
+PARTITION_TEST_VIEW_INPUTS = $(HANDOFF_PARTITION_DIR)/8_final.odb $(call stamp,$(PARTITION_SDC)) \
+  $(call stamp,flow/partition/test_views.tcl)
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/tsa_partition_shift_%.lib): $(HANDOFF_WORK)/tsa_partition_shift_%.lib: \
+  $(PARTITION_TEST_VIEW_INPUTS)
+	$(call run_layout,flow/partition/test_views.tcl,$(HANDOFF_WORK),views_tsa_partition_shift_$*,VIEW_MODE=shift \
+	  $(PARTITION_TEST_VIEW_ENV))
+
+$(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/tsa_partition_capture_%.lib): $(HANDOFF_WORK)/tsa_partition_capture_%.lib: \
+  $(PARTITION_TEST_VIEW_INPUTS)
+	$(call run_layout,flow/partition/test_views.tcl,$(HANDOFF_WORK),views_tsa_partition_capture_$*,VIEW_MODE=capture \
+	  $(PARTITION_TEST_VIEW_ENV))
+
 # Write the tile's views of each test mode from HANDOFF_TILE_DB (flow/handoff.mk), each corner in a session
-# of its own with the partitions' view of the same corner, and with the timer settings of view_timing.tcl
+# of its own with the partitions' view of the same mode and corner, and with the timer settings of
+# view_timing.tcl
 TEST_VIEW_ENV = VIEW_CORNER=$* $(HANDOFF_BLOCK_ENV) VIEW_DB=$(abspath $(HANDOFF_TILE_DB)) VIEW_SETTINGS=$(CURDIR)/tools/view_timing.tcl \
   VIEW_DIR=$(abspath $(HANDOFF_DIR)) VIEW_WORK=$(abspath $(HANDOFF_WORK))
-TEST_VIEW_INPUTS = $(HANDOFF_TILE_DB) $(HANDOFF_PARTITION_DIR)/tsa_partition.lef $(HANDOFF_PARTITION_DIR)/tsa_partition_%.lib \
+TEST_VIEW_INPUTS = $(HANDOFF_TILE_DB) $(HANDOFF_PARTITION_DIR)/tsa_partition.lef \
   $(call stamp,$(TILE_SDC)) $(call stamp,flow/tile/test_views.tcl) $(call stamp,tools/view_timing.tcl)
 
 # The rules name their targets, so that a missing database stops make rather than leaving it to the
 # functional views' rule
-$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_shift_%.lib): $(HANDOFF_DIR)/tsa_tile_shift_%.lib: $(TEST_VIEW_INPUTS)
-	$(call run_layout,flow/tile/test_views.tcl,$(HANDOFF_WORK),views_tsa_tile_shift_$*,VIEW_MODE=shift $(TEST_VIEW_ENV))
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_shift_%.lib): $(HANDOFF_DIR)/tsa_tile_shift_%.lib: $(TEST_VIEW_INPUTS) \
+  $(HANDOFF_WORK)/tsa_partition_shift_%.lib
+	$(call run_layout,flow/tile/test_views.tcl,$(HANDOFF_WORK),views_tsa_tile_shift_$*,VIEW_MODE=shift $(TEST_VIEW_ENV) \
+	  PARTITION_VIEW=$(abspath $(HANDOFF_WORK))/tsa_partition_shift_$*.lib)
 
-$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_capture_%.lib): $(HANDOFF_DIR)/tsa_tile_capture_%.lib: $(TEST_VIEW_INPUTS)
-	$(call run_layout,flow/tile/test_views.tcl,$(HANDOFF_WORK),views_tsa_tile_capture_$*,VIEW_MODE=capture $(TEST_VIEW_ENV))
+$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/tsa_tile_capture_%.lib): $(HANDOFF_DIR)/tsa_tile_capture_%.lib: $(TEST_VIEW_INPUTS) \
+  $(HANDOFF_WORK)/tsa_partition_capture_%.lib
+	$(call run_layout,flow/tile/test_views.tcl,$(HANDOFF_WORK),views_tsa_tile_capture_$*,VIEW_MODE=capture $(TEST_VIEW_ENV) \
+	  PARTITION_VIEW=$(abspath $(HANDOFF_WORK))/tsa_partition_capture_$*.lib)
 
 # Write both netlists and each corner's parasitics of a level in one session
 handoff_netlists = $(HANDOFF_DIR)/$(1).v $(HANDOFF_DIR)/$(1)_power.v $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(1)_%.spef)

@@ -1,4 +1,4 @@
-# Timer settings of the tile's test-mode views
+# Timer settings of the tile's timing views
 
 # Time each input of a gate on its own
 # laypnr lets the inputs of a gate that carry one signal switch together,
