@@ -13,21 +13,22 @@ synthesis (about 128,800 placed, spare cells included).
 | 1.0 | the tile | `2a9eb19` | R014 | doc/release-1.0.rst |
 | 1.1 | tile selection on the configuration ring, as a functional ECO on 1.0's routed tile | `65639ca` | R020 | doc/release-1.1.rst |
 | 1.2 | spare cells on both levels for metal-only fixes | `e0bf78c` | R022 | doc/release-1.2.rst |
-| 1.3 | a new layout of every layer: drop counts that stop at 255, the store-valid flag and the revision, and the mends of the sweep's expiry, the BIST status and bit 15's crossing | not yet released | R026 | doc/release-1.3.rst |
+| 1.3 | a new layout of every layer: drop counts that stop at 255, the store-valid flag and the revision, and the mends of the sweep's expiry, the BIST status and bit 15's crossing | not yet released | R027 | doc/release-1.3.rst |
 
 Release 1.3 is a new layout of both levels, every layer included, because
-two of the three mends need logic that no spare group can build. Run R026
-built it from a clean checkout of `b52c05f`, with the partition's 35 ps
-allowance between its two clock pins. Every project check passes on the
-final layouts; the netlist simulations, the three-tile bench, the
-four-state reset check and the equivalence proof of the final partition
-pass; both partition configurations gave SIGNOFF PASS, and the spare
-partition also passed its release run. The final tile has no SIGNOFF PASS
-yet: its release run passed every check but levels and record, because it
-was started before the partition's runs had ended and so read no partition
-run (see Open), and its full run in `make signoff`'s order did not fit in
-the session. The hand-off's comparison of the tile's view with flat timing
-also misses its 8 ps by 1.43 ps on one arc. 1.2 stays the current release.
+two of the mends need logic that no spare group can build. Run R027 built it
+from a clean checkout of `5aa2311`, whose sweep carries the corrected expiry
+rule, with the documents (`c4c4122`) and the tile's spare goals for the new
+placement (`63ff3b1`) pulled in before the runs that read them. Every
+project check passes on the final layouts; the netlist simulations, the
+three-tile bench, the four-state reset check and the equivalence proof of
+the final partition pass; and `tsa_partition`, `tsa_partition_spare` (also
+its release run) and the final tile `tsa_tile_spare` gave SIGNOFF PASS, the
+tile's run started after the spare partition's had ended. The final tile's
+release run and the run of the tile without spares had not ended when
+these figures were written, so 1.3 is not yet released and 1.2 stays the
+current release. The hand-off's test-mode views of the tile still miss the
+8 ps comparison on the pessimistic side (see Open).
 
 The ECO of release 1.1 and a metal-only form of the drop counts on 1.2's
 spare cells (run R023, not released) stay in the tree outside the build:
@@ -36,33 +37,34 @@ spare cells (run R023, not released) stay in the tree outside the build:
 run at commit `cda0e69`, where `make signoff` builds releases 1.0 to 1.2 and
 that fix.
 
-![The final 1.3 tile, with the four partitions as abstracts and the top's 28 spare groups as squares (make picture-spare, R026)](runs/images/tile_1_3.png)
+![The final 1.3 tile, with the four partitions as abstracts and the top's 30 spare groups as squares (make picture-spare, R027)](runs/images/tile_1_3.png)
 
 ## Release 1.3 targets and results
 
-Figures come from run R026 on commit `b52c05f`. The targets are the levels'
-locked limits, the spare stages' goals and the project's checks. Timing is
-sign-off's where a row names it, else the layout flow's own at the
-finishing stage. Power, IR drop and timing at a macro pin are estimates.
+Figures come from run R027 on commit `5aa2311` (layouts; sign-off runs at
+`c4c4122` and `63ff3b1`). The targets are the levels' locked limits, the
+spare stages' goals and the project's checks. Timing is sign-off's where a
+row names it, else the layout flow's own at the finishing stage. Power, IR
+drop and timing at a macro pin are estimates.
 
 | Target | Limit | Partition 1.3 | Tile 1.3 | Source |
 |---|---|---|---|---|
-| Die area | partition at most 11,200 um2 | 11,172.25 um2 (core fixed at RTL freeze) | 66,644.36 um2 | sign-off goals and layout, R026 |
-| Spare groups, cells | planned to planned + 20 | 20 groups, 320 cells (goal 320 to 340) | 28 groups, 448 cells | spare stage and sign-off goals, R026 |
-| Setup at 909 ps, every mode, SS | 0 or more | +22.7 ps (sign-off, `ev_data[27]` to the event queue) | 0 ps at the scan_in latches, which borrow time (layout flow) | R026 |
-| Hold, every mode, FF | 0 or more | +10.8 ps (sign-off) | +4.9 ps (sign-off's release run, `evt_data[2]` into the event router) | R026 |
-| Hold buffers, SLVT | under 8% / 10%, at most 32% | 3.86%, 1.46% | 6.04%, 0.01% | project check, R026 |
-| Chain lengths | within 10% | 578 to 580 flops, 0.3% | | project check, R026 |
-| Stagger, SS and FF | 400 ps | | 841.4 ps; 406.2 ps | project check, R026 |
-| Shift IR at 1.25 times | 0.5% / 2.5% | 0.126% | 0.331% | project check, R026 |
-| Flat timing between registers, four modes, SS and FF | 0 or more | | all eight pass; worst hold +10.9 ps at FF | project check, R026 |
-| Spare coverage | every register within 20 um | worst 18.92 um | worst 19.36 um, 52 channel registers listed | project check, R026 |
-| Equivalence of the final partition with the RTL | proved | EQUIVALENT | | equivalence checker, R026 |
-| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 of 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R026 |
-| Hand-off views against flat timing at SS | within 8 ps | 564 arcs within 8 ps | shift 880 and capture 1,060 arcs within 8 ps; functional view **one hold arc at evt_valid +9.43 ps, a miss** (the view the more pessimistic) | `make handoff`, R026 |
-| IR drop, power (workload, SS) | 0.4% partition, 2.0% top | 0.292%, 66.63 mW (66.68 mW with spares) | 1.668%, 287.94 mW (88.14 mW under the specification's macro model), from a partial run | sign-off, R026 |
-| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 90.0% (27 of 30), 100% | 100%; 96.7%, 95.0% by the design's bench alone (release run), 96.7%, 100% with the three-tile bench (CI on `b52c05f`) | sign-off, R026; CI |
-| Sign-off verdicts | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks), `tsa_partition_spare` (29 checks; goals: 320 cells added, 0 removed or moved, 87 of at most 129 nets rerouted) and its release run (30 checks) | **no SIGNOFF PASS**: the release run of `tsa_tile_spare` passed 29 checks (goals: 448 cells added, 0 removed or moved, 86 of at most 165 nets rerouted) and failed levels and record, having started before the partition's runs ended | sign-off, R026 |
+| Die area | partition at most 11,200 um2 | 11,172.25 um2 (core fixed at RTL freeze) | 66,644.36 um2 | sign-off goals and layout, R027 |
+| Spare groups, cells | planned to planned + 20 | 20 groups, 320 cells (goal 320 to 340) | 30 groups, 480 cells (goal 480 to 500) | spare stage and sign-off goals, R027 |
+| Setup at 909 ps, every mode, SS | 0 or more | +36.6 ps (sign-off) | 0 ps at the scan_in latches, which borrow time (sign-off) | R027 |
+| Hold, every mode, FF | 0 or more | +8.9 ps (sign-off) | +12.1 ps (sign-off) | R027 |
+| Hold buffers, SLVT | under 8% / 10%, at most 32% | 4.05%, 1.30% | 5.19%, 0.02% | project check, R027 |
+| Chain lengths | within 10% | 579 to 581 flops, 0.3% | | project check, R027 |
+| Stagger, SS and FF | 400 ps | | 870.7 ps; 414.9 ps | project check, R027 |
+| Shift IR at 1.25 times | 0.5% / 2.5% | 0.106% | 0.333% | project check, R027 |
+| Flat timing between registers, four modes, SS and FF | 0 or more | | all eight pass; worst hold +9.4 ps at FF | project check, R027 |
+| Spare coverage | every register within 20 um | worst 18.64 um | worst 19.11 um, 49 channel registers listed | project check, R027 |
+| Equivalence of the final partition with the RTL | proved | EQUIVALENT | | equivalence checker, R027 |
+| Netlist scan, BIST, three-tile bench, four-state reset | pass | | 40 of 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests, 3 seeds | netlist simulation, R027 |
+| Hand-off views against flat timing at SS | within 8 ps | 564 arcs within 8 ps | functional 1,060 arcs within 8 ps; **shift and capture miss** on the clock tree path (+25 to +40 ps) and capture on `scan_en` falling setup (+18.72 ps), each with the view the more pessimistic | `make -k handoff` after `5e6f13c`, R027 |
+| IR drop, power (workload, SS) | 0.4% partition, 2.0% top | 0.239%, 66.36 mW (66.41 mW with spares) | 1.661%, 287.02 mW | sign-off, R027 |
+| Coverage, mutants (all, control) | 90%; 85%, 70% | 100%; 86.7% (26 of 30), 95.0% | 100%; 96.7%, 100% | sign-off, R027 |
+| Sign-off verdicts | SIGNOFF PASS | SIGNOFF PASS for `tsa_partition` (28 checks), `tsa_partition_spare` (29 checks; goals: 320 cells added, 0 removed or moved, 83 of at most 129 nets rerouted) and its release run (30 checks) | SIGNOFF PASS for `tsa_tile_spare` (30 checks, levels on the spare partition's run; goals: 480 cells added, 0 removed or moved, 106 of at most 183 nets rerouted); the release run and `tsa_tile` had not ended | sign-off, R027 |
 
 ## Status
 
@@ -72,7 +74,7 @@ Closed, with the runs that show it (runs/index.rst):
   R022) stand as released; their release notes give their figures.
 * The three defects of every earlier release are mended in the RTL, each
   with a test in the design's bench that fails on the sources before the
-  mend (R024):
+  mend (R024; the expiry rule's correction R027):
   * A primed or retired lane reads 0 across every settings write and ring
     reset that the interface allows, and an event that was never expired
     keeps its decay value: each sweep takes `REWRITE_AGE` and `Tref` at its
@@ -101,72 +103,69 @@ Closed, with the runs that show it (runs/index.rst):
   outline stays that of RTL freeze, and `make signoff` builds one release:
   both layouts, the spare stages and four sign-off configurations. The
   two flow comments on SLVT and the tile's hold gate say what the flow does.
-* R024's two misses on the final tile are closed by the partition's 35 ps
-  allowance between its two clock pins (`783f2bc`): on R026's clean build
-  the stagger at FF reads 406.2 ps against 400 ps and all eight flat timing
-  runs pass (worst hold +10.9 ps at FF), as on R025's development build.
-  Every other project check passes and refuses its bad input, the netlist
-  scan and BIST runs, the three-tile bench and the four-state reset check
-  pass, and the equivalence checker proves the final partition.
-* Both partition configurations: SIGNOFF PASS (R026), with mutants at
-  90.0% of all; case C of `+test=rewrite` kills the sweep's bit-11 mutant
-  that R024's runs left.
+* Run R027, a clean build of `5aa2311` with the corrected expiry rule: every
+  project check passes on the final layouts and refuses its bad input
+  (stagger at FF 414.9 ps against 400 ps, all eight flat timing runs, worst
+  hold +9.4 ps at FF), the netlist scan and BIST runs, the three-tile bench
+  and the four-state reset check pass, and the equivalence checker proves
+  the final partition.
+* SIGNOFF PASS (R027): `tsa_partition` (28 checks), `tsa_partition_spare`
+  (29 checks, and 30 in its release run) and the final tile
+  `tsa_tile_spare` (30 checks), whose run started after the spare
+  partition's had ended and read it at levels. `runs/signoff.csv` holds
+  their figures.
+* The tile's functional hand-off views take the layout tool's timer settings
+  and lie within 8 ps of flat timing on every arc, and the capture view
+  counts the partition's own `scan_en` tree through the partition's
+  capture view (`50b4b91`, `5e6f13c`, R027).
 * The ordering models (`make model`) pass on `b52c05f`, and each of their
   five seeded faults is found (R026).
 * CI passes on `b52c05f` from a clean clone with an empty home (R026).
 
 Open, and weaknesses found on the way:
 
-* The final tile (`tsa_tile_spare`) has no SIGNOFF PASS. Its release run
-  in R026 passed 29 checks, among them bench, coverage, mutants, netlist
-  simulations, equivalence, crossings, DRC, LVS, electrical and slack, and
-  failed levels and record: it was started while the partition's runs were
-  still running, and a tile's run reads the partition's run early, so it
-  found none and counted each partition's power from its Liberty view alone
-  (21.21 mW for the tile against about 288 mW). A partial run after the
-  partition's runs had ended passed levels, power (287.94 mW) and IR drop
-  (1.668%) and renewed the recorded figures, but a partial run is no
-  sign-off. The tile's runs must start after the partition's runs end, as
-  `make signoff` does; the partition's runs took 3 h 40 min and the tile's
-  more than 4 h 40 min (stopped unfinished), longer than a session one
-  after the other, so the clean run is still to be made (see the testbench
-  build below). The layout without spares (`tsa_tile`) has no complete
-  sign-off run either.
-* The hand-off's comparison of the tile's functional SS view with flat
-  timing misses on one arc of 3,564: the view asks 392.22 ps of hold at
-  `evt_valid` (falling) after `core_clk` where flat timing gives 382.79 ps,
-  +9.43 ps against the 8 ps allowed. The view is the more pessimistic. On
-  the path into `u_router.write_slot_q` the layout tool's timer gives one
-  AO32x1 gate, whose inputs B1 and B2 share one net, 10.72 ps where
-  OpenSTA gives 20.63 ps with the same parasitics. signoff/pending lists it as `handoff_arcs`.
-* The stagger at FF has 6.2 ps of margin, which comes from the tile's clock
-  tree step leveling G3 with one group delay pair fewer than in R024, not
-  from a designed change; the partition's latency spread at FF (its
-  earliest `core_clk` sink about 81 ps behind the pin, R024) is unchanged.
-* The partition's sign-off lists three mutant survivors (90.0% of all, 27 of
-  30, against the bar of 85%): a read slot's compare in `tsa_store`, the
-  update toggle's synchronizer reset value and a bit of a deferral entry's
-  wait mask, which release 1.0's sign-off also left.
+* Release 1.3 is not made: the final tile's release run and the run of the
+  tile without spares (`tsa_tile`) had not ended when these figures were
+  written (R027). A tile's runs must start after the partition's runs end,
+  as `make signoff` does, since they read the partition's run early.
+* The hand-off's test-mode views of the tile miss the 8 ps comparison with
+  flat timing at SS, with the view the more pessimistic each time: the
+  clock tree path of `scan_clk` (shift +39.68 and +31.48 ps, capture +32.78
+  and +25.17 ps) and `scan_en` falling setup in capture (+18.72 ps).
+  signoff/pending lists it as `handoff_arcs`.
+* The stagger at FF has 14.9 ps of margin (R027; 6.2 ps in R026), which
+  comes from the tile's clock tree step, not from a designed change.
+* The partition's sign-off lists four mutant survivors of all (86.7%, 26 of
+  30, against the bar of 85%) and one of control (95.0%) in R027: a read
+  slot's compare in `tsa_store`, the update toggle's synchronizer reset
+  value and a bit of a deferral entry's wait mask, which earlier releases
+  also left, and two new ones with no test yet, the deferral's older mask
+  reset value and the sweep's `latch_q` inverted as the load condition of
+  `tref_now_q`, which the bench does not tell apart since `tref` changes
+  only at a marker. The tile's one survivor is a bit of
+  `u_px_out.write_pointer_q`.
 * A build of the folded testbench by the sign-off command's simulator takes
   15 to 30 minutes, since the tests are inlined into one coroutine of about
   200,000 lines (a 15 MB C++ file), and each level's sign-off builds it
-  several times, so a partition's sign-off took 3 hours 40 minutes in R026.
+  several times, so a partition's sign-off took 3 hours 40 minutes in R026
+  and 2 hours 15 minutes in R027, and the final tile's 3 hours 17 minutes
+  (R027).
   Splitting the tests into initial blocks of their own failed in the
   simulator's build (a fork's sync variable split from its coroutine), and
   marking the tasks not to be inlined is refused, since they reach the
   bench's variables. CI took 2 hours 17 minutes on a loaded machine
   (R026), far from its 20-minute aim.
 * Weaknesses carried over: the event port's thin margins (flat timing reads
-  -15.8 ps at SS on 50 port paths, counting the partitions' registers in the
-  mean), the partitions' two clock pins up to 19.5 ps apart behind their
-  multiplexers at the tile's clock tree step (u_part_sw in R026, against
-  the 8 ps target), no answer from the equivalence checker on whole tiles, and 52
-  channel registers of the top beyond the spare groups' reach.
+  -13.7 ps at SS on 48 port paths in R027, counting the partitions'
+  registers in the mean), the partitions' two clock pins up to 19.5 ps apart
+  behind their multiplexers at the tile's clock tree step (R026, against the
+  8 ps target; not measured on R027), no answer from the equivalence checker
+  on whole tiles, and 49 channel registers of the top beyond the spare
+  groups' reach (R027).
 * A `BIST_STATUS` request that reaches the core after a run has ended is a
   request after done, so a read may give 0x0000 before the new run starts;
-  the interface states it. After
-  a ring reset alone while done is set, the first `ring_clk` cycle that sees
-  done again would read running. By the ring's timing a packet's data byte
+  the interface states it. After a ring reset alone while done is set, the
+  first `ring_clk` cycle that sees done again would read running. By the ring's timing a packet's data byte
   reaches a node only after that cycle, but no test covers it.
 * The ordering models fix `RETIRE_AGE` and `REWRITE_AGE`, so they do not
   reach the sweep's rule across a settings change; the bench's `rewrite`
@@ -195,9 +194,9 @@ figures moved. `make handoff` writes the release's views in
 `build/spare/handoff/`.
 `make signoff` starts the tile's two sign-off runs once the partitions'
 runs have ended, since a tile's run reads the partition's run at its levels
-and power checks, early in the run. Run R026 ran the same targets by hand
-in lines that start as soon as their inputs exist; its tile runs found no
-partition run and failed levels (its record gives the details).
+and power checks, early in the run. Run R027 ran the same targets by hand
+in lines, with the final tile's runs started once the spare partition's
+recorded run had ended (its record gives the order and times).
 
 | Step | Target |
 |---|---|
