@@ -407,7 +407,7 @@ seven masks of M1 to M4 with V1 to V3 were recomputed and found sound.
        only on 1.2's final databases, and 1.3's checks and sign-off run as
        soon as their inputs exist, ahead of the re-checks of 1.0 to 1.2.
      - the clean run's record, with its start and end times
-     - open: run R026 started the targets of ``make signoff`` in lines that begin as soon as their inputs exist, on a clean checkout; layouts, spare stages, checks, netlist simulations and hand-off ended within 2 hours 45 minutes and both partition sign-offs within 4 hours, but the tile's runs, started beside them, read no finished partition run and failed levels. A tile's run must follow the partition's, and with each level's sign-off building the folded testbench many times (15 to 30 minutes a build) the partition's runs took 3 h 40 min and the tile's more than 4 h 40 min (stopped unfinished), more than a session together
+     - open: run R027 ran the targets of ``make signoff`` in lines on a clean checkout: layouts and spare stages in 42 minutes, checks and netlist simulations within 2 hours, the spare partition's recorded run in 2 hours 15 minutes and the final tile's, started after it, in 3 hours 17 minutes, so the final configurations were signed off 5 hours 53 minutes after the start; the final tile's release run and the tile without spares did not end within that time. Each level's sign-off builds the folded testbench several times (15 to 30 minutes a build)
    * - M3
      - After a core reset each partition passes 255 drops in about 1 us. A
        later BIST run of one partition makes it drop events until the next

@@ -37,25 +37,24 @@ and run at commit ``cda0e69``.
 State
 -----
 
-Release 1.3 is not yet made. Run R026 built it from a clean checkout of
-``b52c05f``, whose partition allows 35 ps between its two clock pins. Both
-partition configurations gave SIGNOFF PASS, and the spare partition passed
-its release run; every project check passes on the final layouts, among
-them the stagger at FF (406.2 ps against 400 ps) and flat timing in all four
-modes at SS and FF (worst hold +10.9 ps), which the first clean run of 1.3
-(R024) missed; the final partition is proved equal to the RTL; and the
-netlist simulations, the three-tile bench and the four-state reset check
-pass. The final tile's release run passed 29 checks and failed levels and
-record, because it started before the partition's runs had ended and so
-read no partition run; its full run, after the partition's, is still to be
-made. Release 1.2 stays the current release until it passes.
+Release 1.3 is not yet made. Run R027 built it from a clean checkout of
+``5aa2311``, whose sweep carries the corrected expiry rule. Every project
+check passes on the final layouts (stagger at FF 414.9 ps against 400 ps,
+flat timing in all four modes at SS and FF, worst hold +9.4 ps); the final
+partition is proved equal to the RTL; the netlist simulations, the
+three-tile bench and the four-state reset check pass; and ``tsa_partition``,
+``tsa_partition_spare`` (also its release run) and the final tile
+``tsa_tile_spare`` gave SIGNOFF PASS. The final tile's release run and the
+run of the tile without spares had not ended when this note was written.
+Release 1.2 stays the current release until they pass.
 
-Deviation in the hand-off: the tile's functional timing view at SS asks
-392.22 ps of hold at ``evt_valid`` (falling) after ``core_clk``, where flat
-timing of the final layouts gives 382.79 ps, 9.43 ps apart against the 8 ps
-that the hand-off's comparison allows. The view is the more pessimistic, so
-a chip that meets it meets the tile. The other 3,563 arcs of the four views
-at SS lie within 8 ps (``signoff/pending``, ``handoff_arcs``).
+Deviation in the hand-off: the tile's shift and capture views at SS differ
+from flat timing by more than the 8 ps that the hand-off's comparison
+allows on the clock tree path of ``scan_clk`` (+25 to +40 ps) and, in
+capture, on ``scan_en`` falling setup (+18.72 ps). Each view is the more
+pessimistic, so a chip that meets it meets the tile. The functional views of
+both levels lie within 8 ps on every arc (``signoff/pending``,
+``handoff_arcs``).
 
 Contents
 --------
@@ -88,7 +87,7 @@ Contents
 Figures
 -------
 
-Figures come from run R026. Timing is sign-off's where the row says so,
+Figures come from run R027. Timing is sign-off's where the row says so,
 else the layout flow's own at the finishing stage. Power and IR drop are
 sign-off's estimates.
 
@@ -106,39 +105,39 @@ sign-off's estimates.
    * - spare groups, cells added by the spare stages
      - planned to planned + 20
      - 20 groups, 320 cells
-     - 28 groups, 448 cells
+     - 30 groups, 480 cells
    * - worst setup slack, every mode, SS
      - 0 or more
-     - +22.7 ps (sign-off)
-     - 0 ps at the scan_in latches, which borrow time (layout flow)
+     - +36.6 ps (sign-off)
+     - 0 ps at the scan_in latches, which borrow time (sign-off)
    * - worst hold slack, every mode, FF
      - 0 or more
-     - +10.8 ps (sign-off)
-     - +3.8 ps (layout flow)
+     - +8.9 ps (sign-off)
+     - +12.1 ps (sign-off)
    * - hold buffers, SLVT
      - under 8% and 10%, at most 32%
-     - 3.86%, 1.46%
-     - 6.04%, 0.01%
+     - 4.05%, 1.30%
+     - 5.19%, 0.02%
    * - chain lengths
      - within 10%
-     - 578 to 580 flops, 0.3%
+     - 579 to 581 flops, 0.3%
      -
    * - stagger at SS and FF
      - 400 ps
      -
-     - 841.4 ps; 406.2 ps
+     - 870.7 ps; 414.9 ps
    * - shift IR drop at 1.25 times the load
      - 0.5%, 2.5%
-     - 0.126%
-     - 0.331%
+     - 0.106%
+     - 0.333%
    * - flat timing between registers, four modes, SS and FF
      - 0 or more
      -
-     - all eight pass, worst hold +10.9 ps at FF
+     - all eight pass, worst hold +9.4 ps at FF
    * - spare coverage
      - every register within 20 um
-     - worst 18.92 um
-     - worst 19.36 um, 52 channel registers listed
+     - worst 18.64 um
+     - worst 19.11 um, 49 channel registers listed
    * - equivalence of the final partition with the RTL
      - proved
      - EQUIVALENT
@@ -146,18 +145,22 @@ sign-off's estimates.
    * - netlist scan, BIST, three-tile bench, four-state reset
      - pass
      -
-     - 40 of 40 chains at SS and FF, 34 of 34 macros (``ID`` 0x1800 to
-       0x1803), 9 of 9 ring tests, 3 seeds
+     - 40 of 40 chains at SS and FF, 34 of 34 macros, 9 of 9 ring tests,
+       3 seeds
    * - views against flat timing at SS
      - within 8 ps
      - 564 arcs within 8 ps
-     - shift and capture views within 8 ps; functional view one hold arc
-       at ``evt_valid`` +9.43 ps, the deviation above
-   * - IR drop and power of the partition (sign-off, SS, workload)
-     - 0.4%
-     - 0.292%; 66.63 mW, 66.68 mW with spares
-     -
+     - functional view 1,060 arcs within 8 ps; shift and capture views miss
+       on the pessimistic side, the deviation above
+   * - IR drop and power (sign-off, SS, workload)
+     - 0.4% partition, 2.0% top
+     - 0.239%; 66.36 mW, 66.41 mW with spares
+     - 1.661%; 287.02 mW
    * - coverage, mutants (all, control)
      - 90%; 85%, 70%
-     - 100%; 90.0%, 100% (sign-off)
-     - 100%; 96.7%, 100% (CI on ``b52c05f``)
+     - 100%; 86.7%, 95.0% (sign-off)
+     - 100%; 96.7%, 100% (sign-off)
+   * - sign-off
+     - SIGNOFF PASS
+     - ``tsa_partition``, ``tsa_partition_spare`` and its release run
+     - ``tsa_tile_spare``; its release run and ``tsa_tile`` not ended

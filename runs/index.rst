@@ -309,3 +309,19 @@ over the four modes. Area is standard-cell area.
      - 0
      - 3,856.4 partition, 4,622.9 top
      - `R026 <R026_release_1_3.rst>`_
+   * - R027
+     - both
+     - release 1.3 with the corrected expiry rule from a clean checkout of
+       ``5aa2311``: the bench's new cases fail before the mend and pass
+       after it; every project check passes (stagger at FF 414.9 ps, flat
+       timing in all modes, worst hold +9.4 ps); SIGNOFF PASS for
+       ``tsa_partition``, ``tsa_partition_spare`` (and its release run) and
+       ``tsa_tile_spare``; the tile's test-mode views miss the hand-off's
+       8 ps on the pessimistic side
+     - +36.6 (partition, sign-off); 0 at latches (tile)
+     - 0
+     - +8.9 (partition), +12.1 (tile), sign-off
+     - 0
+     - 0
+     - 3,859.9 partition, 4,896.3 top
+     - `R027 <R027_release_1_3.rst>`_
